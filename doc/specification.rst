@@ -1,0 +1,412 @@
+Jablonec-PRQ specification
+==========================
+
+Jablonec-PRQ is the page-request queue router of the IOMMU, one per I/O
+quadrant. Devices report page faults as page requests, collected in page
+groups. The block maps each request's host stream ID and PASID to a guest,
+tracks the group in a tracker entry, and writes a 32-byte descriptor for every
+request into that guest's page-request ring through the coherent fabric. The
+guest answers each group once, after it has seen the group's last request.
+Its response is mapped back to the host stream and PASID, matched with the
+tracker entry, and sent to the device's root port, but never before the
+group's last descriptor has been posted. The block is one flat ASAP7 design
+with 22 SRAM macros, running at 0.9 GHz (core_clk) with a 200 MHz register
+clock (reg_clk).
+
+Ports, field layouts, registers and the outcome of every collision are given
+in the Jablonec-PRQ interface document. This document gives the operation
+behind them, the floorplan and the clocking. Sizes below are for the planned
+``TRACK_BANKS`` = 8.
+
+Request pipeline
+----------------
+
+A request moves down a fixed pipeline of core_clk stages and never stalls
+after the ingest register. Stage n below means the request's register at the
+end of cycle n, counted from the cycle of the pr\_ handshake (cycle 0, in which
+the beat is written into the skid buffer or straight into the ingest
+register).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 1
+     - Ingest register. The four reverse-map indices and the tracker slot are
+       computed from the skid buffer's output and registered with the request.
+   * - 2
+     - Reverse map read, all four ways at their indices.
+   * - 3
+     - Map read data registered in the macro channels.
+   * - 4
+     - Key compare and way select: hit, guest, guest device ID and guest PASID.
+       Tracker bank read address sent through the crossbar.
+   * - 5
+     - Tracker read data registered in the bank. Ring base and pointer read
+       address sent for the guest.
+   * - 6
+     - Tracker update loop (open, extend, close or refuse), issue sequence
+       number taken. Ring read data registered.
+   * - 7
+     - Ring loop: full check and tail advance.
+   * - 8
+     - Descriptor build, fabric address = base + 32 x slot, staging write.
+   * - 9
+     - Staging read when the output register is free or being emptied.
+   * - 10
+     - Fabric output register, ``fw_valid``.
+
+Without contention ``fw_valid`` rises in cycle 10 after the pr\_ handshake,
+which leaves two cycles of the translation agent's budget of 12 for repeater
+stages that placement may need. The bench measures
+this as ``issue_latency_cycles``.
+
+Admission
+~~~~~~~~~
+
+Ingest admits a request only when it can reserve, for every request in
+flight, a slot in the staging buffer and a place in the root-port queue, so
+that nothing behind the ingest register ever waits. ``pr_ready`` is a flop
+that is 1 when at least two such reservations are free, and the two-entry skid
+buffer takes the beat that arrives in the cycle ``pr_ready`` falls. A staging
+reservation is returned when the request leaves the ring stage without a
+descriptor, or when its descriptor completes the fw\_ handshake. A root-port
+reservation is returned at the ring stage unless the request needs an
+automatic response, in which case it is used for that response.
+
+Ingest also holds back one request, which leaves an empty cycle (a bubble)
+that travels down the pipeline, for three kinds of client:
+
+- a table command from the register port (map write or read, ring base or
+  head write, ring read), which uses the bubble at the map or ring stage;
+- a guest response or an automatic close that has waited 8 cycles for its
+  tracker bank, which uses the bubble at the bank read stage;
+- a sweep, which keeps ingest closed altogether.
+
+Hashes
+~~~~~~
+
+The reverse map indices follow the hash in the interface document. The
+tracker slot is ten bits: the group index, zero-extended, XOR the host stream
+ID folded to ten bits (``stream[9:0] ^ stream[15:10]``). Its low three bits
+select the bank and the upper seven the entry in the bank. Consecutive group
+indices of one stream therefore fall into different banks, which is what the
+throughput target assumes.
+
+Tracker
+-------
+
+Each bank is a 128x64 two-port macro with its own read-modify-write engine.
+An entry holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - State: 0 free, 1 open, 2 last received, 3 refused (final drop only)
+   * - 17:2
+     - Host stream ID (tag)
+   * - 26:18
+     - Group index (tag)
+   * - 33:27
+     - Guest
+   * - 41:34
+     - Request count, saturating at 255
+   * - 51:42
+     - Issue sequence number of the group's last request
+   * - 63:52
+     - 0
+
+Operations
+~~~~~~~~~~
+
+Every request passes the tracker stage, mapped or not. A bank takes one
+operation in a cycle: a request, a guest response or an automatic close.
+Requests have priority, and the other two use a cycle in which no request
+uses that bank. The request's update, from the entry as the bypass gives it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Entry found
+     - Mapped request of group T for guest g
+   * - free
+     - Open: tag T, guest g, count 1, state open, or last received with the
+       request's number if it is the last.
+   * - open, tag T
+     - Extend: count + 1, guest g, and last received with the request's
+       number if it is the last.
+   * - last received, tag T
+     - Refuse. The device has sent more of a group that is already closed on
+       its side, so the entry is left alone.
+   * - open or last received, another tag
+     - Refuse. The entry is never written. A non-last request is dropped and
+       counted in ``CNT_REFUSED``. A last request is also answered at once
+       with an automatic response (reason 3).
+
+An unmapped request is counted in ``CNT_UNMAPPED`` and never opens or extends
+an entry. If it is the last request and the entry holds its group, the entry
+is freed. An unmapped last request is answered at once with an automatic
+response (reason 2), whatever the entry holds.
+
+The bank loop
+~~~~~~~~~~~~~
+
+The macro's read data is registered. In the next cycle the engine takes either
+that word or a word that it updated itself in one of the three previous
+operations on the same entry, applies the operation, and registers the result.
+The write goes to the macro from that register one cycle later. A read sampled
+at the edge of a write to the same entry returns the old word, so a read can
+miss three earlier updates of its entry: the one in the result register, the
+one being written, and the one written at the read's own edge. The engine keeps
+its last three results, compares their entry numbers with the next operation's
+a cycle early, and takes the newest that matches. The loop then holds a
+one-hot 4:1 mux, the state logic and an 8-bit increment.
+
+Issue sequence numbers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every request takes a 10-bit issue sequence number at the tracker stage, and a
+last request leaves it in its entry. The writer broadcasts the number of the
+oldest request still in flight: one that has taken its number and has neither
+completed its fw\_ handshake nor been dropped. A last request that was dropped
+at a full ring stays in flight until its automatic close is written. A group
+whose last-request number lies outside the window from the oldest number to
+the next one to be assigned has been posted. A stale number can fall back into
+the window after the numbers wrap, and that only delays a response until the
+window moves on. A broadcast that is a few cycles old is safe, since an older
+oldest number only widens the window.
+
+Ring and descriptors
+--------------------
+
+The ring unit holds, for each of the 128 guests, a base word (ring base
+address bits 63:12, log2 of the size and an enable, 58 bits) in one 128x64
+macro and the pointer word (tail and head, 17 bits each) in the other. Both
+are read in stage 5 for the request's guest. In the ring loop the engine takes
+the registered pointer word or, for the same guest, one of its own last three
+results, as in the tracker. The loop holds that mux, the occupancy compare
+``(tail - head) mod 2*size >= size`` and the tail increment.
+
+A mapped request that the tracker did not refuse goes to the ring stage. If
+the ring is enabled and not full, the tail advances, and the descriptor is
+built for slot ``tail mod size`` with the phase bit taken from the tail's wrap
+bit, inverted, so that a new ring starts with phase 1. Otherwise the request
+is dropped and counted in ``CNT_RING_FULL``. A dropped last request issues an
+automatic close for its entry into the close queue. The close uses a tracker
+cycle like a guest response, frees the entry if its tag and number still match,
+and then releases the one automatic response (reason 1) into the root-port
+queue. The automatic response therefore never leaves before the close is
+written.
+
+Head writes from the register port enter the ring loop as a client and take the
+bubble that ingest made for them, so a full check never uses a head older than
+the last acknowledged head write. A ring base write also clears that guest's
+tail and head in the same cycle.
+
+A ring read is taken in a bubble at the ring stage. Its tail counts
+descriptors up to the last request that passed the ring stage before it. The
+read is acknowledged only when the oldest number in flight has passed that
+request's number, so every descriptor that the tail counts has completed its
+fw\_ handshake.
+
+Writer
+~~~~~~
+
+The writer builds the staging word (descriptor fields, fabric address bits
+63:5, the guest and the issue number) and writes it into the staging buffer,
+four 64x64 two-port macros side by side, used as a 64-entry FIFO. The output
+stage expands the staging word into ``fw_addr`` and the descriptor layout with
+reserved bits 0. ``fw_ready`` drives the load enable of the output register
+directly, through a buffer tree at the east edge, so the port can take a
+descriptor in every cycle. The fw\_ handshake counts ``CNT_POSTED`` and raises
+event cause 0 for the guest.
+
+Response pipeline
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 1
+     - cq\_ skid buffer output registered, forward map indices computed.
+   * - 2
+     - Forward map read, all four ways.
+   * - 3
+     - Map read data registered.
+   * - 4
+     - Key compare and way select: host stream ID and PASID. Tracker slot
+       computed from the host stream ID and the group index.
+   * - 5
+     - Side-slot arbitration: the response, the hold queue and the close
+       queue compete for one tracker operation a cycle. The winner reserves a
+       root-port queue place and waits for a cycle in which no request uses
+       its bank.
+   * - 6 to 8
+     - Tracker read, registered data, match.
+   * - 9
+     - Root-port queue write.
+
+A response with no forward map entry is dropped and counted in both
+``CNT_UNEXPECTED`` and ``CNT_UNMAPPED_RESP``, and raises cause 4. A mapped
+response is matched by tag and guest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Entry found
+     - Outcome
+   * - last received, tag and guest equal, number posted
+     - The entry is freed and the response goes to the root-port queue
+       (``CNT_RESPONSES``).
+   * - last received, tag and guest equal, number in flight
+     - The response goes to the two-entry hold queue and retries later. The
+       hold queue is bounded because a guest only answers a group it has seen.
+   * - any other
+     - Dropped, counted in ``CNT_UNEXPECTED``, cause 4.
+
+A response that has waited 8 cycles for its bank asks ingest for a bubble,
+which reaches the bank stage 4 cycles later, so a response is never blocked for
+more than 16 cycles by requests to one bank. When the hold queue is full, the
+response pipeline stops taking cq\_ beats.
+
+The root-port queue holds 16 responses. A guest response takes a place before
+its tracker read, and every request in flight holds one until the ring stage,
+so a response that has closed its group always has a place to go.
+``rp_ready`` drives the output register's load enable directly.
+
+Registers and table commands
+----------------------------
+
+The register port, the register file (``ID``, ``SCRATCH``, ``WDATA``,
+``RDATA``) and the register side of the handshake run on reg_clk. An access to
+a core register is captured in held registers together with the four
+``WDATA`` words, and a request toggle is flipped. The core side synchronizes
+the toggle, carries the access out, captures the read data in held registers
+and flips the acknowledge toggle, which the register side synchronizes before
+it raises ``reg_ack``. The held data is stable from one toggle to the next, so
+only the toggles pass through synchronizers.
+
+The core agent runs table commands through the pipelines. Reverse map writes
+and reads use a request bubble at the map read stage. Forward map writes and
+reads hold back one cq\_ response in the same way. Ring base and head writes
+and ring reads use a request bubble at the ring stage.
+
+Counters and events
+-------------------
+
+Counters of dropped, refused and unexpected traffic count on core_clk in the
+core agent and are read through the handshake, because nothing that crosses to
+reg_clk can carry one increment a core cycle.
+
+Events are raised on core_clk by the request pipeline (causes 0 to 3) and by
+the response pipeline (cause 4), checked against the armed bits, and written
+into a four-entry queue in front of an eight-entry asynchronous FIFO with Gray
+pointers into the reg_clk domain. The FIFO's read side loads the ``evt_``
+output register.
+
+Clocks, resets and crossings
+----------------------------
+
+core_clk clocks everything but the register port, the register file and the
+event link's read side, which run on reg_clk. The crossings are the register
+handshake (held data behind a synchronized toggle, two stages), the event FIFO
+(Gray pointers, two stages) and the reset synchronizers.
+
+Each reset input is synchronized into both domains by synchronizers that
+assert asynchronously and release after two edges of their clock. Functional
+flops have no asynchronous reset, because ASAP7's scan flops have none.
+Control flops reset synchronously from their domain's synchronized reset, and
+datapath flops have no reset. Both sides of every crossing are held idle while
+either domain is in reset, so a reset of one domain alone cannot leave a toggle
+or a FIFO pointer unequal across the crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Clears every core pipeline, queue, counter and armed bit (all armed), and
+       the core side of both crossings. The register side of both crossings is
+       held idle, so an access in progress waits and is carried out once the
+       core is out of reset and its sweep has ended. After the release the
+       sweep clears every map, tracker and ring word in 256 cycles while
+       ``pr_ready`` and ``cq_ready`` stay 0. The register file keeps its
+       contents. Events raised while the register side is held are dropped.
+   * - ``reg_rst_n`` alone
+     - Clears the register file, the register port and the register side of
+       both crossings, and holds the core side of both crossings idle. An
+       access in progress is abandoned, and its core side finishes without an
+       acknowledge. Core tables, counters and traffic are not affected. Events
+       raised in the meantime are dropped and counted.
+   * - both
+     - Both of the above.
+
+Each reset must be held low for at least 4 reg_clk cycles (20 ns, 18 core_clk
+cycles). This covers the synchronizers of both domains, the root gate enable
+flops, which the synchronized reset forces to 1 so that synchronously reset
+flops get clock edges, and three reg_clk edges for the register side. No port
+accepts a transfer while the logic behind it is in reset: ``pr_ready`` and
+``cq_ready`` are 0 from the reset until the sweep has ended, ``reg_ack`` stays
+0 for a core register until the core is ready, and ``fw_valid``, ``rp_valid``
+and ``evt_valid`` are 0 during reset.
+
+Clock gating
+------------
+
+Idle standard-cell power must stay under 15% of full load, so nearly all of the
+clock stops when there is no traffic. Each unit, and each tracker bank, has one
+root clock gate placed next to the clock root, with its test enable tied to
+``scan_en``. Its enable is a single flop, set a cycle ahead from the valid bits
+of the stage before, because a gate near the root sees its clock early and
+leaves the enable little time. The synchronized reset and the sweep's busy bit
+are ORed into every enable. The pr\_ and cq\_ skid buffers, their ready flops
+and the enable flops stay on the free-running clock. Synthesis infers fine
+gates below the root gates. At least 90% of flops sit behind a gate, and the
+macros' clocks are gated too.
+
+Every root-gated branch is built to one common insertion delay, with short
+branches padded after their gates, so that the skew across core_clk sinks,
+macros included, stays within 80 ps. Inside that budget the macros are clocked
+about 40 ps ahead of the registers that launch into them, because their 50 ps
+hold time would otherwise cost more hold buffers than the 10% of cell area
+allowed.
+
+Scan
+----
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100
+MHz. There are 20 chains, 16 on core_clk and 4 on reg_clk, so no chain mixes
+clocks and no lockup latch is needed. Flops are replaced by scan flops after
+the floorplan and stitched by location after the first global placement, with
+no chain over 600 flops. Synchronizer stages stay out of the chains, and no
+chain ends on a synchronizer's first stage. ASAP7's scan flop has only an
+inverted output, so a chain inverts at every other stage. The scan ports stand
+in the RTL with the outputs tied to 0 until stitching.
+
+Final drop
+----------
+
+The final drop adds per-guest outstanding-group quotas. Each guest has a
+counter, wide enough for the 1,024 tracker entries, that rises when an opening
+request of that guest is accepted and falls on every close of a group that it
+counted, the automatic close at ring full included, so it can neither leak nor
+underflow. The limit sits in the guest's ring pointer word. A request that
+opens a group while its guest is at the limit refuses the whole group: the
+ring stage marks the tracker entry refused through a close, and a short list of
+recent refusals covers later requests of that group until that write lands.
+Non-last requests of a refused group are dropped and counted, and its last
+request gets the one automatic response after the entry is freed. The compare
+is computed a stage ahead from the guest's counter, corrected for opens and
+closes still in flight, and adds one AND term to the ring loop.
