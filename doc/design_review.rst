@@ -1,0 +1,160 @@
+Jablonec-PRQ design review
+==========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each finding below has the case that broke
+the plan, how serious it is, the fix now in the specification, and the bench
+run or layout run that covers it. Findings R12 to R15 came from a second
+reading of the plan and were checked against the specification as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With the ingest root gate off and ``pr_ready`` at 1, a beat taken in the
+       first cycle of traffic reaches a skid buffer whose clock arrives one
+       edge late, and the request is lost. The cq\_ link fails the same way.
+     - serious
+     - Skid buffers, ready flops and enable flops run on the free-running
+       clock; downstream enables come from the registered port valid.
+     - Bench run ``latency``: single requests and responses after idle gaps
+       of 2 to 100 cycles, each accepted beat checked on fw\_ or rp\_.
+   * - R2
+     - With ``core_rst_n`` held from a random start and the root gate enables
+       reset to 0, synchronously reset flops never see an edge, so
+       ``fw_valid`` keeps its start value and the sweep's macros get no clock.
+     - serious
+     - The synchronized reset and the sweep's busy bit are ORed into every root
+       gate enable, and the minimum reset length covers the enable flops.
+     - Four-state run from all X (no control output unknown after reset); bench
+       run ``resets`` from a random start with valid outputs checked low.
+   * - R3
+     - A core reset alone clears the event FIFO's write pointer while the read
+       pointer is 5, so the register side sends 11 stale words. A reset of one
+       side alone leaves the access toggles unequal and replays an access. A
+       register write just after both resets is overwritten by the sweep.
+     - serious
+     - Each reset is synchronized into both domains, both sides of each
+       crossing stay idle until both domains are out of reset, and accesses to
+       core tables are not acknowledged until the sweep has ended.
+     - Bench run ``resets``: each reset alone and both together with an event
+       and a register write in flight, and a write in the first cycle after
+       reset read back after the sweep.
+   * - R4
+     - ``rp_ready`` is low for 100 cycles, then high for two edges. With a
+       registered ready the output register cannot load the next response in
+       time, so one is sent twice, and dropping valid after each beat halves
+       fw\_ to 0.5 per cycle.
+     - serious
+     - On fw\_, rp\_ and evt\_ the ready input drives the output register's
+       load enable directly. Receiving links keep a registered ready and a
+       two-entry skid buffer.
+     - Bench run ``ready`` with single-cycle highs after long lows, each beat
+       checked exactly once, and the workload's ``requests_per_cycle``.
+   * - R5
+     - Six back-to-back responses have closed their groups when ``rp_ready``
+       falls, and only three fit between the bank and the port, so a response
+       to a closed group is lost.
+     - serious
+     - A guest response takes its bank only while it holds a root-port queue
+       place, and automatic responses have one reserved from ingest.
+     - Bench run ``ready``: cq\_ bursts at one per cycle with ``rp_ready``
+       stalls of 1 to 10 cycles, one response per group.
+   * - R6
+     - Final drop, limit 1 with one group open. A group of three requests is
+       refused at its first request after the tracker opened it, the first is
+       answered, the other two are posted, the guest answers again and the
+       counter underflows.
+     - serious
+     - The refusal covers the whole group through a close that marks the entry
+       refused, a short list covers the cycles until it lands, and the counter
+       moves only on accepted opens and on closes of counted groups.
+     - Final drop bench at limits 0 and 1, groups of 1 to 4 requests. Not built
+       yet: the quota is part of the final drop.
+   * - R7
+     - A full ring drops 1,000 requests in 247 reg_clk cycles. A counter on
+       reg_clk fed by the event FIFO or a toggle reads 80 to 247.
+     - serious
+     - Counters count on core_clk, saturate and are read through the register
+       handshake. Events are coalesced, and an event that finds the FIFO full
+       is dropped and counted.
+     - Bench run ``rings``: a full-ring burst of 1,000 requests with
+       ``evt_ready`` low for part of it, then a counter read of 1,000.
+   * - R8
+     - 3,112 macro input pins each need 50 ps of hold at every corner. At about
+       five buffers a pin that is some 15% of the cell area, against the 10%
+       limit.
+     - serious
+     - Macros are clocked about 40 ps ahead of their launch registers inside
+       the 80 ps skew budget. Hold repair may use delay cells.
+     - The hold-buffer script after the first clock tree and hold repair. Not
+       run yet.
+   * - R9
+     - A ring base needs address bits 63:5, which with size and enable is 76
+       bits in a 64-bit word, so a base at or above 2^52 cannot be set.
+     - serious
+     - Ring bases are 4 KiB aligned and sizes are powers of two, so the base
+       word is 58 bits and the pointer word 34.
+     - Bench run ``rings``: base bit 63 set and the largest ring, fw_addr
+       checked at the first descriptor and across the wrap.
+   * - R10
+     - Root gates at one point with a tree per branch put the map read
+       registers about 215 um from the root and the enable flops 10 um away,
+       so the far branches arrive 80 to 100 ps late.
+     - serious
+     - Every root-gated branch is built to one common insertion delay, with
+       short branches padded after their gates.
+     - The skew script and sign-off's clock items at SS and FF after the first
+       clock tree. Not run yet.
+   * - R11
+     - The locked ceiling of 92,000 cells lets a netlist three times the
+       estimate pass the size check.
+     - not taken
+     - The ceiling is twice the estimate because synthesis settings alone move
+       the count by half. The planned size is set with ``TRACK_BANKS`` and held
+       by our own count against 46,000 and 50,000.
+     - The first synthesis' cell count in the runs table and the README.
+   * - R12
+     - Group H owns tracker entry E and group G of another stream hashes to E.
+       Refusing G by marking or freeing E, as for an over-quota group, erases
+       H, so the guest's later response to H matches nothing and H's device
+       waits forever.
+     - serious
+     - On a tag mismatch the entry is never written. A non-last request is
+       dropped and a last one answered at once. G may open E once it is free.
+     - Bench run ``tracker``: a collision in which the live group later
+       completes normally and the other group gets one automatic response.
+   * - R13
+     - The tail advances at the ring stage, before the descriptor is written.
+       With fw_ready low, software reads tail 6, reads slot 5 from memory and
+       finds the previous lap's descriptor.
+     - serious
+     - A ring read counts descriptors up to its own place in the pipeline and
+       is acknowledged only once all of them have passed the fw\_ handshake.
+     - Bench run ``tailread``, which checks every acknowledged tail against the
+       bench's own record of fw\_ handshakes.
+   * - R14
+     - A last request dropped at a full ring leaves the in-flight window at
+       once. An early guest response then finds the group posted, closes it and
+       is sent, and the automatic response follows, so the device gets two
+       responses, one for a request never posted.
+     - serious
+     - A dropped last request stays in the window until its automatic close is
+       written. The early response is held, then dropped as unexpected.
+     - Bench run ``tracker``: a ring-full last request with an early guest
+       response, one automatic response only.
+   * - R15
+     - Requests of one group in one bank at full rate, dropped at a full ring,
+       leave no free bank cycle, so a response for another group in that bank
+       waits as long as the stream lasts, with every later response behind it.
+     - serious
+     - A response that has waited 8 cycles for its bank makes ingest hold back
+       one request, so no response waits more than 16 cycles for its bank.
+     - Bench run ``bank``: single-bank traffic with responses to that bank,
+       the largest wait reported and bounded.
