@@ -67,6 +67,8 @@ module prq_csr_core (
   logic         execute;
   logic         finish;
   logic [31:0]  counter_value;
+  logic         clear_q;
+  logic [3:0]   clear_select_q;
 
   logic         unused_data_bits;
 
@@ -168,13 +170,29 @@ module prq_csr_core (
   assign unused_data_bits = ^{data_q[23:18], data_q[7]};
 
   // counters
+  // The clear is registered to keep core_ready off the counters' adders. It
+  // lands on the edge after the access finishes, which the root gate still
+  // passes, and long before the acknowledge reaches reg_clk.
+  always_ff @(posedge gated_clk) begin
+    if (core_rst)
+      clear_q <= 1'b0;
+    else
+      clear_q <= execute && is_counter && write_q;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (execute)
+      clear_select_q <= offset_q[3:0];
+  end
+
   prq_csr_counters u_counters (
-    .clk       (gated_clk),
-    .rst       (core_rst),
-    .increment (increment_q),
-    .clear     (execute && is_counter && write_q),
-    .select    (offset_q[3:0]),
-    .value     (counter_value)
+    .clk          (gated_clk),
+    .rst          (core_rst),
+    .increment    (increment_q),
+    .clear        (clear_q),
+    .clear_select (clear_select_q),
+    .read_select  (offset_q[3:0]),
+    .value        (counter_value)
   );
 
   assign acknowledge_toggle = toggle_q;

@@ -3,7 +3,8 @@ module prq_csr_counters (
   input  logic        rst,
   input  logic [19:0] increment,
   input  logic        clear,
-  input  logic [3:0]  select,
+  input  logic [3:0]  clear_select,
+  input  logic [3:0]  read_select,
   output logic [31:0] value
 );
 
@@ -12,17 +13,38 @@ module prq_csr_counters (
   logic [9:0]       load;
 
   // saturating add
+  // The carry into the upper bits is a prefix AND of the count, built as a
+  // log-depth tree because the plain add ripples through 32 bits at the slow
+  // corner.
   always_comb begin
     for (int k = 0; k < 10; k++) begin
       logic        clear_this;
       logic [31:0] base;
-      logic [32:0] sum;
+      logic [2:0]  low;
+      logic [29:0] ones;
+      logic [29:0] prefix;
 
-      clear_this    = clear && (select == 4'(k));
-      base          = clear_this ? '0 : count_q[k];
-      sum           = {1'b0, base} + {31'd0, increment[2*k +: 2]};
-      count_next[k] = sum[32] ? '1 : sum[31:0];
-      load[k]       = clear_this || (increment[2*k +: 2] != 2'd0);
+      clear_this = clear && (clear_select == 4'(k));
+      base       = clear_this ? '0 : count_q[k];
+      low        = {1'b0, base[1:0]} + {1'b0, increment[2*k +: 2]};
+
+      ones = base[31:2];
+      for (int level = 0; level < 5; level++) begin
+        prefix = ones;
+        for (int j = 0; j < 30; j++) begin
+          if (((j >> level) & 1) == 1)
+            prefix[j] = ones[j] & ones[((j >> level) << level) - 1];
+        end
+        ones = prefix;
+      end
+
+      count_next[k][1:0] = low[1:0];
+      count_next[k][2]   = base[2] ^ low[2];
+      for (int j = 1; j < 30; j++)
+        count_next[k][j+2] = base[j+2] ^ (low[2] & ones[j-1]);
+      if (low[2] && ones[29])
+        count_next[k] = '1;
+      load[k] = clear_this || (increment[2*k +: 2] != 2'd0);
     end
   end
 
@@ -39,7 +61,7 @@ module prq_csr_counters (
   always_comb begin
     value = '0;
     for (int k = 0; k < 10; k++) begin
-      if (select == 4'(k))
+      if (read_select == 4'(k))
         value = count_q[k];
     end
   end

@@ -49,7 +49,11 @@ module prq_event_core (
   logic [4:0][127:0]           armed_q;
   logic [2:0]                  hit;
   logic [2:0]                  take;
-  logic [2:0]                  free_slots;
+  logic                        admit;
+  logic [3:1]                  room_q;
+  logic [2:0]                  count_base;
+  logic [2:0]                  count_next;
+  logic [1:0]                  tail_next;
   logic [1:0]                  drops;
   logic [1:0]                  drops_q;
 
@@ -59,7 +63,6 @@ module prq_event_core (
   logic [2:0]                  count_q;
   logic [3:0]                  queue_load;
   logic [3:0][RECORD_BITS-1:0] queue_word;
-  logic [1:0]                  taken;
   logic                        dequeue;
 
   logic [7:0][RECORD_BITS-1:0] fifo_q;
@@ -134,15 +137,14 @@ module prq_event_core (
   end
 
   // queue admission, in source order
-  assign free_slots = 3'd4 - count_q;
+  // The room flags are registered, so that an event's take follows its armed
+  // bit through a few gates only.
+  assign admit = !crossing_rst;
 
   always_comb begin
-    logic [2:0] used;
-    used = '0;
-    for (int k = 0; k < 3; k++) begin
-      take[k] = hit[k] && !crossing_rst && (used < free_slots);
-      used    = used + {2'd0, take[k]};
-    end
+    take[0] = hit[0] && admit && room_q[1];
+    take[1] = hit[1] && admit && (hit[0] ? room_q[2] : room_q[1]);
+    take[2] = hit[2] && admit && ((hit[0] && hit[1]) ? room_q[3] : (hit[0] || hit[1]) ? room_q[2] : room_q[1]);
   end
 
   assign drops = 2'({1'b0, hit[0] && !take[0]} + {1'b0, hit[1] && !take[1]} + {1'b0, hit[2] && !take[2]});
@@ -189,7 +191,6 @@ module prq_event_core (
     end
   end
 
-  assign taken   = 2'({1'b0, take[0]} + {1'b0, take[1]} + {1'b0, take[2]});
   assign dequeue = (count_q != 3'd0) && !full && !crossing_rst;
 
   always_ff @(posedge gated_clk) begin
@@ -199,14 +200,39 @@ module prq_event_core (
     end
   end
 
+  // Every pattern of hits maps to a known number of takes, so the new count
+  // and tail are picked by the hit bits from sums formed early in the cycle.
+  assign count_base = count_q - {2'd0, dequeue};
+
+  always_comb begin
+    logic [2:0] free;
+    logic [2:0] hits;
+    logic [2:0] takes;
+    free = 3'd4 - count_q;
+    count_next = count_base;
+    tail_next = tail_q;
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      hits  = 3'(pattern[0]) + 3'(pattern[1]) + 3'(pattern[2]);
+      takes = !admit ? 3'd0 : (hits < free) ? hits : free;
+      if (hit == 3'(pattern)) begin
+        count_next = count_base + takes;
+        tail_next  = tail_q + takes[1:0];
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (crossing_rst) begin
       head_q  <= '0;
       tail_q  <= '0;
       count_q <= '0;
+      room_q  <= '1;
     end else begin
-      tail_q  <= tail_q + taken;
-      count_q <= count_q + {1'b0, taken} - {2'd0, dequeue};
+      tail_q    <= tail_next;
+      count_q   <= count_next;
+      room_q[1] <= count_next <= 3'd3;
+      room_q[2] <= count_next <= 3'd2;
+      room_q[3] <= count_next <= 3'd1;
       if (dequeue)
         head_q <= head_q + 2'd1;
     end
