@@ -1,0 +1,1179 @@
+#!/usr/bin/env python3
+"""Build the stimulus and expected results of every bench run into tests/cases/."""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import prq_ref as ref  # noqa: E402
+from prq_ref import GuestResponse, PageRequest, Prq  # noqa: E402
+
+GENERATOR = "tests/gen_cases.py"
+
+# Triggers
+T_NONE, T_PR, T_FW, T_RP, T_CQ, T_CTL, T_EVT, T_RPN = range(8)
+
+# Control operations
+(OP_WRITE, OP_READ, OP_WAIT_ACCESS, OP_NOP, OP_QUIET, OP_READY, OP_RESET, OP_DROP_OPTIONAL,
+ OP_MARK, OP_FIGURES, OP_LATENCY, OP_BANK_REPORT, OP_END) = range(1, 14)
+
+# Read checks
+CHK_EXACT, CHK_EITHER, CHK_EVT_DIFF, CHK_TAIL, CHK_ACK_DEP, CHK_ACK_DEP_EITHER = range(6)
+
+# Marks
+MARK_WINDOW_START, MARK_WINDOW_END, MARK_EVENTS, MARK_GUEST_POSTS, MARK_IDLE_START, MARK_IDLE_END = range(6)
+
+# Links and ready modes
+FW, RP, EVT = range(3)
+LOW, HIGH, RANDOM, BURST = range(4)
+
+CORE_RESET, REG_RESET, BOTH_RESETS = 1, 2, 3
+NONE24 = 0xFFFFFF
+FULL_MASK = (1 << 64) - 1
+
+# Response bound for one bank: 16 cycles of waiting plus the response pipeline and the port registers
+BANK_BOUND = 16 + 12
+
+
+class Case:
+    """Stimulus threads, control steps and the model's expected results of one run."""
+
+    def __init__(self, name, summary, seed=1):
+        self.name = name
+        self.summary = summary
+        self.rng = random.Random(seed)
+        self.m = Prq()
+        self.pr = []        # flags, trigger, value, gap, data, repeat
+        self.cq = []
+        self.ctl = []
+        self.pr_count = 0
+        self.optional = False
+        self.fw_optional = set()
+        self.rp_optional = set()
+        self.evt_optional = set()
+        self.rp_bound = {}
+        self.live = {}      # tracker slot -> response that closes it
+        self.next_sync = False
+
+    # Stimulus
+
+    def request(self, pr, trigger=(T_NONE, 0), gap=0, sync=False):
+        index = self.pr_count
+        self.pr.append([int(sync or self.take_sync()), trigger[0], trigger[1], gap, pr.pack(), 0])
+        self.pr_count += 1
+        self.m.requests_seen = index
+        before = (len(self.m.fw), len(self.m.rp), len(self.m.events))
+        outcome = self.m.request(pr)
+        self.note_optional(before)
+        return index, outcome
+
+    def burst(self, pr, count, trigger=(T_NONE, 0), gap=0):
+        """count requests that differ only in page address, one line of the request file."""
+        first = self.pr_count
+        self.pr.append([int(self.take_sync()), trigger[0], trigger[1], gap, pr.pack(), count - 1])
+        outcomes = []
+        for n in range(count):
+            self.m.requests_seen = first + n
+            before = (len(self.m.fw), len(self.m.rp), len(self.m.events))
+            step = PageRequest(pr.stream, pr.pasid, pr.page + n, pr.group, pr.last, pr.flags, pr.pasid_present)
+            outcomes.append(self.m.request(step))
+            self.note_optional(before)
+        self.pr_count += count
+        return first, outcomes
+
+    def response(self, cq, trigger=(T_NONE, 0), gap=0, sync=False):
+        index = len(self.cq)
+        self.cq.append([int(sync or self.take_sync()), trigger[0], trigger[1], gap, cq.pack()])
+        self.m.responses_seen = index
+        before = (len(self.m.fw), len(self.m.rp), len(self.m.events))
+        result = self.m.response(cq)
+        self.note_optional(before)
+        return index, result
+
+    def note_optional(self, before):
+        if self.optional:
+            self.fw_optional.update(range(before[0], len(self.m.fw)))
+            self.rp_optional.update(range(before[1], len(self.m.rp)))
+            self.evt_optional.update(range(before[2], len(self.m.events)))
+
+    def take_sync(self):
+        sync, self.next_sync = self.next_sync, False
+        return sync
+
+    # Control steps
+
+    def step(self, op, a=0, b=0, c=0, trigger=(T_NONE, 0), gap=0):
+        self.ctl.append((op, trigger[0], trigger[1], gap, a, b, c))
+        return len(self.ctl) - 1
+
+    def after_step(self, index):
+        return (T_CTL, index + 1)
+
+    def write(self, address, value, trigger=(T_NONE, 0), gap=0, nonblocking=False, model=True):
+        if model:
+            before = (len(self.m.fw), len(self.m.rp), len(self.m.events))
+            self.m.reg_write(address, value)
+            self.note_optional(before)
+        return self.step(OP_WRITE, address, value, int(nonblocking), trigger, gap)
+
+    def read(self, address, expected=None, mask=0xFFFF_FFFF, trigger=(T_NONE, 0), gap=0, check=CHK_EXACT,
+             other=None, guest=0, p1=0, p2=0):
+        if expected is None:
+            expected = self.m.reg_read(address)
+        if other is None:
+            other = mask
+        c = check << 56 | guest << 48 | (p1 & NONE24) << 24 | (p2 & NONE24)
+        return self.step(OP_READ, address, (other & 0xFFFF_FFFF) << 32 | expected, c, trigger, gap)
+
+    def wdata(self, operand, trigger=(T_NONE, 0), words=4):
+        first = None
+        for i in range(words):
+            word = (operand >> (32 * i)) & 0xFFFF_FFFF
+            if self.m.wdata[i] != word:
+                index = self.write(ref.REG_WDATA + 4 * i, word, trigger if first is None else (T_NONE, 0))
+                first = index if first is None else first
+        return first
+
+    def table(self, command, operand=None, trigger=(T_NONE, 0), gap=0, nonblocking=False, model=True):
+        if operand is not None:
+            first = self.wdata(operand, trigger)
+            if first is not None:
+                trigger, gap = (T_NONE, 0), 0
+        return self.write(ref.REG_TABLE_CMD, command, trigger, gap, nonblocking, model)
+
+    def reverse_map(self, stream, pasid, guest, device, guest_pasid, way=0, valid=True, trigger=(T_NONE, 0)):
+        index = ref.map_index(ref.reverse_key(stream, pasid), way)
+        held = self.m.reverse[way][index]
+        assert not held & 1 or ref.bits(held, 36, 1) == ref.reverse_key(stream, pasid), "reverse entry in use"
+        entry = ref.reverse_entry(stream, pasid, guest, device, guest_pasid, valid)
+        return self.table(ref.table_command(ref.OP_REV_WRITE, index, way), entry, trigger)
+
+    def forward_map(self, guest, device, guest_pasid, stream, pasid, way=0, valid=True, trigger=(T_NONE, 0)):
+        index = ref.map_index(ref.forward_key(guest, device, guest_pasid), way)
+        held = self.m.forward[way][index]
+        key = ref.forward_key(guest, device, guest_pasid)
+        assert not held & 1 or ref.bits(held, 43, 1) == key, "forward entry in use"
+        entry = ref.forward_entry(guest, device, guest_pasid, stream, pasid, valid)
+        return self.table(ref.table_command(ref.OP_FWD_WRITE, index, way), entry, trigger)
+
+    def ring(self, guest, base, log2, enable=True, trigger=(T_NONE, 0)):
+        return self.table(ref.table_command(ref.OP_RING_BASE, guest=guest), ref.ring_word(base, log2, enable), trigger)
+
+    def head(self, guest, head, trigger=(T_NONE, 0), gap=0):
+        return self.table(ref.table_command(ref.OP_RING_HEAD, guest=guest), head, trigger, gap)
+
+    def read_table(self, command, trigger=(T_NONE, 0), words=4, masks=None):
+        first = self.table(command, trigger=trigger)
+        for i in range(words):
+            self.read(ref.REG_RDATA + 4 * i, mask=0xFFFF_FFFF if masks is None else masks[i])
+        return first
+
+    def check_ring(self, guest, trigger=(T_NONE, 0)):
+        return self.read_table(ref.table_command(ref.OP_RING_READ, guest=guest), trigger)
+
+    def check_counters(self, names=None, trigger=(T_NONE, 0)):
+        first = None
+        for name in names or ref.COUNTERS:
+            index = self.read(ref.counter_address(name), trigger=trigger if first is None else (T_NONE, 0))
+            first = index if first is None else first
+        return first
+
+    def clear_counters(self, names=None):
+        for name in names or ref.COUNTERS:
+            self.write(ref.counter_address(name), 0)
+
+    def rearm(self, cause=None, guest=0, trigger=(T_NONE, 0)):
+        value = 1 << 31 if cause is None else (cause << 8 | guest)
+        return self.write(ref.REG_EVT_REARM, value, trigger)
+
+    def quiet(self, idle=30, trigger=(T_NONE, 0)):
+        a = len(self.cq) << 32 | self.pr_count
+        b = len(self.m.rp) << 32 | len(self.m.fw)
+        c = idle << 32 | len(self.m.events)
+        return self.step(OP_QUIET, a, b, c, trigger)
+
+    def nop(self, cycles, trigger=(T_NONE, 0)):
+        return self.step(OP_NOP, trigger=trigger, gap=cycles)
+
+    def ready(self, link, mode, probability=128, low=(20, 80), high=1, seed=0, trigger=(T_NONE, 0), gap=0):
+        if mode == RANDOM:
+            c = seed << 40 | probability
+        else:
+            c = seed << 40 | high << 32 | low[1] << 16 | low[0]
+        return self.step(OP_READY, link, mode, c, trigger, gap)
+
+    def reset(self, which, duration_ns=20, abort=True, delay_ps=0, trigger=(T_NONE, 0), gap=0):
+        if which & CORE_RESET:
+            self.m.core_reset()
+        if which & REG_RESET:
+            self.m.reg_reset()
+        return self.step(OP_RESET, which, int(duration_ns * 1000), delay_ps << 32 | int(abort), trigger, gap)
+
+    def mark(self, which, trigger=(T_NONE, 0), gap=0):
+        return self.step(OP_MARK, which, trigger=trigger, gap=gap)
+
+    def end(self):
+        self.quiet(100)
+        self.step(OP_END)
+
+    # Helpers for groups and slots
+
+    def slot_trigger(self, stream, group):
+        """Trigger that holds a request back until the tracker slot's previous group has been answered."""
+        response = self.live.get(ref.tracker_slot(stream, group))
+        return (T_RP, response) if response is not None else (T_NONE, 0)
+
+    def group(self, context, group, size, trigger=(T_NONE, 0), gap=0, answer=True, answer_gap=0, code=0,
+              flags=None, first_page=None):
+        """Requests of one group, and the guest's answer after its last descriptor."""
+        stream, pasid, guest, device, guest_pasid = context
+        if trigger == (T_NONE, 0):
+            trigger = self.slot_trigger(stream, group)
+        outcomes = []
+        for n in range(size):
+            page = first_page + n if first_page is not None else self.rng.getrandbits(52)
+            pr = PageRequest(stream, pasid, page, group, n == size - 1,
+                             self.rng.getrandbits(4) if flags is None else flags, self.rng.random() < 0.8)
+            _, outcome = self.request(pr, trigger if n == 0 else (T_NONE, 0), gap if n == 0 else 0)
+            outcomes.append(outcome)
+        last = outcomes[-1]
+        if answer and last.descriptor is not None:
+            index, result = self.response(GuestResponse(guest, device, guest_pasid, group, code),
+                                          (T_FW, last.descriptor.number + 1), answer_gap)
+            if result == "sent":
+                self.live[ref.tracker_slot(stream, group)] = len(self.m.rp) - 1
+        return outcomes
+
+    # Output files
+
+    def write_files(self, folder):
+        head = f"// {GENERATOR}: {self.name}, {self.summary}\n"
+        lines = []
+        for flags, kind, value, gap, data, repeat in self.compress_requests():
+            lines.append(f"{flags:02x}{kind:02x}{value:06x}{gap:06x}{repeat:08x}{data:032x}")
+        lines.append("ff" + "0" * 54)
+        write(folder / f"{self.name}_pr.hex", head, lines)
+
+        lines = [f"{flags:02x}{kind:02x}{value:06x}{gap:06x}{0:08x}{data:024x}"
+                 for flags, kind, value, gap, data in self.cq]
+        lines.append("ff" + "0" * 46)
+        write(folder / f"{self.name}_cq.hex", head, lines)
+
+        lines = []
+        for base, flags, guest, log2, request, count, address, data in self.compress_descriptors():
+            lines.append(f"{base:016x}{flags:02x}{guest:02x}{log2:02x}{request:05x}{count:05x}{address:016x}{data:064x}")
+        lines.append("0" * 16 + "ff" + "0" * 94)
+        write(folder / f"{self.name}_fw.hex", head, lines)
+
+        lines = []
+        for response in self.m.rp:
+            flags = int(response.number in self.rp_optional)
+            after = NONE24 if response.after_descriptor is None else response.after_descriptor
+            cq = NONE24 if response.cq is None else response.cq
+            bound = self.rp_bound.get(response.number, 0)
+            lines.append(f"{flags:02x}{after:06x}{cq:06x}{bound:02x}{response.word:016x}")
+        lines.append("ff" + "0" * 30)
+        write(folder / f"{self.name}_rp.hex", head, lines)
+
+        lines = []
+        for event in self.m.events:
+            flags = int(event.number in self.evt_optional)
+            lines.append(f"{flags:02x}{0:014x}{event.mask:016x}{event.word:016x}")
+        lines.append("ff" + "0" * 46)
+        write(folder / f"{self.name}_evt.hex", head, lines)
+
+        lines = [f"{op:02x}{kind:02x}{value:06x}{gap:06x}{a:016x}{b:016x}{c:016x}"
+                 for op, kind, value, gap, a, b, c in self.ctl]
+        lines.append("ff" + "0" * 62)
+        write(folder / f"{self.name}_ctl.hex", head, lines)
+
+    def compress_requests(self):
+        merged = []
+        for flags, kind, value, gap, data, repeat in self.pr:
+            if merged and not flags and kind == T_NONE:
+                last = merged[-1]
+                expected = (last[4] + ((last[5] + 1) << 36)) if bits52_ok(last[4], last[5] + 1) else None
+                if expected == data and last[3] == gap:
+                    last[5] += repeat + 1
+                    continue
+            merged.append([flags, kind, value, gap, data, repeat])
+        return merged
+
+    def compress_descriptors(self):
+        runs = []
+        for descriptor in self.m.fw:
+            optional = descriptor.number in self.fw_optional
+            if runs:
+                run = runs[-1]
+                first = run["first"]
+                if (run["optional"] == optional and not descriptor.last and not first.last
+                        and descriptor.guest == first.guest and descriptor.ring_base == first.ring_base
+                        and descriptor.ring_log2 == first.ring_log2
+                        and descriptor.request == first.request + run["count"]
+                        and expand(first, run["count"]) == (descriptor.address, descriptor.data)):
+                    run["count"] += 1
+                    continue
+            runs.append({"first": descriptor, "count": 1, "optional": optional})
+        for run in runs:
+            first = run["first"]
+            flags = int(run["optional"]) | (2 if run["count"] > 1 else 0)
+            yield (first.ring_base if run["count"] > 1 else 0, flags, first.guest,
+                   first.ring_log2 if run["count"] > 1 else 0, first.request & 0xFFFFF,
+                   run["count"] if run["count"] > 1 else 0, first.address, first.data)
+
+
+def bits52_ok(data, step):
+    page = (data >> 36) & ((1 << 52) - 1)
+    return page + step < (1 << 52)
+
+
+def expand(first, sub):
+    """Descriptor sub of a run that starts at first, as the bench expands it."""
+    base, log2 = first.ring_base, first.ring_log2
+    slot = ((first.address - base) & ref.MASK64) >> 5
+    slot += sub
+    address = (base + ((slot % (1 << log2)) << 5)) & ref.MASK64
+    data = first.data
+    phase = ref.bits(data, 59, 59) ^ ((slot >> log2) & 1)
+    count = min(ref.bits(data, 58, 51) + sub, 255)
+    page = (ref.bits(data, 115, 64) + sub) & ((1 << 52) - 1)
+    data &= ~((1 << 60) - (1 << 51)) & ~(((1 << 52) - 1) << 64)
+    data |= count << 51 | phase << 59 | page << 64
+    return address, data
+
+
+def write(path, head, lines):
+    path.write_text(head + "\n".join(lines) + "\n")
+
+
+# Shared set-up
+
+def contexts(case, count, guests, stream_base=0x100, device_base=0x2000):
+    """Stream, PASID and guest tuples, mapped in both directions."""
+    result = []
+    for n in range(count):
+        stream = (stream_base + 0x111 * n) & 0xFFFF
+        pasid = (0x1000 + 0x3579 * n) & 0xFFFFF
+        guest = guests[n % len(guests)]
+        device = (device_base + 0x101 * n) & 0xFFFF
+        guest_pasid = (0x40 + 0x2468 * n) & 0xFFFFF
+        result.append((stream, pasid, guest, device, guest_pasid))
+    return result
+
+
+def program(case, contexts_list, rings):
+    """Maps for every context, then each guest's ring."""
+    for stream, pasid, guest, device, guest_pasid in contexts_list:
+        way = free_way(case.m.reverse, ref.reverse_key(stream, pasid), 36)
+        case.reverse_map(stream, pasid, guest, device, guest_pasid, way)
+        way = free_way(case.m.forward, ref.forward_key(guest, device, guest_pasid), 43)
+        case.forward_map(guest, device, guest_pasid, stream, pasid, way)
+    for guest, (base, log2, enable) in rings.items():
+        case.ring(guest, base, log2, enable)
+
+
+def free_way(table, key, key_bits=None):
+    key_bits = key_bits or (36 if key < (1 << 36) else 43)
+    for way in range(4):
+        entry = table[way][ref.map_index(key, way)]
+        if entry & 1 and ref.bits(entry, key_bits, 1) == key:
+            return way
+    for way in range(4):
+        if not table[way][ref.map_index(key, way)] & 1:
+            return way
+    raise ValueError("no free way")
+
+
+def begin(case, reset_ns=50):
+    case.reset(BOTH_RESETS, reset_ns, abort=False)
+    for link in (FW, RP, EVT):
+        case.ready(link, HIGH)
+
+
+class Groups:
+    """Group indices with tracker slots that no live group holds."""
+
+    def __init__(self, case, bank=None):
+        self.case = case
+        self.bank = bank
+        self.recent = []
+
+    def pick(self, stream, avoid=(), bank=None):
+        bank = self.bank if bank is None else bank
+        for _ in range(10000):
+            group = self.case.rng.randrange(512)
+            slot = ref.tracker_slot(stream, group)
+            if bank is not None and slot % 8 != bank:
+                continue
+            if slot in self.recent or slot in avoid:
+                continue
+            self.recent.append(slot)
+            if len(self.recent) > 600:
+                self.recent.pop(0)
+            return group
+        raise RuntimeError("no free group index")
+
+
+# Cases
+
+def case_workload():
+    case = Case("workload", "sustained traffic, measured window and idle stretch", seed=11)
+    begin(case)
+    ctx = contexts(case, 8, [1, 2, 3, 4])
+    rings = {1: (0x0000_0010_0000_0000, 12, True), 2: (0x8000_0000_4000_0000, 12, True),
+             3: (0x0000_7FFF_FF00_0000, 12, True), 4: (0x1234_5678_9000_0000, 12, True)}
+    program(case, ctx, rings)
+    case.quiet()
+    groups = Groups(case)
+    total = 4200
+    window = (300, total - 300)
+    consumed = {g: 0 for g in rings}
+    open_groups = []
+    # mean group size 1.95, so responses come at about half the request rate
+    sizes = [1] * 40 + [2] * 35 + [3] * 15 + [4] * 10
+    while case.pr_count < total:
+        if case.pr_count == window[0]:
+            case.mark(MARK_WINDOW_START, trigger=(T_PR, window[0]))
+        if case.pr_count == window[1]:
+            case.mark(MARK_WINDOW_END, trigger=(T_PR, window[1]))
+        while len(open_groups) < 6:
+            context = case.rng.choice(ctx)
+            group = groups.pick(context[0])
+            open_groups.append([context, group, case.rng.choice(sizes), 0, case.slot_trigger(context[0], group)])
+        entry = case.rng.choice(open_groups)
+        context, group, size, sent, trigger = entry
+        stream, pasid, guest, device, guest_pasid = context
+        pr = PageRequest(stream, pasid, case.rng.getrandbits(52), group, sent + 1 == size,
+                         case.rng.getrandbits(4), case.rng.random() < 0.8)
+        _, outcome = case.request(pr, trigger if sent == 0 else (T_NONE, 0))
+        entry[3] += 1
+        assert outcome.kind == "posted", outcome.kind
+        descriptor = outcome.descriptor
+        consumed[guest] += 1
+        if consumed[guest] % 700 == 0:
+            case.head(guest, consumed[guest] % (2 << 12), trigger=(T_FW, descriptor.number + 1))
+        if entry[3] == size:
+            open_groups.remove(entry)
+            _, result = case.response(GuestResponse(guest, device, guest_pasid, group, case.rng.randrange(16)),
+                                      (T_FW, descriptor.number + 1))
+            assert result == "sent"
+            case.live[ref.tracker_slot(stream, group)] = len(case.m.rp) - 1
+    case.step(OP_FIGURES, trigger=(T_PR, total))
+    case.quiet(50)
+    case.check_counters()
+    for guest in rings:
+        case.check_ring(guest)
+    case.quiet(50)
+    case.mark(MARK_IDLE_START)
+    case.nop(2000)
+    case.mark(MARK_IDLE_END)
+    case.end()
+    return case
+
+
+def case_latency():
+    case = Case("latency", "single requests and responses after idle gaps", seed=12)
+    begin(case)
+    ctx = contexts(case, 4, [1, 2])
+    program(case, ctx, {1: (0x40_0000, 8, True), 2: (0x8000_0000_0080_0000, 8, True)})
+    case.quiet()
+    groups = Groups(case)
+    gaps = [2, 3, 4, 5, 7, 10, 13, 17, 25, 33, 50, 64, 80, 100]
+    for n in range(56):
+        context = ctx[n % len(ctx)]
+        gap = gaps[n % len(gaps)] if n % 3 else case.rng.randrange(2, 101)
+        case.group(context, groups.pick(context[0]), 1, gap=gap, answer_gap=case.rng.randrange(2, 101))
+    case.quiet(120)
+    # groups sent back to back after a long gap
+    for n in range(6):
+        context = ctx[n % len(ctx)]
+        case.group(context, groups.pick(context[0]), 1 + n % 4, gap=100 if n == 0 else 0,
+                   answer_gap=case.rng.randrange(2, 101))
+    case.quiet(120)
+    case.step(OP_LATENCY)
+    case.check_counters()
+    case.end()
+    return case
+
+
+def case_ready():
+    case = Case("ready", "random and bursty readiness on every link", seed=13)
+    begin(case)
+    ctx = contexts(case, 6, [1, 2, 3])
+    rings = {1: (0x10_0000, 10, True), 2: (0x8000_0000_0020_0000, 10, True), 3: (0x30_0000, 10, True)}
+    program(case, ctx, rings)
+    case.quiet()
+    groups = Groups(case)
+    consumed = {g: 0 for g in rings}
+
+    def traffic(count, max_gap, batch=1):
+        pending = []
+        for _ in range(count):
+            context = case.rng.choice(ctx)
+            stream, pasid, guest, device, guest_pasid = context
+            group = groups.pick(stream)
+            size = case.rng.randint(1, 4)
+            outcomes = case.group(context, group, size, gap=case.rng.randint(0, max_gap), answer=False)
+            last = outcomes[-1].descriptor
+            consumed[guest] += size
+            pending.append((context, group, last))
+            if len(pending) == batch:
+                trigger = (T_FW, max(item[2].number for item in pending) + 1)
+                for n, (answered, answered_group, _) in enumerate(pending):
+                    _, result = case.response(GuestResponse(answered[2], answered[3], answered[4], answered_group,
+                                                            case.rng.randrange(16)),
+                                              trigger if n == 0 else (T_NONE, 0))
+                    assert result == "sent"
+                    case.live[ref.tracker_slot(answered[0], answered_group)] = len(case.m.rp) - 1
+                pending = []
+            if consumed[guest] > 400:
+                case.head(guest, case.m.rings[guest].tail, trigger=(T_FW, last.number + 1))
+                consumed[guest] = 0
+
+    # long lows with single-cycle highs
+    case.ready(FW, BURST, low=(20, 80), high=1, seed=101)
+    case.ready(RP, BURST, low=(20, 80), high=1, seed=102)
+    case.ready(EVT, BURST, low=(5, 30), high=1, seed=103)
+    traffic(60, 2)
+    case.quiet(20)
+    # random readiness everywhere
+    case.ready(FW, RANDOM, probability=128, seed=104)
+    case.ready(RP, RANDOM, probability=90, seed=105)
+    case.ready(EVT, RANDOM, probability=60, seed=106)
+    traffic(220, 3)
+    case.quiet(20)
+    # guest responses in bursts of eight against rp_ready stalls of 1 to 10 cycles
+    case.ready(FW, HIGH)
+    case.ready(EVT, HIGH)
+    case.ready(RP, BURST, low=(1, 10), high=4, seed=107)
+    traffic(200, 0, batch=8)
+    case.quiet(20)
+    case.ready(RP, BURST, low=(1, 10), high=1, seed=108)
+    traffic(120, 0, batch=8)
+    case.quiet(20)
+    case.ready(RP, HIGH)
+    case.check_counters()
+    case.end()
+    return case
+
+
+def case_rings():
+    case = Case("rings", "full, disabled, bit-63 and largest rings, phase bit and a full-ring burst", seed=14)
+    begin(case)
+    ctx = contexts(case, 6, [1, 2, 3, 4, 5, 6])
+    program(case, ctx, {1: (0x1_0000, 2, True), 2: (0x2_0000, 1, True), 3: (0x3_0000, 6, False),
+                        4: (0x4_0000, 0, True), 5: (0x8000_0003_FFFF_F000, 16, True),
+                        6: (0x6_0000, 3, True)})
+    case.quiet()
+    groups = Groups(case)
+    c1, c2, c3, c4, c5, c6 = ctx
+
+    # a ring of four: non-last requests past the fourth are dropped, the last gets reason 1
+    case.group(c1, groups.pick(c1[0]), 7, answer=False)
+    case.quiet()
+    case.check_counters(["ring_full", "auto", "posted"])
+    case.check_ring(1)
+    # the guest consumes and writes its head, the next pass carries phase 0
+    case.head(1, 4)
+    case.group(c1, groups.pick(c1[0]), 3, trigger=(T_CTL, len(case.ctl)))
+    case.quiet()
+    case.check_ring(1)
+
+    # a ring of two through three passes, phase 1, 0, 1
+    for _ in range(3):
+        case.group(c2, groups.pick(c2[0]), 2, trigger=(T_CTL, len(case.ctl)))
+        case.quiet()
+        case.head(2, case.m.rings[2].tail)
+    case.check_ring(2)
+
+    # a disabled ring drops every request
+    case.group(c3, groups.pick(c3[0]), 3, answer=False)
+    case.quiet()
+    # a ring of one descriptor
+    case.group(c4, groups.pick(c4[0]), 2, answer=False)
+    case.quiet()
+    case.head(4, 1)
+    case.group(c4, groups.pick(c4[0]), 1, trigger=(T_CTL, len(case.ctl)))
+    case.quiet()
+    case.check_ring(4)
+    # a size field above 16 acts as 16 and reads back as written
+    case.ring(6, 0x6_0000, 21, True)
+    case.group(c6, groups.pick(c6[0]), 3, trigger=(T_CTL, len(case.ctl)))
+    case.quiet()
+    case.check_ring(6)
+
+    # full-ring burst of 1,000 with evt_ready low for half of it
+    case.clear_counters(["ring_full", "requests"])
+    case.rearm()
+    case.quiet()
+    case.ready(EVT, LOW)
+    group = groups.pick(c3[0])
+    start = case.pr_count
+    case.burst(PageRequest(c3[0], c3[1], 0x1000, group, False, 5, True), 999, trigger=(T_CTL, len(case.ctl)))
+    case.request(PageRequest(c3[0], c3[1], 0x2000, group, True, 5, True))
+    case.ready(EVT, HIGH, trigger=(T_PR, start + 500))
+    case.quiet()
+    case.read(ref.counter_address("ring_full"), 1000)
+    case.read(ref.counter_address("requests"), 1000)
+
+    # bit 63 and the largest ring: first descriptor, carry into bit 34, and the wrap
+    case.clear_counters()
+    group = groups.pick(c5[0])
+    first = len(case.m.fw)
+    case.burst(PageRequest(c5[0], c5[1], 0x5_0000, group, False, 9, True), 40000, trigger=(T_CTL, len(case.ctl)))
+    head_step = case.head(5, 32768, trigger=(T_FW, first + 32768))
+    case.burst(PageRequest(c5[0], c5[1], 0x5_0000 + 40000, group, False, 9, True), 25600,
+               trigger=(T_CTL, head_step + 1))
+    _, outcome = case.request(PageRequest(c5[0], c5[1], 0x5_0000 + 65600, group, True, 9, True))
+    assert outcome.descriptor.address == 0x8000_0003_FFFF_F000 + 32 * 64
+    _, result = case.response(GuestResponse(c5[2], c5[3], c5[4], group, 3), (T_FW, outcome.descriptor.number + 1))
+    assert result == "sent"
+    case.quiet()
+    case.check_ring(5)
+    case.read(ref.counter_address("posted"), 65601)
+    case.end()
+    return case
+
+
+def fold(stream):
+    return (stream & 0x3FF) ^ ((stream >> 10) & 0x3F)
+
+
+def mapped_way(case, context):
+    key = ref.reverse_key(context[0], context[1])
+    for way in range(4):
+        entry = case.m.reverse[way][ref.map_index(key, way)]
+        if entry & 1 and ref.bits(entry, 36, 1) == key:
+            return way
+    raise ValueError("context not mapped")
+
+
+def case_tracker():
+    case = Case("tracker", "unmapped requests, collisions, unexpected, duplicate and early responses", seed=15)
+    begin(case)
+    ctx = contexts(case, 6, [1, 2, 3])
+    program(case, ctx, {1: (0x10_0000, 8, True), 2: (0x20_0000, 10, True), 3: (0x30_0000, 2, False)})
+    case.quiet()
+    groups = Groups(case)
+    c1, c2, c3, c4, c5, c6 = ctx
+
+    # unmapped requests
+    case.request(PageRequest(0x7777, 0x123, 1, 5, False))
+    case.request(PageRequest(0x7777, 0x123, 2, 5, True))
+    case.request(PageRequest(0x7778, 0x124, 3, 6, True))
+    case.quiet()
+    case.check_counters(["unmapped", "auto"])
+
+    # an unmapped last request frees the entry that holds its group
+    group = groups.pick(c1[0])
+    case.request(PageRequest(c1[0], c1[1], 0x11, group, False))
+    case.quiet()
+    way = mapped_way(case, c1)
+    case.reverse_map(*c1, way=way, valid=False)
+    case.request(PageRequest(c1[0], c1[1], 0x12, group, True), trigger=(T_CTL, len(case.ctl)))
+    case.response(GuestResponse(c1[2], c1[3], c1[4], group, 2), trigger=(T_PR, case.pr_count), gap=20)
+    case.quiet()
+    case.reverse_map(*c1, way=way)
+    case.quiet()
+
+    # collision: the live group keeps the entry, the other group is refused
+    live, other = c1, c4
+    assert fold(live[0]) >> 9 == fold(other[0]) >> 9
+    live_group = groups.pick(live[0])
+    other_group = ref.tracker_slot(live[0], live_group) ^ fold(other[0])
+    case.request(PageRequest(live[0], live[1], 0x20, live_group, False))
+    case.request(PageRequest(live[0], live[1], 0x21, live_group, False))
+    case.request(PageRequest(other[0], other[1], 0x22, other_group, False))
+    case.request(PageRequest(other[0], other[1], 0x23, other_group, True))
+    _, outcome = case.request(PageRequest(live[0], live[1], 0x24, live_group, True))
+    case.response(GuestResponse(live[2], live[3], live[4], live_group, 7), (T_FW, outcome.descriptor.number + 1))
+    answered = len(case.m.rp) - 1
+    # the refused group opens the entry once it is free
+    case.group(other, other_group, 3, trigger=(T_RP, answered))
+    case.quiet()
+    case.check_counters(["refused", "auto", "responses"])
+
+    # guest responses to a free entry, an open group, the wrong guest and no forward map entry
+    case.response(GuestResponse(c5[2], c5[3], c5[4], groups.pick(c5[0]), 1))
+    group = groups.pick(c5[0])
+    _, outcome = case.request(PageRequest(c5[0], c5[1], 0x30, group, False))
+    case.response(GuestResponse(c5[2], c5[3], c5[4], group, 1), (T_FW, outcome.descriptor.number + 1))
+    case.quiet()
+    wrong = (3, 0x5151, 0x777)
+    case.forward_map(wrong[0], wrong[1], wrong[2], c5[0], c5[1],
+                     way=free_way(case.m.forward, ref.forward_key(*wrong), 43))
+    _, outcome = case.request(PageRequest(c5[0], c5[1], 0x31, group, True), trigger=(T_CTL, len(case.ctl)))
+    case.response(GuestResponse(wrong[0], wrong[1], wrong[2], group, 4), (T_FW, outcome.descriptor.number + 1))
+    case.response(GuestResponse(c5[2], c5[3], c5[4], group, 5))
+    first_answer = len(case.m.rp) - 1
+    case.response(GuestResponse(4, 0x4444, 0x444, group, 6))
+    # a duplicate of the answer just sent
+    case.response(GuestResponse(c5[2], c5[3], c5[4], group, 5), (T_RP, first_answer), gap=5)
+    case.quiet()
+    case.check_counters(["unexpected", "unmapped_resp", "responses"])
+
+    # early guest responses meet their last requests in flight and wait in the hold queue
+    ready_step = case.ready(FW, LOW)
+    case.m.auto_post = False
+    held = []
+    for context in (c1, c2, c4):
+        group = groups.pick(context[0])
+        _, outcome = case.request(PageRequest(context[0], context[1], 0x40, group, True),
+                                  trigger=(T_CTL, ready_step + 1))
+        held.append((context, group, outcome.descriptor))
+    trigger = (T_PR, case.pr_count)
+    for context, group, _ in held:
+        case.response(GuestResponse(context[2], context[3], context[4], group, 9), trigger, gap=20)
+        trigger = (T_NONE, 0)
+    case.ready(FW, HIGH, trigger=(T_CQ, len(case.cq) - 1), gap=60)
+    for _, _, descriptor in held:
+        case.m.post(descriptor.number)
+    case.m.auto_post = True
+    case.quiet()
+
+    # a last request dropped at a full ring, an early guest response, and its bank kept busy
+    group = groups.pick(c3[0])
+    bank = ref.tracker_slot(c3[0], group) % 8
+    index, _ = case.request(PageRequest(c3[0], c3[1], 0x50, group, True))
+    for n in range(12):
+        case.request(PageRequest(c6[0], c6[1], 0x51 + n, groups.pick(c6[0], bank=bank), False))
+    case.response(GuestResponse(c3[2], c3[3], c3[4], group, 3), (T_PR, index + 1), gap=1)
+    case.quiet()
+    case.check_counters(["ring_full", "unexpected", "auto", "responses"])
+
+    # the lowest matching way wins and an invalid entry never matches
+    stream, pasid = 0x0BAD, 0x5EED
+    case.reverse_map(stream, pasid, 2, 0x600D, 0x77, way=2)
+    case.reverse_map(stream, pasid, 1, 0x600E, 0x78, way=1)
+    case.reverse_map(stream, pasid, 3, 0x600F, 0x79, way=0, valid=False)
+    case.forward_map(1, 0x600E, 0x78, stream, pasid, way=3)
+    case.group((stream, pasid, 1, 0x600E, 0x78), groups.pick(stream), 2, trigger=(T_CTL, len(case.ctl)))
+    case.quiet()
+
+    # the request count saturates at 255
+    group = groups.pick(c2[0])
+    case.burst(PageRequest(c2[0], c2[1], 0x9000, group, False, 3, True), 259)
+    _, outcome = case.request(PageRequest(c2[0], c2[1], 0xA000, group, True, 3, True))
+    assert ref.bits(outcome.descriptor.data, 58, 51) == 255
+    case.response(GuestResponse(c2[2], c2[3], c2[4], group, 0), (T_FW, outcome.descriptor.number + 1))
+    case.quiet()
+    case.check_counters()
+    case.end()
+    return case
+
+
+def case_bank():
+    case = Case("bank", "responses for one bank under full-rate requests to that bank", seed=16)
+    begin(case)
+    ctx = contexts(case, 4, [1, 2])
+    program(case, ctx, {1: (0x10_0000, 8, True), 2: (0x20_0000, 4, False)})
+    case.quiet()
+    bank = 5
+    answered, flood = ctx[0], ctx[1]
+    waiting = [g for g in range(512) if ref.tracker_slot(answered[0], g) % 8 == bank][:12]
+    taken = {ref.tracker_slot(answered[0], g) for g in waiting}
+    flood_groups = [g for g in range(512) if ref.tracker_slot(flood[0], g) % 8 == bank
+                    and ref.tracker_slot(flood[0], g) not in taken][:6]
+    for group in waiting:
+        case.group(answered, group, 2, answer=False)
+    case.quiet()
+    start = case.pr_count
+    for n in range(100):
+        for group in flood_groups:
+            case.request(PageRequest(flood[0], flood[1], n, group, False, 1, True))
+    for n, group in enumerate(waiting):
+        _, result = case.response(GuestResponse(answered[2], answered[3], answered[4], group, n % 16),
+                                  (T_PR, start + 30 + 40 * n))
+        assert result == "sent"
+        case.rp_bound[len(case.m.rp) - 1] = BANK_BOUND
+    case.quiet()
+    case.step(OP_BANK_REPORT)
+    case.check_counters()
+    case.end()
+    return case
+
+
+def case_tailread():
+    case = Case("tailread", "ring tails read while descriptors wait on fw_", seed=17)
+    begin(case)
+    ctx = contexts(case, 4, [1, 2])
+    program(case, ctx, {1: (0x10_0000, 9, True), 2: (0x8000_0000_0020_0000, 9, True)})
+    case.quiet()
+    groups = Groups(case)
+    c1 = ctx[0]
+
+    # fw_ready low: the read waits for every descriptor below its tail
+    case.ready(FW, LOW)
+    mark = case.mark(MARK_GUEST_POSTS)
+    while case.m.rings[1].tail < 20:
+        case.group(c1, groups.pick(c1[0]), case.rng.randint(1, 4), trigger=(T_CTL, mark + 1))
+    case.nop(30, trigger=(T_PR, case.pr_count))
+    case.table(ref.table_command(ref.OP_RING_READ, guest=1), nonblocking=True)
+    case.ready(FW, HIGH, gap=200)
+    case.step(OP_WAIT_ACCESS)
+    tail = case.m.rings[1].tail
+    case.read(ref.REG_RDATA, case.m.rdata[0])
+    case.read(ref.REG_RDATA + 4, case.m.rdata[1])
+    case.read(ref.REG_RDATA + 8, check=CHK_TAIL, guest=1, p1=tail, p2=tail)
+    case.read(ref.REG_RDATA + 12, case.m.rdata[3])
+    case.quiet()
+
+    # reads within a flowing stream and a slow fabric
+    case.ready(FW, RANDOM, probability=70, seed=201)
+    for _ in range(3):
+        case.ring(1, 0x10_0000, 9, True)
+        case.ring(2, 0x8000_0000_0020_0000, 9, True)
+        case.quiet()
+        mark = case.mark(MARK_GUEST_POSTS)
+        base = case.pr_count
+        while case.pr_count - base < 240:
+            context = case.rng.choice(ctx[:2])
+            case.group(context, groups.pick(context[0]), case.rng.randint(1, 4),
+                       trigger=(T_CTL, mark + 1) if case.pr_count == base else (T_NONE, 0))
+        # the read leaves after the 100th request, so it counts at least the ones that passed the ring stage
+        # a dozen cycles before
+        early = sum(1 for d in case.m.fw if d.guest == 1 and base <= d.request < base + 100 - 12)
+        case.table(ref.table_command(ref.OP_RING_READ, guest=1), trigger=(T_PR, base + 100), model=False)
+        case.read(ref.REG_RDATA + 8, check=CHK_TAIL, guest=1, p1=case.m.rings[1].tail, p2=early)
+        case.quiet()
+    case.ready(FW, HIGH)
+    case.check_counters()
+    case.end()
+    return case
+
+
+def case_regs():
+    case = Case("regs", "every register, table commands, counters, event coalescing and drops", seed=18)
+    begin(case)
+    # register file
+    case.read(ref.REG_ID)
+    case.write(ref.REG_ID, 0xFFFF_FFFF)
+    case.read(ref.REG_ID)
+    case.read(ref.REG_SCRATCH)
+    case.write(ref.REG_SCRATCH, 0xA5A5_5A5A)
+    case.read(ref.REG_SCRATCH)
+    case.write(ref.REG_SCRATCH | 3, 0x1357_9BDF)
+    case.read(ref.REG_SCRATCH | 1)
+    for i in range(4):
+        case.write(ref.REG_WDATA + 4 * i, 0x1111_1111 * (i + 1))
+    for i in range(4):
+        case.read(ref.REG_WDATA + 4 * i)
+    for i in range(4):
+        case.write(ref.REG_RDATA + 4 * i, 0xDEAD_BEEF)
+        case.read(ref.REG_RDATA + 4 * i)
+    for address in (0x0008, 0x000C, 0x0030, 0x0040, 0x0104, 0x013C, 0x0168, 0x017C, 0x0184, 0x1000, 0xFFFC):
+        case.read(address)
+    case.read(ref.REG_TABLE_CMD)
+    case.read(ref.REG_EVT_REARM)
+
+    # maps: every way at one index, read back whole, then cleared
+    index = 0x5A
+    for way in range(4):
+        entry = (0x9_8765_4321_0FED_CBA9 * (way + 3)) & ((1 << 80) - 1) | 1
+        case.table(ref.table_command(ref.OP_REV_WRITE, index, way), entry)
+        case.table(ref.table_command(ref.OP_FWD_WRITE, index, way), entry ^ ((1 << 80) - 2))
+    for way in range(4):
+        case.read_table(ref.table_command(ref.OP_REV_READ, index, way))
+        case.read_table(ref.table_command(ref.OP_FWD_READ, index, way))
+    # operation codes with no function leave the tables alone
+    for op in (0, 8, 15):
+        case.table(op | index << 8, (1 << 128) - 1)
+    case.read_table(ref.table_command(ref.OP_REV_READ, index, 0))
+    for way in range(4):
+        case.table(ref.table_command(ref.OP_REV_WRITE, index, way), 0)
+        case.table(ref.table_command(ref.OP_FWD_WRITE, index, way), 0)
+    case.read_table(ref.table_command(ref.OP_FWD_READ, index, 3))
+    # rings: base, head and read
+    case.ring(9, 0xFEDC_BA98_7654_3000, 13, True)
+    case.check_ring(9)
+    case.head(9, 0x2345)
+    case.check_ring(9)
+    case.ring(9, 0x1000, 3, False)
+    case.check_ring(9)
+
+    # counters: bump each, read, clear, read
+    ctx = contexts(case, 4, [1, 2])
+    program(case, ctx, {1: (0x10_0000, 0, True), 2: (0x20_0000, 6, True)})
+    case.quiet()
+    c1, c2 = ctx[0], ctx[3]
+    assert fold(c1[0]) >> 9 == fold(c2[0]) >> 9
+    case.group(c1, 3, 2, answer=False)
+    case.group(c2, 4, 1)
+    case.request(PageRequest(0x4242, 1, 1, 1, True))
+    group = 8
+    other = ref.tracker_slot(c2[0], group) ^ fold(c1[0])
+    assert other not in (3, group)
+    outcomes = case.group(c2, group, 1, answer=False)
+    case.request(PageRequest(c1[0], c1[1], 5, other, True))
+    case.response(GuestResponse(7, 7, 7, 7, 7))
+    case.response(GuestResponse(c2[2], c2[3], c2[4], group, 1), (T_FW, outcomes[-1].descriptor.number + 1))
+    case.quiet()
+    case.check_counters()
+    case.clear_counters()
+    case.check_counters()
+
+    # coalescing and re-arm
+    case.request(PageRequest(0x4343, 1, 1, 20, False))
+    case.request(PageRequest(0x4344, 1, 1, 21, False))
+    case.quiet()
+    case.rearm(ref.CAUSE_UNMAPPED, 0)
+    case.request(PageRequest(0x4345, 1, 1, 22, False), trigger=(T_CTL, len(case.ctl)))
+    case.quiet()
+    case.rearm(ref.CAUSE_RING_FULL, 5)
+    case.request(PageRequest(0x4346, 1, 1, 23, False), trigger=(T_CTL, len(case.ctl)))
+    case.quiet()
+    case.rearm()
+    case.group(c2, 30, 1, trigger=(T_CTL, len(case.ctl)))
+    case.request(PageRequest(0x4347, 1, 1, 24, False))
+    case.quiet()
+
+    # events dropped at a full queue stay armed and are raised again by the second pass
+    guests = list(range(10, 34))
+    for n, guest in enumerate(guests):
+        case.reverse_map(0x5000 + n, 0x10, guest, 0x100 + n, 0x20,
+                         way=free_way(case.m.reverse, ref.reverse_key(0x5000 + n, 0x10), 36))
+    case.quiet()
+    case.ready(EVT, LOW)
+    case.mark(MARK_EVENTS)
+    for n in range(len(guests)):
+        case.request(PageRequest(0x5000 + n, 0x10, n, 40 + n, False), trigger=(T_CTL, len(case.ctl)))
+    case.nop(200, trigger=(T_PR, case.pr_count))
+    case.ready(EVT, HIGH)
+    case.nop(400)
+    case.read(ref.counter_address("evt_dropped"), check=CHK_EVT_DIFF, p1=len(guests), p2=1)
+    case.write(ref.counter_address("evt_dropped"), 0)
+    raised = len(case.m.events)
+    for n in range(len(guests)):
+        case.request(PageRequest(0x5000 + n, 0x10, n, 40 + n, False), trigger=(T_CTL, len(case.ctl)))
+    assert len(case.m.events) == raised
+    case.quiet(200)
+    case.read(ref.counter_address("evt_dropped"), 0)
+    case.check_counters()
+    case.end()
+    return case
+
+
+def case_resets():
+    case = Case("resets", "each reset alone and both, at minimum length, with accesses and events in flight",
+                seed=19)
+    begin(case, reset_ns=20)
+    ctx = contexts(case, 4, [1, 2])
+    rings = {1: (0x10_0000, 8, True), 2: (0x8000_0000_0020_0000, 8, True)}
+    program(case, ctx, rings)
+    case.write(ref.REG_SCRATCH, 0xC0DE_0001)
+    case.quiet()
+    groups = Groups(case)
+
+    def traffic(count, sync=False):
+        case.next_sync = sync
+        for _ in range(count):
+            context = case.rng.choice(ctx)
+            case.group(context, groups.pick(context[0]), case.rng.randint(1, 3), gap=case.rng.randint(0, 1))
+
+    traffic(20)
+    case.quiet()
+
+    # core reset alone in mid-traffic: register file kept, tables swept
+    rev_index = ref.map_index(ref.reverse_key(ctx[0][0], ctx[0][1]), 0)
+    fwd_index = ref.map_index(ref.forward_key(ctx[0][2], ctx[0][3], ctx[0][4]), 0)
+    case.wdata(ref.reverse_entry(*ctx[0]))
+    case.optional = True
+    start = case.pr_count
+    traffic(40, sync=True)
+    case.reset(CORE_RESET, 20, trigger=(T_PR, start + 30))
+    case.optional = False
+    # the first access after the release is a map write that must outlive the sweep
+    case.table(ref.table_command(ref.OP_REV_WRITE, rev_index, 0))
+    for i in range(4):
+        case.read(ref.REG_WDATA + 4 * i)
+    case.read(ref.REG_SCRATCH)
+    case.read_table(ref.table_command(ref.OP_REV_READ, rev_index, 0))
+    case.read_table(ref.table_command(ref.OP_FWD_READ, fwd_index, 0))
+    case.check_ring(1)
+    case.nop(300)
+    case.step(OP_DROP_OPTIONAL)
+    case.check_counters()
+    # before the rest is programmed again a request finds no map entry and a response no forward entry
+    case.request(PageRequest(ctx[1][0], ctx[1][1], 7, 9, True), trigger=(T_CTL, len(case.ctl)), sync=True)
+    case.response(GuestResponse(ctx[1][2], ctx[1][3], ctx[1][4], 9, 1), trigger=(T_PR, case.pr_count), sync=True)
+    case.quiet()
+    program(case, ctx, rings)
+    case.rearm()
+    case.quiet()
+    traffic(20)
+    case.quiet()
+    case.check_counters()
+
+    # register reset alone in mid-traffic: tables and traffic carry on
+    case.write(ref.REG_SCRATCH, 0xC0DE_0002)
+    start = case.pr_count
+    traffic(30)
+    case.reset(REG_RESET, 20, abort=False, trigger=(T_PR, start + 20))
+    case.read(ref.REG_SCRATCH)
+    for i in range(4):
+        case.read(ref.REG_WDATA + 4 * i)
+        case.read(ref.REG_RDATA + 4 * i)
+    case.quiet()
+    case.read_table(ref.table_command(ref.OP_REV_READ, rev_index, 0))
+    case.check_counters()
+
+    # both resets in mid-traffic, then a table write in the first cycles after them
+    case.optional = True
+    start = case.pr_count
+    traffic(30, sync=True)
+    case.reset(BOTH_RESETS, 20, trigger=(T_PR, start + 15))
+    case.optional = False
+    entry = ref.reverse_entry(0x3333, 0x44, 1, 0x55, 0x66)
+    index = ref.map_index(ref.reverse_key(0x3333, 0x44), 0)
+    case.table(ref.table_command(ref.OP_REV_WRITE, index, 0), entry)
+    case.read_table(ref.table_command(ref.OP_REV_READ, index, 0))
+    case.read(ref.REG_SCRATCH)
+    case.nop(300)
+    case.step(OP_DROP_OPTIONAL)
+    case.check_counters()
+
+    # a reset in each cycle of a core-register write, with an event raised just before
+    probe = ref.map_index(ref.reverse_key(0x2222, 0x11), 1)
+    offsets = {CORE_RESET: [n * 1300 for n in range(58)],
+               REG_RESET: [n * 5000 + 700 for n in range(15)],
+               BOTH_RESETS: [n * 5000 + 2900 for n in range(15)]}
+    for which, delays in offsets.items():
+        for n, delay in enumerate(delays):
+            value = ref.reverse_entry(0x2222, 0x11, 1 + n, 0x1000 + n, 0x100 + n)
+            old = case.m.reverse[1][probe]
+            case.wdata(value)
+            case.rearm(ref.CAUSE_UNMAPPED, 0)
+            case.optional = True
+            case.request(PageRequest(0x6000 + n, 1, 1, n, False), trigger=(T_CTL, len(case.ctl)), sync=True)
+            case.optional = False
+            case.table(ref.table_command(ref.OP_REV_WRITE, probe, 1), nonblocking=True, model=False)
+            case.reset(which, 20, delay_ps=delay)
+            case.step(OP_WAIT_ACCESS, int(which & REG_RESET != 0))
+            case.table(ref.table_command(ref.OP_REV_READ, probe, 1), model=False)
+            for i in range(3):
+                new_word = (value >> (32 * i)) & 0xFFFF_FFFF
+                old_word = (old >> (32 * i)) & 0xFFFF_FFFF
+                if which == CORE_RESET:
+                    case.read(ref.REG_RDATA + 4 * i, 0, check=CHK_ACK_DEP, other=new_word)
+                elif which == REG_RESET:
+                    case.read(ref.REG_RDATA + 4 * i, new_word, check=CHK_ACK_DEP_EITHER, other=old_word)
+                else:
+                    case.read(ref.REG_RDATA + 4 * i, 0)
+            # back to a known entry
+            case.m.reverse[1][probe] = 0
+            case.table(ref.table_command(ref.OP_REV_WRITE, probe, 1), 0)
+    case.nop(400)
+    case.step(OP_DROP_OPTIONAL)
+    case.clear_counters()
+    case.rearm()
+    case.quiet()
+    program(case, ctx, rings)
+    traffic(20, sync=True)
+    case.quiet()
+    case.check_counters()
+    case.end()
+    return case
+
+
+def case_reprogram():
+    case = Case("reprogram", "map, head and base writes while requests flow", seed=20)
+    begin(case)
+    ctx = contexts(case, 6, [1, 2, 3])
+    rings = {1: (0x10_0000, 10, True), 2: (0x20_0000, 10, True), 3: (0x30_0000, 4, True)}
+    program(case, ctx, rings)
+    case.quiet()
+    groups = Groups(case)
+    background = [ctx[0], ctx[1], ctx[3], ctx[4]]
+
+    def flow(count):
+        for _ in range(count):
+            context = case.rng.choice(background)
+            case.group(context, groups.pick(context[0]), case.rng.randint(1, 3))
+
+    # a new context mapped under traffic and used right after the acknowledge
+    new_context = (0x0ACE, 0x321, 3, 0x7ACE, 0x654)
+    flow(40)
+    case.reverse_map(*new_context, way=free_way(case.m.reverse, ref.reverse_key(0x0ACE, 0x321), 36),
+                     trigger=(T_PR, case.pr_count - 30))
+    case.forward_map(3, 0x7ACE, 0x654, 0x0ACE, 0x321,
+                     way=free_way(case.m.forward, ref.forward_key(3, 0x7ACE, 0x654), 43))
+    acknowledged = len(case.ctl)
+    flow(60)
+    case.group(new_context, groups.pick(new_context[0]), 2, trigger=(T_CTL, acknowledged))
+    flow(40)
+    case.quiet()
+
+    # a stream moves from guest 3 to guest 2 while one of its groups is open
+    moving = ctx[2]
+    group = groups.pick(moving[0])
+    case.request(PageRequest(moving[0], moving[1], 0x70, group, False))
+    flow(30)
+    case.reverse_map(moving[0], moving[1], 2, 0x2BAD, 0x2CAB, way=mapped_way(case, moving),
+                     trigger=(T_PR, case.pr_count - 20))
+    case.forward_map(2, 0x2BAD, 0x2CAB, moving[0], moving[1],
+                     way=free_way(case.m.forward, ref.forward_key(2, 0x2BAD, 0x2CAB), 43))
+    acknowledged = len(case.ctl)
+    flow(30)
+    _, outcome = case.request(PageRequest(moving[0], moving[1], 0x71, group, True), trigger=(T_CTL, acknowledged))
+    assert outcome.descriptor.guest == 2
+    case.response(GuestResponse(2, 0x2BAD, 0x2CAB, group, 6), (T_FW, outcome.descriptor.number + 1))
+    flow(30)
+    case.quiet()
+
+    # a full ring of sixteen, freed by a head write under traffic
+    small = ctx[5]
+    case.head(3, case.m.rings[3].tail)
+    for _ in range(4):
+        case.group(small, groups.pick(small[0]), 4, trigger=(T_CTL, len(case.ctl)))
+    case.quiet()
+    assert case.m.rings[3].full()
+    case.group(small, groups.pick(small[0]), 2, answer=False)
+    before = case.pr_count
+    flow(30)
+    case.head(3, (case.m.rings[3].head + 16) % 32, trigger=(T_PR, before + 10))
+    acknowledged = len(case.ctl)
+    flow(30)
+    case.group(small, groups.pick(small[0]), 3, trigger=(T_CTL, acknowledged))
+    flow(20)
+    case.quiet()
+
+    # a ring base write under traffic moves the ring and sets tail and head to 0
+    case.ring(3, 0x8000_0000_0330_0000, 5, True, trigger=(T_PR, case.pr_count - 10))
+    acknowledged = len(case.ctl)
+    flow(30)
+    case.group(small, groups.pick(small[0]), 3, trigger=(T_CTL, acknowledged))
+    flow(20)
+    case.quiet()
+    case.check_ring(3)
+    case.check_counters()
+    case.end()
+    return case
+
+
+CASES = [case_workload, case_latency, case_ready, case_rings, case_tracker, case_bank, case_tailread,
+         case_regs, case_resets, case_reprogram]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to build (default: all)")
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    options = parser.parse_args()
+    folder = Path(options.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    for build in CASES:
+        name = build.__name__[len("case_"):]
+        if options.names and name not in options.names:
+            continue
+        case = build()
+        case.write_files(folder)
+        print(f"{name}: {case.pr_count} requests, {len(case.cq)} guest responses, {len(case.m.fw)} descriptors, "
+              f"{len(case.m.rp)} responses, {len(case.m.events)} events, {len(case.ctl)} control steps")
+
+
+if __name__ == "__main__":
+    main()
