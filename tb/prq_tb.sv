@@ -310,6 +310,8 @@ module prq_tb;
 
   // Request driver
   bit abort_pr = 1'b0;
+  int pr_resume = 0;
+  int cq_resume = 0;
   bit pr_taken = 1'b0;
   int pr_line = 0;
   int pr_repeat = 0;
@@ -353,6 +355,7 @@ module prq_tb;
   endtask
 
   always @(negedge core_clk) begin
+    int line_start;
     if (loaded && !finished) begin
       if (pr_taken) begin
         pr_taken = 1'b0;
@@ -360,19 +363,18 @@ module prq_tb;
       end
       if (abort_pr) begin
         abort_pr = 1'b0;
-        pr_valid <= 1'b0;
-        if (pr_line < pr_lines && (pr_state != 0 || !pr_mem[pr_line][PR_W-8+F_SYNC])) begin
-          pr_done += int'(pr_mem[pr_line][159:128]) + 1 - pr_repeat;
-          pr_item += int'(pr_mem[pr_line][159:128]) + 1 - pr_repeat;
-          pr_line++;
-          while (pr_line < pr_lines && !pr_mem[pr_line][PR_W-8+F_SYNC]) begin
-            pr_done += int'(pr_mem[pr_line][159:128]) + 1;
-            pr_item += int'(pr_mem[pr_line][159:128]) + 1;
+        line_start = pr_item - pr_repeat;
+        if (line_start < pr_resume) begin
+          while (pr_line < pr_lines && line_start < pr_resume) begin
+            line_start += int'(pr_mem[pr_line][159:128]) + 1;
             pr_line++;
           end
+          pr_done += line_start - pr_item;
+          pr_item = line_start;
+          pr_repeat = 0;
+          pr_state = 0;
+          pr_valid <= 1'b0;
         end
-        pr_repeat = 0;
-        pr_state = 0;
       end
       if (pr_line < pr_lines) begin
         case (pr_state)
@@ -425,16 +427,12 @@ module prq_tb;
       end
       if (abort_cq) begin
         abort_cq = 1'b0;
-        cq_valid <= 1'b0;
-        if (cq_line < cq_lines && (cq_state != 0 || !cq_mem[cq_line][CQ_W-8+F_SYNC])) begin
-          cq_done++;
-          cq_line++;
-          while (cq_line < cq_lines && !cq_mem[cq_line][CQ_W-8+F_SYNC]) begin
-            cq_done++;
-            cq_line++;
-          end
+        if (cq_line < cq_resume) begin
+          cq_done += cq_resume - cq_line;
+          cq_line = cq_resume;
+          cq_state = 0;
+          cq_valid <= 1'b0;
         end
-        cq_state = 0;
       end
       if (cq_line < cq_lines) begin
         case (cq_state)
@@ -561,7 +559,9 @@ module prq_tb;
       end
 
       // descriptors
-      if (fw_prev_valid && !fw_prev_taken && (fw_valid !== 1'b1 || fw_addr !== fw_prev_addr || fw_data !== fw_prev_data))
+      // a reset may withdraw a beat
+      if (core_rst_n && fw_prev_valid && !fw_prev_taken
+          && (fw_valid !== 1'b1 || fw_addr !== fw_prev_addr || fw_data !== fw_prev_data))
         fail("fw_ beat changed or withdrawn before it was taken");
       if (fw_valid === 1'b1 && (!fw_prev_valid || fw_prev_taken))
         fw_load_edge = int'(cycle) - 1;
@@ -575,7 +575,7 @@ module prq_tb;
       fw_prev_data = fw_data;
 
       // root-port responses
-      if (rp_prev_valid && !rp_prev_taken && (rp_valid !== 1'b1 || rp_data !== rp_prev_data))
+      if (core_rst_n && rp_prev_valid && !rp_prev_taken && (rp_valid !== 1'b1 || rp_data !== rp_prev_data))
         fail("rp_ beat changed or withdrawn before it was taken");
       if (rp_valid === 1'b1 && (!rp_prev_valid || rp_prev_taken))
         rp_load_edge = int'(cycle) - 1;
@@ -684,7 +684,7 @@ module prq_tb;
     guest_posts_prev = guest_posts;
     if (loaded && !finished) begin
       // events
-      if (evt_prev_valid && !evt_prev_taken && (evt_valid !== 1'b1 || evt_data !== evt_prev_data))
+      if (reg_rst_n && core_rst_n && evt_prev_valid && !evt_prev_taken && (evt_valid !== 1'b1 || evt_data !== evt_prev_data))
         fail("evt_ beat changed or withdrawn before it was taken");
       if (evt_valid === 1'b1 && evt_ready) begin
         evt_handshakes++;
@@ -808,6 +808,8 @@ module prq_tb;
         #(target - $realtime);
     end
     if (c[0]) begin
+      pr_resume = int'(a[31:8]);
+      cq_resume = int'(a[55:32]);
       abort_pr = 1'b1;
       abort_cq = 1'b1;
     end

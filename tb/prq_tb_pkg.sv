@@ -19,7 +19,6 @@ package prq_tb_pkg;
   localparam int CTL_W = 256;
 
   // Line flags
-  localparam int F_SYNC = 0;
   localparam int F_OPT = 0;
   localparam int F_RUN = 1;
   localparam int F_END = 7;

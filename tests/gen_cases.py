@@ -57,13 +57,12 @@ class Case:
         self.evt_optional = set()
         self.rp_bound = {}
         self.live = {}      # tracker slot -> response that closes it
-        self.next_sync = False
 
     # Stimulus
 
-    def request(self, pr, trigger=(T_NONE, 0), gap=0, sync=False):
+    def request(self, pr, trigger=(T_NONE, 0), gap=0):
         index = self.pr_count
-        self.pr.append([int(sync or self.take_sync()), trigger[0], trigger[1], gap, pr.pack(), 0])
+        self.pr.append([0, trigger[0], trigger[1], gap, pr.pack(), 0])
         self.pr_count += 1
         self.m.requests_seen = index
         before = (len(self.m.fw), len(self.m.rp), len(self.m.events))
@@ -74,7 +73,7 @@ class Case:
     def burst(self, pr, count, trigger=(T_NONE, 0), gap=0):
         """count requests that differ only in page address, one line of the request file."""
         first = self.pr_count
-        self.pr.append([int(self.take_sync()), trigger[0], trigger[1], gap, pr.pack(), count - 1])
+        self.pr.append([0, trigger[0], trigger[1], gap, pr.pack(), count - 1])
         outcomes = []
         for n in range(count):
             self.m.requests_seen = first + n
@@ -85,9 +84,9 @@ class Case:
         self.pr_count += count
         return first, outcomes
 
-    def response(self, cq, trigger=(T_NONE, 0), gap=0, sync=False):
+    def response(self, cq, trigger=(T_NONE, 0), gap=0):
         index = len(self.cq)
-        self.cq.append([int(sync or self.take_sync()), trigger[0], trigger[1], gap, cq.pack()])
+        self.cq.append([0, trigger[0], trigger[1], gap, cq.pack()])
         self.m.responses_seen = index
         before = (len(self.m.fw), len(self.m.rp), len(self.m.events))
         result = self.m.response(cq)
@@ -99,10 +98,6 @@ class Case:
             self.fw_optional.update(range(before[0], len(self.m.fw)))
             self.rp_optional.update(range(before[1], len(self.m.rp)))
             self.evt_optional.update(range(before[2], len(self.m.events)))
-
-    def take_sync(self):
-        sync, self.next_sync = self.next_sync, False
-        return sync
 
     # Control steps
 
@@ -207,11 +202,13 @@ class Case:
         return self.step(OP_READY, link, mode, c, trigger, gap)
 
     def reset(self, which, duration_ns=20, abort=True, delay_ps=0, trigger=(T_NONE, 0), gap=0):
+        """With abort, requests and responses not yet taken are dropped up to the ones generated next."""
         if which & CORE_RESET:
             self.m.core_reset()
         if which & REG_RESET:
             self.m.reg_reset()
-        return self.step(OP_RESET, which, int(duration_ns * 1000), delay_ps << 32 | int(abort), trigger, gap)
+        a = len(self.cq) << 32 | self.pr_count << 8 | which
+        return self.step(OP_RESET, a, int(duration_ns * 1000), delay_ps << 32 | int(abort), trigger, gap)
 
     def mark(self, which, trigger=(T_NONE, 0), gap=0):
         return self.step(OP_MARK, which, trigger=trigger, gap=gap)
@@ -968,8 +965,7 @@ def case_resets():
     case.quiet()
     groups = Groups(case)
 
-    def traffic(count, sync=False):
-        case.next_sync = sync
+    def traffic(count):
         for _ in range(count):
             context = case.rng.choice(ctx)
             case.group(context, groups.pick(context[0]), case.rng.randint(1, 3), gap=case.rng.randint(0, 1))
@@ -983,7 +979,7 @@ def case_resets():
     case.wdata(ref.reverse_entry(*ctx[0]))
     case.optional = True
     start = case.pr_count
-    traffic(40, sync=True)
+    traffic(40)
     case.reset(CORE_RESET, 20, trigger=(T_PR, start + 30))
     case.optional = False
     # the first access after the release is a map write that must outlive the sweep
@@ -998,8 +994,8 @@ def case_resets():
     case.step(OP_DROP_OPTIONAL)
     case.check_counters()
     # before the rest is programmed again a request finds no map entry and a response no forward entry
-    case.request(PageRequest(ctx[1][0], ctx[1][1], 7, 9, True), trigger=(T_CTL, len(case.ctl)), sync=True)
-    case.response(GuestResponse(ctx[1][2], ctx[1][3], ctx[1][4], 9, 1), trigger=(T_PR, case.pr_count), sync=True)
+    case.request(PageRequest(ctx[1][0], ctx[1][1], 7, 9, True), trigger=(T_CTL, len(case.ctl)))
+    case.response(GuestResponse(ctx[1][2], ctx[1][3], ctx[1][4], 9, 1), trigger=(T_PR, case.pr_count))
     case.quiet()
     program(case, ctx, rings)
     case.rearm()
@@ -1024,7 +1020,7 @@ def case_resets():
     # both resets in mid-traffic, then a table write in the first cycles after them
     case.optional = True
     start = case.pr_count
-    traffic(30, sync=True)
+    traffic(30)
     case.reset(BOTH_RESETS, 20, trigger=(T_PR, start + 15))
     case.optional = False
     entry = ref.reverse_entry(0x3333, 0x44, 1, 0x55, 0x66)
@@ -1048,7 +1044,7 @@ def case_resets():
             case.wdata(value)
             case.rearm(ref.CAUSE_UNMAPPED, 0)
             case.optional = True
-            case.request(PageRequest(0x6000 + n, 1, 1, n, False), trigger=(T_CTL, len(case.ctl)), sync=True)
+            case.request(PageRequest(0x6000 + n, 1, 1, n, False), trigger=(T_CTL, len(case.ctl)))
             case.optional = False
             case.table(ref.table_command(ref.OP_REV_WRITE, probe, 1), nonblocking=True, model=False)
             case.reset(which, 20, delay_ps=delay)
@@ -1072,7 +1068,7 @@ def case_resets():
     case.rearm()
     case.quiet()
     program(case, ctx, rings)
-    traffic(20, sync=True)
+    traffic(20)
     case.quiet()
     case.check_counters()
     case.end()
