@@ -78,6 +78,9 @@ module prq_ingest #(
 
   logic                       pr_ready_q;
   logic [PR_USED_W-1:0]       skid_q [2];
+  logic                       skid_write_q;
+  logic                       skid_read_q;
+  logic [PR_USED_W-1:0]       skid_head;
   logic [1:0]                 skid_count_q;
   logic [1:0]                 skid_count_d;
   logic                       incoming;
@@ -193,10 +196,12 @@ module prq_ingest #(
   assign tbl_done = done_q;
 
   // Skid buffer
-  // Entry 0 is the head. pr_ready promises room for one more beat at the next edge.
-  assign incoming = pr_valid && pr_ready_q;
-  assign take     = skid_count_q != 2'd0 && core_ready && root_en_q && !cmd_launch && !bubble_q &&
-                    staging_free_q != '0 && rp_credit_ok;
+  // Two entries used in turn, so the late admission decision moves only the read
+  // pointer. pr_ready promises room for one more beat at the next edge.
+  assign incoming  = pr_valid && pr_ready_q;
+  assign take      = skid_count_q != 2'd0 && core_ready && root_en_q && !cmd_launch && !bubble_q &&
+                     staging_free_q != '0 && rp_credit_ok;
+  assign skid_head = skid_q[skid_read_q];
 
   always_comb begin
     skid_count_d = skid_count_q;
@@ -209,21 +214,20 @@ module prq_ingest #(
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_count_q <= '0;
+      skid_write_q <= 1'b0;
+      skid_read_q  <= 1'b0;
       pr_ready_q   <= 1'b0;
     end else begin
       skid_count_q <= skid_count_d;
+      skid_write_q <= skid_write_q ^ incoming;
+      skid_read_q  <= skid_read_q ^ take;
       pr_ready_q   <= !sweep_active_q && skid_count_d <= 2'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && skid_count_q == 2'd2)
-      skid_q[0] <= skid_q[1];
-    else if (incoming && (skid_count_q == 2'd0 || take))
-      skid_q[0] <= pr_data[PR_USED_W-1:0];
-    if (incoming && skid_count_q == 2'd1 && !take)
-      skid_q[1] <= pr_data[PR_USED_W-1:0];
-  end
+  always_ff @(posedge clk)
+    if (incoming)
+      skid_q[skid_write_q] <= pr_data[PR_USED_W-1:0];
 
   assign pr_ready = pr_ready_q;
 
@@ -249,8 +253,8 @@ module prq_ingest #(
   assign cnt_requests_inc = {1'b0, stage1_valid_q};
 
   // Stage 1: ingest register, map indices and tracker slot
-  assign skid_key  = {{(48 - RMAP_KEY_W){1'b0}}, skid_q[0][PR_PASID_LSB +: PASID_W], skid_q[0][PR_STREAM_LSB +: STREAM_W]};
-  assign skid_slot = track_slot(skid_q[0][PR_GROUP_LSB +: GROUP_W], skid_q[0][PR_STREAM_LSB +: STREAM_W]);
+  assign skid_key  = {{(48 - RMAP_KEY_W){1'b0}}, skid_head[PR_PASID_LSB +: PASID_W], skid_head[PR_STREAM_LSB +: STREAM_W]};
+  assign skid_slot = track_slot(skid_head[PR_GROUP_LSB +: GROUP_W], skid_head[PR_STREAM_LSB +: STREAM_W]);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -268,9 +272,11 @@ module prq_ingest #(
     end
   end
 
+  // The payload follows the skid head whenever there is one, and stage1_valid_q tells
+  // whether it was taken. This keeps the admission decision off 150 load enables.
   always_ff @(posedge gated_clk) begin
-    if (take) begin
-      stage1_request_q <= skid_q[0];
+    if (skid_count_q != 2'd0) begin
+      stage1_request_q <= skid_head;
       stage1_slot_q    <= skid_slot[SLOT_W-1:0];
       for (int way = 0; way < MAP_WAYS; way++)
         stage1_index_q[way] <= map_index(skid_key, way);

@@ -125,6 +125,9 @@ module prq_ring
   logic [2:0]             recent_age_q;
   logic [GUEST_W-1:0]     recent_guest_q;
   logic [RING_BASE_W-1:0] recent_base_q;
+  logic [RING_PTR_W-1:0]  recent_wrap_q;
+  logic [RING_PTR_W-1:0]  recent_below_q;
+  logic [PAGE_W-10:0]     recent_ones_q;
 
   // ring loop
   logic                   request;
@@ -132,7 +135,10 @@ module prq_ring
   logic [PTR_WORD_W-1:0]  pointer;
   logic [RING_PTR_W-1:0]  tail;
   logic [RING_PTR_W-1:0]  head;
-  logic [BASE_LOG2_W-1:0] log2_size;
+  logic [RING_PTR_W-1:0]  macro_wrap;
+  logic [RING_PTR_W-1:0]  macro_below;
+  logic [RING_PTR_W-1:0]  command_wrap;
+  logic [RING_PTR_W-1:0]  command_below;
   logic [RING_PTR_W-1:0]  wrap_bit;
   logic [RING_PTR_W-1:0]  slot_mask;
   logic [RING_PTR_W-1:0]  count_mask;
@@ -142,6 +148,11 @@ module prq_ring
   logic [RING_PTR_W-1:0]  tail_next;
   logic [RING_PTR_W-1:0]  slot;
   logic [PTR_WORD_W-1:0]  pointer_next;
+  logic [PAGE_W-10:0]     macro_ones;
+  logic [PAGE_W-10:0]     command_ones;
+  logic [PAGE_W-10:0]     carry_into;
+  logic [PAGE_W-10:0]     base_high;
+  logic [16:0]            address_low;
   logic [FW_ADDR_W-1:0]   address;
 
   // stage 7
@@ -309,11 +320,27 @@ module prq_ring
   assign tail = pointer[PTR_TAIL_LSB +: RING_PTR_W];
   assign head = pointer[PTR_HEAD_LSB +: RING_PTR_W];
 
-  // Sizes above 2^16 act as 2^16.
-  assign log2_size  = base[BASE_LOG2_LSB +: BASE_LOG2_W] > BASE_LOG2_W'(RING_LOG2_MAX) ?
-                      BASE_LOG2_W'(RING_LOG2_MAX) : base[BASE_LOG2_LSB +: BASE_LOG2_W];
-  assign wrap_bit   = RING_PTR_W'(1) << log2_size;
-  assign slot_mask  = wrap_bit - 1'b1;
+  // Ring size decode
+  // The wrap bit is one-hot at log2 of the size and the slot mask covers the bits below
+  // it. Sizes above 2^16 act as 2^16. The last base write keeps its decode, so the loop
+  // only picks between two decoded sizes.
+  function automatic void decode_size(input logic [BASE_LOG2_W-1:0] log2_size, output logic [RING_PTR_W-1:0] wrap,
+                                      output logic [RING_PTR_W-1:0] below);
+    for (int i = 0; i < RING_LOG2_MAX; i++) begin
+      wrap[i]  = log2_size == BASE_LOG2_W'(i);
+      below[i] = log2_size > BASE_LOG2_W'(i);
+    end
+    wrap[RING_LOG2_MAX]  = log2_size >= BASE_LOG2_W'(RING_LOG2_MAX);
+    below[RING_LOG2_MAX] = 1'b0;
+  endfunction
+
+  always_comb begin
+    decode_size(base_q[BASE_LOG2_LSB +: BASE_LOG2_W], macro_wrap, macro_below);
+    decode_size(cmd_wdata[BASE_LOG2_LSB +: BASE_LOG2_W], command_wrap, command_below);
+  end
+
+  assign wrap_bit   = take_recent_base_q ? recent_wrap_q : macro_wrap;
+  assign slot_mask  = take_recent_base_q ? recent_below_q : macro_below;
   assign count_mask = wrap_bit | slot_mask;
 
   // Full when (tail - head) mod 2*size >= size, which is the wrap bit of the difference.
@@ -322,7 +349,26 @@ module prq_ring
   assign room      = request && !full;
   assign tail_next = (tail + 1'b1) & count_mask;
   assign slot      = tail & slot_mask;
-  assign address   = {base[BASE_ADDR_LSB +: PAGE_W], 7'b0} + FW_ADDR_W'(slot[RING_PTR_W-2:0]);
+
+  // Fabric address: base + 32 x slot
+  // The slot reaches address bit 20, so base bits 8:0 take the sum and its carry flips
+  // each upper base bit whose lower upper bits are all ones. Those all-ones words depend
+  // on the base registers alone and settle early, so only the 16-bit sum and one AND-XOR
+  // follow the pointer select. Synthesis built the plain 59-bit sum as a ripple chain.
+  function automatic logic [PAGE_W-10:0] ones_below(input logic [PAGE_W-10:0] high);
+    logic [PAGE_W-10:0] lower;
+    for (int i = 0; i < PAGE_W - 9; i++) begin
+      lower         = ((PAGE_W - 9)'(1) << i) - 1'b1;
+      ones_below[i] = &(high | ~lower);
+    end
+  endfunction
+
+  assign macro_ones   = ones_below(base_q[BASE_ADDR_LSB + 9 +: PAGE_W - 9]);
+  assign command_ones = ones_below(cmd_wdata[BASE_ADDR_LSB + 9 +: PAGE_W - 9]);
+  assign base_high    = base[BASE_ADDR_LSB + 9 +: PAGE_W - 9];
+  assign carry_into   = {(PAGE_W - 9){address_low[16]}} & (take_recent_base_q ? recent_ones_q : macro_ones);
+  assign address_low  = {base[BASE_ADDR_LSB +: 9], 7'b0} + {1'b0, slot[RING_PTR_W-2:0]};
+  assign address      = {base_high ^ carry_into, address_low[15:0]};
 
   always_comb begin
     pointer_next = pointer;
@@ -363,6 +409,9 @@ module prq_ring
     if (stage6_base_q) begin
       recent_guest_q <= stage6_guest_q;
       recent_base_q  <= cmd_wdata;
+      recent_wrap_q  <= command_wrap;
+      recent_below_q <= command_below;
+      recent_ones_q  <= command_ones;
     end
   end
 
@@ -413,8 +462,10 @@ module prq_ring
     end
   end
 
+  // The staging word loads for every request that reaches the ring, so the late room
+  // signal drives only stage_valid and the tail.
   always_ff @(posedge gated_clk) begin
-    if (room) begin
+    if (request) begin
       stage_word_q[DESC_DEVID_LSB +: DEVID_W]  <= stage6_devid_q;
       stage_word_q[DESC_PASID_LSB +: PASID_W]  <= stage6_pasid_q;
       stage_word_q[DESC_PASID_PRESENT]         <= stage6_pasid_present_q;
@@ -429,7 +480,7 @@ module prq_ring
       stage_word_q[STG_STREAM_LSB +: STREAM_W] <= stage6_stream_q;
       stage_word_q[STG_SEQ_LSB +: SEQ_W]       <= trk_res_seq;
     end
-    if (request && !room) begin
+    if (request) begin
       event_guest_q  <= stage6_guest_q;
       event_stream_q <= stage6_stream_q;
       event_group_q  <= stage6_group_q;

@@ -257,8 +257,12 @@ module tb_map;
     lowest_way();
     repeat (6) step(IDLE, IDLE);
 
-    // a sweep in the middle of life clears the table again
+    // a second reset and its sweep clear the table again
+    rst = 1'b1;
     sweep_active = 1'b1;
+    sweep_index = '0;
+    repeat (4) @(posedge clk);
+    #0.1 rst = 1'b0;
     for (int index = 0; index < 256; index++) begin
       sweep_index = 8'(index);
       @(posedge clk);
