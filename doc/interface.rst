@@ -208,7 +208,7 @@ Descriptor write (``fw_addr``, ``fw_data``)
    * - 58:51
      - Requests of the group so far, this one included (saturates at 255)
    * - 59
-     - Phase: the wrap bit of the tail that placed the descriptor
+     - Phase: the inverted wrap bit of the tail that placed the descriptor
    * - 63:60
      - Reserved
    * - 115:64
@@ -258,7 +258,12 @@ Events are coalesced. Each cause and guest pair has an armed bit, which reset
 sets. An event is sent only while its pair is armed, and sending it clears the
 bit, so software sees the first occurrence and re-arms the pair with
 ``EVT_REARM`` once it has handled it. An event that finds the event queue full
-is dropped and counted in ``EVT_DROPPED``, and its pair stays armed.
+is dropped and counted in ``EVT_DROPPED``, and its pair stays armed. A re-arm
+and an event of the same pair in one cycle leave the pair armed and send the
+event. Events still queued when either reset is asserted are lost uncounted
+and their pairs stay disarmed, so software re-arms every pair (bit 31 of
+``EVT_REARM``) after a reset of the register domain alone. A core reset arms
+every pair.
 
 Register port
 -------------
@@ -367,7 +372,8 @@ sweeping its tables. Addresses are byte addresses of 32-bit registers, bits
 
 Counters are 32 bits wide, count on core_clk, saturate at 0xFFFF_FFFF, and
 clear on a write of any value (RC). A counter is read as one value, so a read
-never splits an increment. Counters count the event when it happens in the
+never splits an increment. The clear takes effect one core cycle after the
+access, and an increment in that cycle is kept. Counters count the event when it happens in the
 pipeline (for example ``CNT_AUTO`` when the response enters the root-port queue,
 ``CNT_POSTED`` at the fw\_ handshake).
 
@@ -450,7 +456,8 @@ guest's pointers:
      - Head (ring read only)
 
 A ring base write also sets the guest's tail and head to 0. A ring head write
-takes the head from ``WDATA0`` bits 16:0. Tail and head count modulo twice the
+takes the head from ``WDATA0`` bits 16:0 and keeps it modulo twice the ring
+size. Tail and head count modulo twice the
 ring size, so bit log2(size) is the wrap bit and higher bits are 0. A ring
 holds ``(tail - head) mod 2*size`` descriptors and is full when that is the
 size or more. A disabled ring is treated as full.

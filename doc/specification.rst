@@ -50,9 +50,11 @@ register).
      - Tracker update loop (open, extend, close or refuse), issue sequence
        number taken. Ring read data registered.
    * - 7
-     - Ring loop: full check and tail advance.
+     - Ring loop: full check and tail advance. Fabric address = base + 32 x
+       slot, with the size decode and the carry prepared a stage ahead. The
+       whole staging word is registered.
    * - 8
-     - Descriptor build, fabric address = base + 32 x slot, staging write.
+     - Staging write.
    * - 9
      - Staging read when the output register is free or being emptied.
    * - 10
@@ -340,7 +342,9 @@ or a FIFO pointer unequal across the crossing.
      - Clears every core pipeline, queue, counter and armed bit (all armed), and
        the core side of both crossings. The register side of both crossings is
        held idle, so an access in progress waits and is carried out once the
-       core is out of reset and its sweep has ended. After the release the
+       core is out of reset and its sweep has ended. An access that the core
+       had carried out but not yet acknowledged is carried out again, which
+       restores a table write that the sweep cleared. After the release the
        sweep clears every map, tracker and ring word in 256 cycles while
        ``pr_ready`` and ``cq_ready`` stay 0. The register file keeps its
        contents. Events raised while the register side is held are dropped.
