@@ -401,6 +401,8 @@ class Prq:
         descriptor = Descriptor(len(self.fw), number, guest, address, data, pr.last)
         descriptor.stream = pr.stream
         descriptor.group = pr.group
+        descriptor.ring_base = ring.base
+        descriptor.ring_log2 = ring.log2
         self.fw.append(descriptor)
         if pr.last:
             entry.last_descriptor = descriptor.number
@@ -487,7 +489,8 @@ class Prq:
         elif op == OP_RING_BASE:
             self.rings[guest] = Ring(operand & ((1 << 58) - 1), 0, 0)
         elif op == OP_RING_HEAD:
-            self.rings[guest].head = operand & 0x1FFFF
+            ring = self.rings[guest]
+            ring.head = (operand & 0x1FFFF) % (2 * ring.size)
         elif op == OP_RING_READ:
             ring = self.rings[guest]
             result = ring.word | ring.tail << 64 | ring.head << 96

@@ -887,7 +887,7 @@ def case_regs():
     # rings: base, head and read
     case.ring(9, 0xFEDC_BA98_7654_3000, 13, True)
     case.check_ring(9)
-    case.head(9, 0x2345)
+    case.head(9, 0x1_2345)
     case.check_ring(9)
     case.ring(9, 0x1000, 3, False)
     case.check_ring(9)
