@@ -1,0 +1,34 @@
+# Layout flow through global placement, included by the top Makefile after tools/tools.mk
+
+FLOW_DIR ?= build/flow
+export RESULTS_DIR = $(FLOW_DIR)
+export REPORTS_DIR = $(FLOW_DIR)/reports
+export NETLIST = $(SYNTH_DIR)/prq.v
+export NUM_CORES = 8
+
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl flow/macros.tcl \
+	flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/prq_func.sdc
+
+.PHONY: floorplan place check-floorplan place-image
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_DIR)/prq.v $(FLOORPLAN_SCRIPTS)
+	mkdir -p $(REPORTS_DIR) $(FLOW_DIR)/logs
+	$(PNR) flow/floorplan.tcl > $(FLOW_DIR)/logs/2_floorplan.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/2_floorplan.log; rm -f $@; exit 1; }
+	$(call check_pnr_log,$(FLOW_DIR)/logs/2_floorplan.log,$@)
+
+place: $(FLOW_DIR)/3_place.def
+
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+	$(PNR) flow/place.tcl > $(FLOW_DIR)/logs/3_place.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/3_place.log; rm -f $@; exit 1; }
+	$(call check_pnr_log,$(FLOW_DIR)/logs/3_place.log,$@)
+	@cat $(REPORTS_DIR)/3_place_timing.txt
+
+check-floorplan: $(FLOW_DIR)/3_place.def
+	python3 flow/check_floorplan.py $(FLOW_DIR)/3_place.def
+
+# Picture of the placement; the router draws none, so the open tool does.
+place-image: $(FLOW_DIR)/3_place.def
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1

@@ -1,0 +1,23 @@
+# Picture of the placed design, without the power grid
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
+    read_lef $platform_dir/lef/$master.lef
+}
+read_def $::env(RESULTS_DIR)/3_place.def
+
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+        odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+    }
+}
+save_image -resolution 0.3 [file normalize runs/prq_place.png]

@@ -1,0 +1,104 @@
+# Macro placement
+# Every pair stands around one pin channel: the left macro is mirrored (MY) so that both pin
+# edges face the channel. Macros are found by master and unit name, in index order.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+proc macros_of {master pattern count {except ""}} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] ne $master || ![string match $pattern $name]} continue
+        if {$except ne "" && [string match $except $name]} continue
+        lappend found $inst
+    }
+    if {$count > 0 && [llength $found] != $count} {
+        error "macro placement: [llength $found] instances of $master match $pattern, $count expected"
+    }
+    return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Places a pair from its left edge x, bottom y and channel width.
+proc place_pair {left right x y channel} {
+    lassign [macro_size $left] width
+    set x [format %.3f $x]
+    set y [format %.3f $y]
+    place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY -exact
+    place_macro -macro_name [$right getName] -location [list [expr {$x + $width + $channel}] $y] -orientation R0 -exact
+    $left setPlacementStatus FIRM
+    $right setPlacementStatus FIRM
+}
+
+# Soft blockage over the open ends of a pair's channel
+proc block_mouths {left y height channel depth ends} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$left getBBox]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set x2 [expr {$x1 + $channel}]
+    if {"bottom" in $ends} {
+        create_blockage -region [list $x1 [expr {$y - $depth}] $x2 $y] -soft
+    }
+    if {"top" in $ends} {
+        create_blockage -region [list $x1 [expr {$y + $height}] $x2 [expr {$y + $height + $depth}]] -soft
+    }
+}
+
+# Maps along the south edge
+set reverse_map [macros_of fakeram_256x128 u_rmap.* 4]
+set forward_map [macros_of fakeram_256x128 u_fmap.* 4]
+lassign [macro_size [lindex $reverse_map 0]] ram_width ram_height
+set ram_pair_width [expr {2 * $ram_width + $ram_channel}]
+set field_pairs [list \
+    [lrange $reverse_map 0 1] $core_left \
+    [lrange $reverse_map 2 3] [expr {$core_left + $ram_pair_width}] \
+    [lrange $forward_map 0 1] [expr {$core_right - 2 * $ram_pair_width}] \
+    [lrange $forward_map 2 3] [expr {$core_right - $ram_pair_width}]]
+foreach {pair x} $field_pairs {
+    place_pair {*}$pair $x $core_bottom $ram_channel
+    block_mouths [lindex $pair 0] $core_bottom $ram_height $ram_channel $mouth_depth top
+}
+
+# Descriptor staging against the east edge, two pairs stacked above the forward map
+set staging [macros_of fakeregfile_64x64 * 4]
+lassign [macro_size [lindex $staging 0]] stage_width stage_height
+set stage_x [expr {$core_right - 2 * $stage_width - $bank_channel}]
+set stage_y [expr {$core_bottom + $ram_height + 2 * $macro_halo}]
+foreach {left right} $staging {
+    place_pair $left $right $stage_x $stage_y $bank_channel
+    block_mouths $left $stage_y $stage_height $bank_channel $mouth_depth {bottom top}
+    set stage_y [expr {$stage_y + $stage_height + 2 * $macro_halo + $mouth_depth}]
+}
+
+# Tracker banks in one row above the field, ring tables to their east
+set rings [macros_of fakeregfile_128x64 u_ring.* 2]
+set banks [macros_of fakeregfile_128x64 * 0 u_ring.*]
+if {[llength $banks] % 2} {
+    error "macro placement: [llength $banks] tracker banks do not form pairs"
+}
+lassign [macro_size [lindex $banks 0]] bank_width bank_height
+set bank_pair_width [expr {2 * $bank_width + $bank_channel}]
+set pair_count [expr {[llength $banks] / 2}]
+set row_width [expr {$pair_count * ($bank_pair_width + $bank_pair_gap) - $bank_pair_gap}]
+set ring_x [expr {$stage_x - $bank_pair_gap - $bank_pair_width}]
+set field_centre [expr {($core_left + $core_right) / 2}]
+set bank_x [expr {min($field_centre - $row_width / 2, $ring_x - $bank_pair_gap - $row_width)}]
+set bank_y [expr {$core_bottom + $ram_height + $field_band}]
+if {$bank_x < $core_left} {
+    error "macro placement: the tracker row does not fit west of the ring tables"
+}
+foreach {left right} [concat $banks $rings] {
+    place_pair $left $right $bank_x $bank_y $bank_channel
+    block_mouths $left $bank_y $bank_height $bank_channel $mouth_depth {bottom top}
+    set bank_x [expr {$bank_x + $bank_pair_width + $bank_pair_gap}]
+}
