@@ -399,6 +399,46 @@ chain ends on a synchronizer's first stage. ASAP7's scan flop has only an
 inverted output, so a chain inverts at every other stage. The scan ports stand
 in the RTL with the outputs tied to 0 until stitching.
 
+Protocol models
+---------------
+
+The group protocol and the tracker bank pipeline were model-checked before the
+tracker and response RTL was written (``make model``; sizes, run times and what
+each model leaves out are in the model notes under ``model/``). Writing the
+models settled these rules, which the RTL follows:
+
+- The entry takes the guest of every request of its group, so a map write that
+  moves a stream to another guest in the middle of a group hands the group to
+  the new guest. Keeping the first guest left the entry open for ever.
+- A request that is refused writes nothing, and an operation that writes
+  nothing leaves no valid result in the bypass history.
+- A held guest response keeps the issue number of the entry it was held for,
+  and a retry that finds another number drops it as unexpected. Without this
+  a response held for a group dropped at a full ring closed the next group on
+  the same index.
+- Refused and unmapped requests keep their place in the window up to the ring
+  stage, so the tracker never numbers requests far ahead of a stalled fw\_.
+- Issue numbers must not wrap while a response is held or a close is pending.
+  With 10 bits the window (at most 64 staged descriptors, the pipeline and the
+  close queue) stays far below 1,024.
+- Automatic closes and guest responses each have their own wait counter, and
+  serving one does not reset the other. A shared counter starved a close until
+  the numbers wrapped.
+- A guest response waiting for a root-port place counts as waiting, so it can
+  still make ingest hold back requests.
+- Each request reserves a root-port place at ingest. A refused or unmapped
+  non-last request returns it at the tracker stage, and a last request at the
+  ring stage or when its automatic response enters the queue.
+- Ingest holds back one request for every waiting client past the limit that
+  has no bubble on its way. When no request takes the bank, the client that
+  has waited longer goes first, and a close goes first on a tie. The longest
+  wait in the model is 11 cycles, inside the bound of 16.
+- The automatic close always finds its group, and its tag and number compare
+  is kept only as a guard.
+
+Each counterexample that showed a real hazard is kept as a case description
+under ``tests/cases/`` and is covered by a bench run.
+
 Final drop
 ----------
 

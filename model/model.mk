@@ -6,7 +6,14 @@ MODEL_NAMES := group_protocol track_bank bank_arbiter
 .PHONY: model
 model: $(foreach name,$(MODEL_NAMES),$(MODEL_OUT)/$(name).pass) $(MODEL_OUT)/track_bank_short.fail
 
-$(MODEL_OUT)/%.c: model/%.m
+# The checker comes from the system's packages.
+RUMUR := $(or $(shell command -v rumur),/usr/bin/rumur)
+
+$(RUMUR):
+	apt-get update -q
+	apt-get install -y -q rumur
+
+$(MODEL_OUT)/%.c: model/%.m | $(RUMUR)
 	@mkdir -p $(MODEL_OUT)
 	rumur --threads 4 --output $@ $<
 
@@ -25,7 +32,7 @@ $(MODEL_OUT)/track_bank_short.m: model/track_bank.m
 	sed 's/^  BYPASS_DEPTH: 3;/  BYPASS_DEPTH: 2;/' $< > $@
 	grep -q '^  BYPASS_DEPTH: 2;' $@
 
-$(MODEL_OUT)/track_bank_short.c: $(MODEL_OUT)/track_bank_short.m
+$(MODEL_OUT)/track_bank_short.c: $(MODEL_OUT)/track_bank_short.m | $(RUMUR)
 	rumur --threads 4 --output $@ $<
 
 $(MODEL_OUT)/track_bank_short.fail: $(MODEL_OUT)/track_bank_short.run

@@ -1,0 +1,26 @@
+# Jablonec-PRQ build
+SHELL := /bin/bash
+
+SYNTH_DIR ?= build/synth
+FLOW_DIR ?= build/flow
+SIGNOFF_JOBS ?= 8
+SIGNOFF = signoff run signoff/prq.toml -j $(SIGNOFF_JOBS)
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: test function early cases signoff
+
+# Landing checks
+test: function place check-floorplan eqcheck early
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+
+early: $(FLOW_DIR)/3_place.def
+	$(SIGNOFF) --early $(FLOW_DIR)/3_place.def --out build/signoff/early
+
+# Bench cases come from the reference model.
+cases:
+	python3 tests/gen_cases.py
