@@ -404,7 +404,7 @@ Protocol models
 
 The group protocol and the tracker bank pipeline were model-checked before the
 tracker and response RTL was written (``make model``; sizes, run times and what
-each model leaves out are in the model notes under ``model/``). Writing the
+each model leaves out are in the Protocol and tracker models notes). Writing the
 models settled these rules, which the RTL follows:
 
 - The entry takes the guest of every request of its group, so a map write that
@@ -436,8 +436,7 @@ models settled these rules, which the RTL follows:
 - The automatic close always finds its group, and its tag and number compare
   is kept only as a guard.
 
-Each counterexample that showed a real hazard is kept as a case description
-under ``tests/cases/`` and is covered by a bench run.
+Each counterexample that showed a real hazard is kept as a bench case.
 
 Final drop
 ----------
