@@ -157,7 +157,9 @@ module prq #(
   logic [9:0] close_head_seq;
 
   // Request outcomes at the tracker
+  logic              resp_wake;
   logic              drop_valid;
+  logic              drop_last;
   logic [TRACK_SLOT_W-1:0] drop_slot;
   logic [15:0]       drop_stream;
   logic [8:0]        drop_group;
@@ -376,7 +378,9 @@ module prq #(
     .close_head_seq   (close_head_seq),
     .oldest_seq       (oldest_seq),
     .next_seq         (next_seq),
+    .resp_wake        (resp_wake),
     .drop_valid       (drop_valid),
+    .drop_last        (drop_last),
     .drop_slot        (drop_slot),
     .drop_stream      (drop_stream),
     .drop_group       (drop_group),
@@ -518,9 +522,13 @@ module prq #(
     .fmap_cmd_wdata        (fmap_cmd_wdata),
     .fmap_cmd_done         (fmap_cmd_done),
     .fmap_cmd_rdata        (fmap_cmd_rdata),
+    .trk_req_valid         (trk_req_valid),
+    .trk_req_slot          (trk_req_slot),
+    .resp_wake             (resp_wake),
     .ring_done_valid       (ring_done_valid),
     .ring_drop_last        (ring_drop_last),
     .drop_valid            (drop_valid),
+    .drop_last             (drop_last),
     .drop_slot             (drop_slot),
     .drop_stream           (drop_stream),
     .drop_group            (drop_group),
