@@ -20,7 +20,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(SYNTH_DIR)/prq.v $(FLOORPLAN_SCRIPTS)
 
 place: $(FLOW_DIR)/3_place.def
 
-$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl
 	$(PNR) flow/place.tcl > $(FLOW_DIR)/logs/3_place.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/3_place.log; rm -f $@; exit 1; }
 	$(call check_pnr_log,$(FLOW_DIR)/logs/3_place.log,$@)
 	@cat $(REPORTS_DIR)/3_place_timing.txt
@@ -28,7 +28,8 @@ $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_st
 check-floorplan: $(FLOW_DIR)/3_place.def
 	python3 flow/check_floorplan.py $(FLOW_DIR)/3_place.def
 
-# Picture of the placement; the router draws none, so the open tool does.
+# Picture of the placement, drawn by OpenROAD and reduced to a palette (Debian's pngquant)
 place-image: $(FLOW_DIR)/3_place.def
-	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
+	mkdir -p runs
+	pngquant --force --quality 60-90 --output runs/prq_place.png $(FLOW_DIR)/3_place.png

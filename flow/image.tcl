@@ -20,4 +20,4 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -resolution 0.3 [file normalize runs/prq_place.png]
+save_image -resolution 0.25 [file normalize $::env(RESULTS_DIR)/3_place.png]

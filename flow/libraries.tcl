@@ -20,3 +20,7 @@ foreach vt {RVT LVT SLVT} {
 foreach master $macro_masters {
     read_liberty $platform_dir/lib/NLDM/$master.lib
 }
+
+# Cells that repairs must not use: the weakest sizes, flops without a scan twin, falling-edge
+# flops, latches and clock gates other than the ones already placed
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DHL* DLL* ICG*}

@@ -40,17 +40,17 @@ proc place_pair {left right x y channel} {
     $right setPlacementStatus FIRM
 }
 
-# Soft blockage over the open ends of a pair's channel
+# Soft blockage over the open ends of a pair's channel, within the core
 proc block_mouths {left y height channel depth ends} {
+    global core_bottom core_top
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set box [$left getBBox]
-    set x1 [expr {[$box xMax] / double($dbu)}]
+    set x1 [expr {[[$left getBBox] xMax] / double($dbu)}]
     set x2 [expr {$x1 + $channel}]
-    if {"bottom" in $ends} {
-        create_blockage -region [list $x1 [expr {$y - $depth}] $x2 $y] -soft
+    if {"bottom" in $ends && $y > $core_bottom} {
+        create_blockage -region [list $x1 [expr {max($core_bottom, $y - $depth)}] $x2 $y] -soft
     }
-    if {"top" in $ends} {
-        create_blockage -region [list $x1 [expr {$y + $height}] $x2 [expr {$y + $height + $depth}]] -soft
+    if {"top" in $ends && $y + $height < $core_top} {
+        create_blockage -region [list $x1 [expr {$y + $height}] $x2 [expr {min($core_top, $y + $height + $depth)}]] -soft
     }
 }
 
@@ -70,15 +70,17 @@ foreach {pair x} $field_pairs {
 }
 
 # Descriptor staging against the east edge, two pairs stacked above the forward map
+# The pairs share one channel, which opens to the north only.
 set staging [macros_of fakeregfile_64x64 * 4]
 lassign [macro_size [lindex $staging 0]] stage_width stage_height
 set stage_x [expr {$core_right - 2 * $stage_width - $bank_channel}]
 set stage_y [expr {$core_bottom + $ram_height + 2 * $macro_halo}]
 foreach {left right} $staging {
     place_pair $left $right $stage_x $stage_y $bank_channel
-    block_mouths $left $stage_y $stage_height $bank_channel $mouth_depth {bottom top}
-    set stage_y [expr {$stage_y + $stage_height + 2 * $macro_halo + $mouth_depth}]
+    set stage_top [expr {$stage_y + $stage_height}]
+    set stage_y [expr {$stage_top + 2 * $macro_halo}]
 }
+block_mouths $left [expr {$stage_top - $stage_height}] $stage_height $bank_channel $mouth_depth top
 
 # Tracker banks in one row above the field, ring tables to their east
 set rings [macros_of fakeregfile_128x64 u_ring.* 2]

@@ -68,8 +68,9 @@ foreach {domain chains} $scan_chains {
     set count [llength $chains]
     set total [llength $ordered]
     set length [expr {($total + $count - 1) / $count}]
+    # An overlong chain is stitched all the same and reported; the floorplan check fails on it.
     if {$length > $scan_chain_limit} {
-        error "scan stitch: $domain needs chains of $length flops, over $scan_chain_limit"
+        puts "scan stitch: $domain needs chains of $length flops, over the limit of $scan_chain_limit"
     }
 
     set first 0
@@ -107,15 +108,17 @@ foreach {domain chains} $scan_chains {
 }
 
 # scan_en buffer tree
-# Each level gives every tile of the die its own buffer at the centre of its loads.
+# Timing-driven placement usually buffers scan_en already. Where the port still drives more
+# loads than the bound, each level gives every tile its own buffer at the centre of its loads.
 proc buffer_by_tiles {net tile buffer level} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set size [expr {int($tile * $dbu)}]
     set tiles [dict create]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         lassign [[$iterm getInst] getLocation] x y
-        dict lappend tiles "[expr {$x / ($tile * $dbu)}] [expr {$y / ($tile * $dbu)}]" [list $iterm $x $y]
+        dict lappend tiles "[expr {$x / $size}] [expr {$y / $size}]" [list $iterm $x $y]
     }
     set index 0
     dict for {key loads} $tiles {
@@ -142,10 +145,34 @@ proc buffer_by_tiles {net tile buffer level} {
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set tile $scan_enable_tile
 set level 1
-foreach tile $scan_enable_tiles {
+while {[llength [$scan_enable getITerms]] > $scan_enable_fanout} {
     set buffers [buffer_by_tiles $scan_enable $tile $buffer $level]
     puts "scan_en tree level $level: $buffers buffers"
+    set tile [expr {$tile * 4}]
     incr level
 }
+
+# Depth and widest fan-out of the scan_en tree
+set nets [list $scan_enable]
+set depth 0
+set widest 0
+set buffers 0
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        set widest [expr {max($widest, [llength [$net getITerms]])}]
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+                incr buffers
+                lappend next [[$iterm getInst] findITerm Y]
+            }
+        }
+    }
+    set nets [lmap output $next {$output getNet}]
+    incr depth
+}
+puts "scan_en tree: $buffers buffers and inverters in $depth levels, widest fan-out $widest"
 global_connect

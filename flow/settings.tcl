@@ -1,15 +1,15 @@
 # Floorplan and placement settings, in um (derived in the floorplan document)
 
 # Outline
-set core_width 195.048
-set core_height 156.06
+set core_width 183.276
+set core_height 146.61
 
 # Macro field and rows of banks
-set ram_channel 15.12
-set bank_channel 14.04
-set bank_pair_gap 2.16
+set ram_channel 12.36
+set bank_channel 12.96
+set bank_pair_gap 0
 set field_band 10.8
-set macro_halo 1.08
+set macro_halo 0.54
 set mouth_depth 5.4
 
 # Pins
@@ -28,10 +28,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Placement
-set place_density 0.62
+set place_density 0.78
 
 # Scan
-set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} reg_clk {16 17 18 19}}
+set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} reg_clk {19}}
 set scan_chain_limit 600
 set scan_band_height 5.4
-set scan_enable_tiles {10.8 54.0}
+set scan_enable_tile 10.8
+set scan_enable_fanout 32
