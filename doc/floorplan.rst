@@ -1,0 +1,165 @@
+Jablonec-PRQ floorplan
+======================
+
+Jablonec-PRQ is one flat ASAP7 block with 22 SRAM macros that fill more than
+half of its core. The outline, macro places, pins and power grid are set by
+the scripts in ``flow/`` from the values in ``flow/settings.tcl``, and
+``flow/check_floorplan.py`` holds every placed design to the rules given here.
+
+Outline
+-------
+
+The outline is a rectangle 1.25 times as wide as it is tall. It is sized so
+that the standard cells of the first synthesis of the full RTL (eight tracker
+banks) fill 50% of the core area less the macro footprints. The die and the
+core are the same rectangle, so macros can stand flush with the core edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard-cell area of the first synthesis (35,502 cells)
+     - 5,935.3 um2
+   * - Macro footprints (8 x 1,404.5, 10 x 280.9, 4 x 234.1)
+     - 14,981.1 um2
+   * - Core area for 50%: 5,935.3 / 0.5 + 14,981.1
+     - 26,851.7 um2
+   * - Width: square root of 1.25 x 26,851.7, rounded up to 3,394 sites of 0.054 um
+     - 183.276 um
+   * - Height: 183.2 / 1.25, rounded up to 543 rows of 0.27 um
+     - 146.610 um
+   * - Core area less macros
+     - 11,889.0 um2
+   * - Utilization at the base (5,935.3 um2)
+     - 49.9%
+   * - Utilization with 8% more logic for the final drop
+     - 53.9%
+
+Rounding went up in both directions, so the outline is never tighter than
+50%. The scan flops, the scan_en tree, repair buffers and taps come on top of
+the synthesized area, and bring the placed cells to about 60% of the core
+less macros.
+
+Macros
+------
+
+Every macro has its pins on its left edge, on M4, and blocks M1 to M4. The
+macros therefore stand in pairs around a pin channel: the left macro of each
+pair is mirrored (MY), so both pin edges face the channel, and the backs of
+neighbouring pairs touch. Rows keep 0.54 um from every macro edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Channel
+   * - Reverse map, 4 x fakeram_256x128
+     - Two pairs along the south edge from the south-west corner, under the
+       pr\_ pins
+     - 12.36 um
+   * - Forward map, 4 x fakeram_256x128
+     - Two pairs along the south edge to the south-east corner, beside the cq\_
+       pins
+     - 12.36 um
+   * - Tracker banks, 8 x fakeregfile_128x64
+     - Four pairs in one row, 10.8 um above the field
+     - 12.96 um
+   * - Ring base and pointers, 2 x fakeregfile_128x64
+     - One pair east of the tracker banks, in the same row
+     - 12.96 um
+   * - Descriptor staging, 4 x fakeregfile_64x64
+     - Two pairs stacked against the east edge above the forward map, beside the
+       fw\_ pins, sharing one channel
+     - 12.96 um
+
+A channel holds the read-data registers of its pair, their compare or bypass
+logic, and the hold buffers of the macro inputs, which need 50 ps of hold.
+With five BUFx2 (0.073 um2) on each of the 138 inputs of a 256x128 macro and
+the 256 read-data flops of a pair (SDFHx1, 0.365 um2), a map channel carries
+about 190 um2 of cells on its 948 um2 of rows. A tracker channel carries about
+105 um2 on 399 um2, since the write masks are tied and need no buffer. Soft
+placement blockages 5.4 um deep cover the open ends of the channels, so that
+unrelated logic does not crowd the entries that the channel's wires use.
+
+The band between the macro field and the tracker row carries the rp\_ stages.
+The register file, event FIFO and root clock gates take the area north of the
+tracker row, under the north pins. Because the tracker, ring and staging pairs
+together take the whole width, the tracker row sits west of the field's
+centre.
+
+Pins
+----
+
+Each interface keeps its edge, and its bits are spread evenly in bus order.
+The south edge abuts the PHY and holds no signal pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Layers
+   * - West, above the field
+     - pr_valid, pr_ready, pr_data, rp_valid, rp_ready, rp_data
+     - M4, M6
+   * - East, beside the forward map
+     - cq_valid, cq_ready, cq_data
+     - M6
+   * - East, beside the staging macros
+     - fw_valid, fw_ready, fw_addr, fw_data
+     - M6
+   * - North
+     - scan_in, test_mode, scan_en, reg_req, reg_write, reg_addr, reg_wdata,
+       core_rst_n, core_clk, reg_clk, reg_rst_n, reg_ack, reg_rdata, evt_valid,
+       evt_ready, evt_data, scan_out
+     - M5, M7
+
+Pins alternate between the two layers of their edge. Beside a macro that is
+flush with the edge only the upper layer is used, because M4 is blocked there.
+
+Power grid
+----------
+
+VDD and VSS run as M1 and M2 rails in every row. They rise through via stacks
+to M7 straps (0.544 um wide) every 21.6 um, and from there to a mesh of
+1.6 um straps on M8 (10.8 um pitch) and M9 (21.6 um pitch), whose M9 straps are
+the supply pins of the block. Nothing else of the grid lies on M3 to M7, which
+are left to signals. Each macro has M5 straps over its M4 supply pins, joined
+to the M8 mesh. The M6 to M7 cuts are spread to 0.078 um and 0.34 um, and the
+M8 to M9 cuts to 0.114 um, to keep the via spacing rules. Tap cells
+(TAPCELL_ASAP7_75t_R) stand at both ends of every row piece and every 25 um.
+Signals are routed on M2 to M7, clocks on M4 to M7.
+
+Scan
+----
+
+The plain flops are replaced by their scan twins after the floorplan
+(DFFHQNx1 to x3 by SDFHx1 to x3, with SE on scan_en). The synchronizer stages
+of ``prq_sync`` and ``prq_reset_sync`` stay plain and out of the chains.
+After the first global placement the chains are stitched by location: each
+domain's flops are ordered along a serpentine of 5.4 um bands and cut into
+equal chains, so every chain covers one region of the core. The core_clk
+domain holds about 11,000 scan flops, so it takes chains 0 to 18 and reg_clk
+takes chain 19, which keeps every chain at 600 flops or fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Chains
+     - Scan flops
+     - Longest chain
+   * - core_clk
+     - 0 to 18
+     - 11,021
+     - 581
+   * - reg_clk
+     - 19
+     - 420
+     - 420
+
+scan_en reaches every SE pin through a buffer tree that placement builds by
+location. The stitch step adds tiles of buffers where the port still drives
+more than 32 pins.
