@@ -182,7 +182,6 @@ module prq #(
   logic [8:0]        side_group;
   logic [6:0]        side_guest;
   logic [9:0]        side_seq;
-  logic              side_take;
   logic              side_res_valid;
   logic [1:0]        side_res_outcome;
   logic [9:0]        side_res_seq;
@@ -401,7 +400,6 @@ module prq #(
     .side_group       (side_group),
     .side_guest       (side_guest),
     .side_seq         (side_seq),
-    .side_take        (side_take),
     .side_res_valid   (side_res_valid),
     .side_res_outcome (side_res_outcome),
     .side_res_seq     (side_res_seq),
@@ -553,7 +551,6 @@ module prq #(
     .side_group            (side_group),
     .side_guest            (side_guest),
     .side_seq              (side_seq),
-    .side_take             (side_take),
     .side_res_valid        (side_res_valid),
     .side_res_outcome      (side_res_outcome),
     .side_res_seq          (side_res_seq),

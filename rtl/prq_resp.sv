@@ -93,7 +93,6 @@ module prq_resp
   output logic [8:0]                  side_group,
   output logic [6:0]                  side_guest,
   output logic [9:0]                  side_seq,
-  input  logic                        side_take,
   input  logic                        side_res_valid,
   input  logic [1:0]                  side_res_outcome,
   input  logic [9:0]                  side_res_seq,
@@ -171,12 +170,13 @@ module prq_resp
   logic [4:0]           places_q;
   logic [4:0]           places_d;
   logic                 rp_credit_ok_q;
-  logic                 rp_taken_q;
+  logic [2:0]           returns_q;
   logic                 place_ok;
   logic                 ring_release;
   logic                 side_release;
 
   // forward map commands
+  logic                 cmd_request_q;
   logic                 cmd_busy_q;
   logic                 cmd_offer;
   logic                 cmd_valid_q;
@@ -210,6 +210,7 @@ module prq_resp
   logic                 new_push;
   logic                 new_pop;
   logic [2:0]           pipe_count;
+  logic                 take_room_q;
 
   // response slot
   logic                 slot_valid_q;
@@ -232,6 +233,8 @@ module prq_resp
   logic [SLOT_W-1:0]    hold_slot_q [HOLD_DEPTH];
   logic [9:0]           hold_seq_q [HOLD_DEPTH];
   logic [HOLD_DEPTH-1:0] hold_ready;
+  logic [HOLD_DEPTH-1:0] hold_posted_q;
+  logic                 window_wrap;
   logic [3:0]           hold_count;
   logic [1:0]           hold_free_index;
   logic [3:0]           new_in_flight;
@@ -278,9 +281,13 @@ module prq_resp
   logic                 rp_load;
   logic                 rp_valid_q;
   logic [RP_W-1:0]      rp_data_q;
-  logic                 write_side;
   logic [RP_W-1:0]      side_word;
   logic [RP_W-1:0]      auto_word;
+  logic                 enter_side_q;
+  logic                 enter_auto_q;
+  logic                 enter_close_q;
+  logic [RP_W-1:0]      enter_side_word_q;
+  logic [RP_W-1:0]      enter_auto_word_q;
 
   // events
   logic                 ev_valid_q;
@@ -293,7 +300,8 @@ module prq_resp
     root_en_q <= rst || sweep_active || cq_valid || skid_count_q != 2'd0 || tbl_valid || cmd_busy_q ||
                  cmd_valid_q || s1_valid_q || |stage_valid_q || !new_empty || slot_valid_q ||
                  |hold_valid_q || close_head_q != close_tail_q || |flight_valid_q ||
-                 !rp_empty || rp_valid_q || ev_valid_q || resp_wake || ring_done_valid;
+                 enter_side_q || enter_auto_q || !rp_empty || rp_valid_q || ev_valid_q || resp_wake ||
+                 ring_done_valid;
 
   prq_clock_gate u_root_gate (
     .clk         (clk),
@@ -337,15 +345,17 @@ module prq_resp
   assign cq_ready = cq_ready_q;
 
   // Forward map commands
-  // A command holds back one response, so it has the map's stage 1 to itself.
-  assign cmd_offer = tbl_valid && (tbl_op == OP_FMAP_WRITE || tbl_op == OP_FMAP_READ) && !cmd_busy_q &&
-                     core_ready && root_en_q;
+  // A command holds back one response, so it has the map's stage 1 to itself. The
+  // operation is decoded a cycle ahead, away from the skid buffer's take.
+  assign cmd_offer = cmd_request_q && !cmd_busy_q && core_ready && root_en_q;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      cmd_busy_q  <= 1'b0;
-      cmd_valid_q <= 1'b0;
+      cmd_request_q <= 1'b0;
+      cmd_busy_q    <= 1'b0;
+      cmd_valid_q   <= 1'b0;
     end else begin
+      cmd_request_q <= tbl_valid && (tbl_op == OP_FMAP_WRITE || tbl_op == OP_FMAP_READ);
       if (cmd_offer)
         cmd_busy_q <= 1'b1;
       else if (!tbl_valid)
@@ -429,7 +439,8 @@ module prq_resp
 
   // New responses
   // A stage 4 response goes straight on when the queue is empty. Stage 1 takes a beat
-  // only when every response in stages 1 to 4 has a place in the queue.
+  // only when every response in stages 1 to 4 has a place in the queue, counted from
+  // the state after the last edge so that the take leaves this cycle's bank choice out.
   assign new_count       = new_tail_q - new_head_q;
   assign new_empty       = new_count == 3'd0;
   assign candidate       = new_empty ? arrival : new_q[new_head_q[1:0]];
@@ -437,9 +448,16 @@ module prq_resp
   assign candidate_used  = candidate_load || candidate_drop;
   assign new_pop         = candidate_used && !new_empty;
   assign new_push        = stage_valid_q[4] && !(candidate_used && new_empty);
-  assign pipe_count      = 3'(s1_valid_q) + 3'(stage_valid_q[2]) + 3'(stage_valid_q[3]) +
-                           3'(stage_valid_q[4]) + new_count;
-  assign take_room       = pipe_count - 3'(candidate_used) < 3'(NEW_DEPTH);
+  assign pipe_count      = 3'(take) + 3'(s1_valid_q) + 3'(stage_valid_q[2]) + 3'(stage_valid_q[3]) +
+                           new_count + 3'(new_push) - 3'(new_pop);
+  assign take_room       = take_room_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst)
+      take_room_q <= 1'b0;
+    else
+      take_room_q <= pipe_count < 3'(NEW_DEPTH);
+  end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -465,8 +483,7 @@ module prq_resp
       hold_count = hold_count + 4'(hold_valid_q[entry]);
       if (!hold_valid_q[entry])
         hold_free_index = 2'(entry);
-      hold_ready[entry] = hold_valid_q[entry] && !hold_issued_q[entry] &&
-                          10'(hold_seq_q[entry] - oldest_seq) >= 10'(next_seq - oldest_seq);
+      hold_ready[entry] = hold_valid_q[entry] && !hold_issued_q[entry] && hold_posted_q[entry];
     end
   end
 
@@ -561,8 +578,9 @@ module prq_resp
   assign side_seq    = pick_close ? close_next.seq : slot_seq_q;
   assign side_wake   = close_push || close_pending || slot_load || slot_valid_q;
 
-  assign close_taken = side_take && pick_close;
-  assign slot_taken  = side_take && !pick_close;
+  // The tracker takes every operation offered here, since the bank is free.
+  assign close_taken = close_go && pick_close;
+  assign slot_taken  = slot_go && !pick_close;
 
   // Wait counters and bubbles
   // Each client counts the cycles it has waited since it was last served. Ingest holds
@@ -603,11 +621,11 @@ module prq_resp
     if (rst)
       flight_valid_q <= '0;
     else
-      flight_valid_q <= {flight_valid_q[2:1], side_take};
+      flight_valid_q <= {flight_valid_q[2:1], side_valid};
   end
 
   always_ff @(posedge gated_clk) begin
-    if (side_take)
+    if (side_valid)
       flight_q[1] <= flight_next;
     if (flight_valid_q[1])
       flight_q[2] <= flight_q[1];
@@ -615,10 +633,10 @@ module prq_resp
       flight_q[3] <= flight_q[2];
   end
 
-  assign result_close      = flight_valid_q[3] && flight_q[3].close;
-  assign result_forward    = flight_valid_q[3] && !flight_q[3].close && side_res_outcome == OUTCOME_FORWARD;
-  assign result_hold       = flight_valid_q[3] && !flight_q[3].close && side_res_outcome == OUTCOME_HOLD;
-  assign result_unexpected = flight_valid_q[3] && !flight_q[3].close && side_res_outcome == OUTCOME_UNEXPECTED;
+  assign result_close      = side_res_valid && flight_q[3].close;
+  assign result_forward    = side_res_valid && !flight_q[3].close && side_res_outcome == OUTCOME_FORWARD;
+  assign result_hold       = side_res_valid && !flight_q[3].close && side_res_outcome == OUTCOME_HOLD;
+  assign result_unexpected = side_res_valid && !flight_q[3].close && side_res_outcome == OUTCOME_UNEXPECTED;
 
   // Hold queue updates
   // A hold takes a free place, a held response found again in the window waits on, and
@@ -630,7 +648,7 @@ module prq_resp
     end else begin
       if (load_held)
         hold_issued_q[load_hold_index] <= 1'b1;
-      if (flight_valid_q[3] && flight_q[3].held) begin
+      if (side_res_valid && flight_q[3].held) begin
         hold_issued_q[flight_q[3].hold_index] <= 1'b0;
         if (!result_hold)
           hold_valid_q[flight_q[3].hold_index] <= 1'b0;
@@ -641,6 +659,15 @@ module prq_resp
       end
     end
   end
+
+  // A held response retries once its number has left the window. The compare is a
+  // cycle old, which at worst costs a retry that holds again.
+  assign window_wrap = next_seq < oldest_seq;
+
+  always_ff @(posedge gated_clk)
+    for (int entry = 0; entry < HOLD_DEPTH; entry++)
+      hold_posted_q[entry] <= window_wrap ? hold_seq_q[entry] < oldest_seq && hold_seq_q[entry] >= next_seq :
+                                            hold_seq_q[entry] < oldest_seq || hold_seq_q[entry] >= next_seq;
 
   always_ff @(posedge gated_clk) begin
     if (result_hold && !flight_q[3].held) begin
@@ -654,38 +681,58 @@ module prq_resp
 
   // Root-port places
   // Requests reserve at ingest. A guest response reserves when its bank takes it and
-  // keeps the place only if it is sent. A handshake frees its place a cycle later.
+  // keeps the place only if it is sent.
   assign place_ok     = places_q <= 5'(RP_DEPTH - 3);
   assign ring_release = ring_done_valid && !ring_drop_last && drop_last;
-  assign side_release = flight_valid_q[3] && !flight_q[3].close && !result_forward;
+  assign side_release = side_res_valid && !flight_q[3].close && !result_forward;
 
-  assign places_d = places_q + 5'(admit) + 5'(slot_taken) - 5'(place_release) - 5'(ring_release) -
-                    5'(side_release) - 5'(rp_taken_q);
+  // Returns are summed a cycle late, which only keeps a place a cycle longer, and the
+  // credit flop assumes that both reservations of this cycle happen.
+  assign places_d = places_q + 5'(admit) + 5'(slot_taken) - 5'(returns_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       places_q       <= '0;
+      returns_q      <= '0;
       rp_credit_ok_q <= 1'b0;
-      rp_taken_q     <= 1'b0;
     end else begin
       places_q       <= places_d;
-      rp_credit_ok_q <= places_d <= 5'(RP_DEPTH - 2);
-      rp_taken_q     <= rp_valid_q && rp_ready;
+      returns_q      <= 3'(place_release) + 3'(ring_release) + 3'(side_release) + 3'(rp_valid_q && rp_ready);
+      rp_credit_ok_q <= places_q - 5'(returns_q) <= 5'(RP_DEPTH - 4);
     end
   end
 
   assign rp_credit_ok = rp_credit_ok_q;
 
   // Root-port queue
-  // A bank result and an automatic response from the tracker may arrive together.
-  assign write_side = result_close || result_forward;
-  assign side_word  = {result_close ? REASON_RING_FULL : REASON_GUEST, result_close,
-                       result_close ? 4'd0 : flight_q[3].code, flight_q[3].group, flight_q[3].pasid,
-                       flight_q[3].stream};
-  assign auto_word  = {auto_reason, 1'b1, auto_reason == REASON_UNMAPPED ? 4'd1 : 4'd0, auto_group,
-                       auto_pasid, auto_stream};
-  assign rp_empty   = rp_write_q == rp_read_q;
-  assign rp_load    = !rp_valid_q || rp_ready;
+  // A bank result and an automatic response from the tracker may arrive together. Both
+  // are registered before the queue, away from the bank and the tracker.
+  assign side_word = {result_close ? REASON_RING_FULL : REASON_GUEST, result_close,
+                      result_close ? 4'd0 : flight_q[3].code, flight_q[3].group, flight_q[3].pasid,
+                      flight_q[3].stream};
+  assign auto_word = {auto_reason, 1'b1, auto_reason == REASON_UNMAPPED ? 4'd1 : 4'd0, auto_group,
+                      auto_pasid, auto_stream};
+  assign rp_empty  = rp_write_q == rp_read_q;
+  assign rp_load   = !rp_valid_q || rp_ready;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      enter_side_q   <= 1'b0;
+      enter_auto_q   <= 1'b0;
+      enter_close_q  <= 1'b0;
+    end else begin
+      enter_side_q   <= result_close || result_forward;
+      enter_auto_q   <= auto_valid;
+      enter_close_q  <= result_close;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (result_close || result_forward)
+      enter_side_word_q <= side_word;
+    if (auto_valid)
+      enter_auto_word_q <= auto_word;
+  end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -693,7 +740,7 @@ module prq_resp
       rp_read_q  <= '0;
       rp_valid_q <= 1'b0;
     end else begin
-      rp_write_q <= rp_write_q + 5'(write_side) + 5'(auto_valid);
+      rp_write_q <= rp_write_q + 5'(enter_side_q) + 5'(enter_auto_q);
       if (rp_load) begin
         rp_valid_q <= !rp_empty;
         rp_read_q  <= rp_read_q + 5'(!rp_empty);
@@ -702,10 +749,10 @@ module prq_resp
   end
 
   always_ff @(posedge gated_clk) begin
-    if (write_side)
-      rp_q[rp_write_q[3:0]] <= side_word;
-    if (auto_valid)
-      rp_q[4'(rp_write_q[3:0] + 4'(write_side))] <= auto_word;
+    if (enter_side_q)
+      rp_q[rp_write_q[3:0]] <= enter_side_word_q;
+    if (enter_auto_q)
+      rp_q[4'(rp_write_q[3:0] + 4'(enter_side_q))] <= enter_auto_word_q;
     if (rp_load)
       rp_data_q <= rp_q[rp_read_q[3:0]];
   end
@@ -714,9 +761,9 @@ module prq_resp
   assign rp_data  = {{(64 - RP_W){1'b0}}, rp_data_q};
 
   // Counts and cause 4
-  assign cnt_responses_inc     = {1'b0, result_forward};
+  assign cnt_responses_inc     = {1'b0, enter_side_q && !enter_close_q};
   assign cnt_unexpected_inc    = {1'b0, result_unexpected || candidate_drop};
-  assign cnt_auto_inc          = 2'(result_close) + 2'(auto_valid);
+  assign cnt_auto_inc          = 2'(enter_close_q) + 2'(enter_auto_q);
   assign cnt_unmapped_resp_inc = {1'b0, candidate_drop};
 
   always_ff @(posedge gated_clk) begin
@@ -743,13 +790,6 @@ module prq_resp
   assign ev_guest  = ev_valid_q ? ev_guest_q : '0;
   assign ev_stream = ev_valid_q ? ev_stream_q : '0;
   assign ev_group  = ev_valid_q ? ev_group_q : '0;
-
-  // The bank answers every side operation three cycles after it took it.
-  a_side_result : assert property (@(posedge clk) disable iff (rst) side_res_valid == flight_valid_q[3]);
-  a_close_room : assert property (@(posedge clk) disable iff (rst)
-                                  !(close_push && 5'(close_tail_q - close_head_q) == 5'(CLOSE_DEPTH)));
-  a_hold_room : assert property (@(posedge clk) disable iff (rst)
-                                 !(result_hold && !flight_q[3].held && &hold_valid_q));
 
   logic unused_inputs;
   assign unused_inputs = ^{cq_data[95:CQ_USED_W], tbl_wdata[127:MAP_ENTRY_W], trk_req_slot[SLOT_W-1:BANK_W],

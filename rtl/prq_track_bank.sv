@@ -78,9 +78,10 @@ module prq_track_bank
   logic [6:0]             op_guest_q;
   logic [9:0]             op_seq_q;
   logic [TRK_ENTRY_W-1:0] read_word_q;
-  logic [2:0]             match_q;
+  logic                   newest_match_q;
   logic [9:0]             window_oldest_q;
-  logic [9:0]             window_length_q;
+  logic [9:0]             window_next_q;
+  logic                   window_wrap_q;
 
   // results, newest first
   logic [2:0]             result_valid_q;
@@ -90,16 +91,20 @@ module prq_track_bank
   logic                   op_load;
   logic [6:0]             load_entry;
   logic [2:0]             match_d;
+  logic [2:0]             select_d;
+  logic [2:0]             select_q;
 
   // loop
-  logic [3:0]             take;
+  logic                   take_newest;
+  logic [TRK_ENTRY_W-1:0] older;
+  logic [7:0]             older_count;
+  logic                   older_in_flight;
   logic [TRK_ENTRY_W-1:0] word;
   logic [1:0]             state;
   logic                   tag_equal;
   logic                   guest_equal;
   logic                   seq_equal;
   logic [9:0]             word_seq;
-  logic [7:0]             word_count;
   logic [7:0]             count_next;
   logic                   in_flight;
   logic                   open;
@@ -113,6 +118,28 @@ module prq_track_bank
   logic                   side_res_valid_q;
   logic [1:0]             side_res_outcome_q;
   logic [9:0]             side_res_seq_q;
+
+  // Fields of the loop's candidates: the read data, and the two older result places
+  function automatic logic [9:0] candidate_seq(input int place);
+    return place == 0 ? read_word_q[TRK_SEQ_LSB +: SEQ_W] : result_word_q[place][TRK_SEQ_LSB +: SEQ_W];
+  endfunction
+
+  function automatic logic [7:0] candidate_count(input int place);
+    return place == 0 ? read_word_q[TRK_COUNT_LSB +: COUNT_W] : result_word_q[place][TRK_COUNT_LSB +: COUNT_W];
+  endfunction
+
+  function automatic logic [7:0] count_plus(input logic [7:0] count);
+    return count == 8'hff ? count : count + 8'd1;
+  endfunction
+
+  // The window runs from the oldest number up to the next, and may wrap past zero.
+  function automatic logic in_window(input logic [9:0] seq);
+    logic above_oldest;
+    logic below_next;
+    above_oldest = seq >= window_oldest_q;
+    below_next   = seq < window_next_q;
+    return window_wrap_q ? above_oldest || below_next : above_oldest && below_next;
+  endfunction
 
   // Root clock gate
   always_ff @(posedge clk)
@@ -153,6 +180,7 @@ module prq_track_bank
   assign match_d[0] = op_valid_q && op_entry_q == load_entry;
   assign match_d[1] = result_valid_q[0] && result_entry_q[0] == load_entry;
   assign match_d[2] = result_valid_q[1] && result_entry_q[1] == load_entry;
+  assign select_d   = match_d[1] ? 3'b010 : match_d[2] ? 3'b100 : 3'b001;
 
   always_ff @(posedge gated_clk) begin
     if (rst || sweep_active)
@@ -163,42 +191,58 @@ module prq_track_bank
 
   always_ff @(posedge gated_clk) begin
     if (op_load) begin
-      op_side_q   <= side_here;
-      op_close_q  <= side_close;
-      op_held_q   <= side_held;
-      op_mapped_q <= req_mapped;
-      op_last_q   <= req_last;
-      op_entry_q  <= load_entry;
-      op_stream_q <= req_here ? req_stream : side_stream;
-      op_group_q  <= req_here ? req_group : side_group;
-      op_guest_q  <= req_here ? req_guest : side_guest;
-      op_seq_q    <= req_here ? req_seq : side_seq;
-      read_word_q <= macro_rdata[TRK_ENTRY_W-1:0];
-      match_q     <= match_d;
+      op_side_q      <= side_here;
+      op_close_q     <= side_close;
+      op_held_q      <= side_held;
+      op_mapped_q    <= req_mapped;
+      op_last_q      <= req_last;
+      op_entry_q     <= load_entry;
+      op_stream_q    <= req_here ? req_stream : side_stream;
+      op_group_q     <= req_here ? req_group : side_group;
+      op_guest_q     <= req_here ? req_guest : side_guest;
+      op_seq_q       <= req_here ? req_seq : side_seq;
+      read_word_q    <= macro_rdata[TRK_ENTRY_W-1:0];
+      newest_match_q <= match_d[0];
+      select_q       <= select_d;
     end
     window_oldest_q <= oldest_seq;
-    window_length_q <= next_seq - oldest_seq;
+    window_next_q   <= next_seq;
+    window_wrap_q   <= next_seq < oldest_seq;
   end
 
   // Stage 6: the loop
-  assign take[1] = match_q[0] && result_valid_q[0];
-  assign take[2] = match_q[1] && !take[1];
-  assign take[3] = match_q[2] && !match_q[1] && !take[1];
-  assign take[0] = !take[1] && !match_q[1] && !match_q[2];
+  // The two older places and the read data come through a one-hot select that is
+  // registered with the operation. The newest place wins over them when its operation
+  // wrote, which is known only now.
+  assign take_newest = newest_match_q && result_valid_q[0];
 
   always_comb begin
-    word = read_word_q & {TRK_ENTRY_W{take[0]}};
-    for (int age = 0; age < 3; age++)
-      word = word | (result_word_q[age] & {TRK_ENTRY_W{take[age + 1]}});
+    older = read_word_q & {TRK_ENTRY_W{select_q[0]}};
+    for (int age = 1; age < 3; age++)
+      older = older | (result_word_q[age] & {TRK_ENTRY_W{select_q[age]}});
   end
+
+  assign word = take_newest ? result_word_q[0] : older;
+
+  // Increments and window compares run on every candidate beside the mux.
+  always_comb begin
+    older_count     = '0;
+    older_in_flight = 1'b0;
+    for (int place = 0; place < 3; place++) begin
+      older_count     = older_count | (count_plus(candidate_count(place)) & {8{select_q[place]}});
+      older_in_flight = older_in_flight || select_q[place] && in_window(candidate_seq(place));
+    end
+  end
+
+  assign count_next = open ? 8'd1 : take_newest ? count_plus(result_word_q[0][TRK_COUNT_LSB +: COUNT_W]) : older_count;
+  assign in_flight  = take_newest ? in_window(result_word_q[0][TRK_SEQ_LSB +: SEQ_W]) : older_in_flight;
 
   assign state       = word[TRK_STATE_LSB +: 2];
   assign word_seq    = word[TRK_SEQ_LSB +: SEQ_W];
-  assign word_count  = word[TRK_COUNT_LSB +: COUNT_W];
   assign tag_equal   = word[TRK_STREAM_LSB +: STREAM_W] == op_stream_q && word[TRK_GROUP_LSB +: GROUP_W] == op_group_q;
   assign guest_equal = word[TRK_GUEST_LSB +: GUEST_W] == op_guest_q;
   assign seq_equal   = word_seq == op_seq_q;
-  assign in_flight   = 10'(word_seq - window_oldest_q) < window_length_q;
+
 
   // Request: open a free entry or extend its own open group. A refusal writes nothing.
   assign open   = !op_side_q && op_mapped_q && state == TRK_FREE;
@@ -212,7 +256,6 @@ module prq_track_bank
                          op_side_q && matched && (op_close_q || !in_flight);
 
   assign writes     = op_valid_q && (open || extend || release_entry);
-  assign count_next = open ? 8'd1 : word_count + {7'd0, word_count != 8'hff};
 
   always_comb begin
     word_next = '0;
@@ -279,9 +322,6 @@ module prq_track_bank
   assign side_res_valid   = side_res_valid_q;
   assign side_res_outcome = side_res_valid_q ? side_res_outcome_q : '0;
   assign side_res_seq     = side_res_valid_q ? side_res_seq_q : '0;
-
-  // One operation per bank and cycle.
-  a_one_operation : assert property (@(posedge clk) disable iff (rst) !(req_here && side_here));
 
   // The upper macro bits are written as zero and never read.
   logic unused_upper;

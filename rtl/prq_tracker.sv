@@ -68,7 +68,6 @@ module prq_tracker
   input  logic [8:0]        side_group,
   input  logic [6:0]        side_guest,
   input  logic [9:0]        side_seq,
-  output logic              side_take,
   output logic              side_res_valid,
   output logic [1:0]        side_res_outcome,
   output logic [9:0]        side_res_seq,
@@ -146,11 +145,14 @@ module prq_tracker
   logic [9:0]        oldest_q;
   logic [9:0]        oldest_d;
   logic [9:0]        queued_oldest;
+  logic [9:0]        queued_gap;
+  logic              close_after;
 
   // banks
   logic [BANK_W-1:0]      req_bank;
   logic [BANK_W-1:0]      side_bank;
   logic                   side_blocked;
+  logic                   side_take;
   logic [TRACK_BANKS-1:0] bank_read;
   logic [6:0]             bank_read_entry [TRACK_BANKS];
   logic [TRACK_BANKS-1:0] bank_req_here;
@@ -391,12 +393,14 @@ module prq_tracker
 
   // In-flight window
   // Numbers are given out in order, so the writer and the close queue hold the oldest
-  // numbers, then the stage 7 copy, the stage 6 result and the loop. The writer and the
-  // close queue are ordered by their distance back from the next number.
+  // numbers, then the stage 7 copy, the stage 6 result and the loop. The window is far
+  // shorter than half the number space, so the sign of the difference between the
+  // writer's number and the close queue's tells which is older.
+  assign close_after   = !queued_gap[SEQ_W-1];
+  assign queued_gap    = close_head_seq - wr_oldest_seq;
   assign queued_oldest = !close_head_valid ? wr_oldest_seq :
                          !wr_oldest_valid  ? close_head_seq :
-                         10'(next_seq_q - wr_oldest_seq) >= 10'(next_seq_q - close_head_seq) ?
-                         wr_oldest_seq : close_head_seq;
+                         close_after       ? wr_oldest_seq : close_head_seq;
 
   always_comb begin
     if (wr_oldest_valid || close_head_valid)
@@ -421,13 +425,7 @@ module prq_tracker
   assign oldest_seq = oldest_q;
   assign next_seq   = next_seq_q;
 
-  // The loop of one bank holds the request of stage 6.
-  a_loop_request : assert property (@(posedge clk) disable iff (rst) (|loop_request) == req6_valid_q);
-
-  // The response pipeline offers only an operation whose bank the request leaves free.
-  a_side_bank_free : assert property (@(posedge clk) disable iff (rst) !(side_valid && side_blocked));
-
-  logic unused_index;
-  assign unused_index = sweep_index[7];
+  logic unused_bits;
+  assign unused_bits = ^{sweep_index[7], loop_request};
 
 endmodule

@@ -61,7 +61,6 @@ module tb_resp;
   logic [8:0]        side_group;
   logic [6:0]        side_guest;
   logic [9:0]        side_seq;
-  logic              side_take;
   logic              side_res_valid;
   logic [1:0]        side_res_outcome;
   logic [9:0]        side_res_seq;
@@ -164,7 +163,6 @@ module tb_resp;
     .side_group       (side_group),
     .side_guest       (side_guest),
     .side_seq         (side_seq),
-    .side_take        (side_take),
     .side_res_valid   (side_res_valid),
     .side_res_outcome (side_res_outcome),
     .side_res_seq     (side_res_seq),
@@ -243,7 +241,6 @@ module tb_resp;
     .side_group            (side_group),
     .side_guest            (side_guest),
     .side_seq              (side_seq),
-    .side_take             (side_take),
     .side_res_valid        (side_res_valid),
     .side_res_outcome      (side_res_outcome),
     .side_res_seq          (side_res_seq),
@@ -466,6 +463,14 @@ module tb_resp;
         check(posted_at.exists({rp_data[15:0], rp_data[44:36]}),
               $sformatf("guest response for group %0d before its last descriptor", rp_data[44:36]));
     end
+
+    // pipeline invariants
+    check(side_res_valid == u_resp.flight_valid_q[3], "side result three cycles after the take");
+    check(!(side_valid && trk_req_valid && side_slot[2:0] == trk_req_slot[2:0]), "side slot offers a free bank");
+    check((|u_tracker.loop_request) == u_tracker.req6_valid_q, "one bank loop holds the stage 6 request");
+    check(!(|(u_tracker.bank_req_here & u_tracker.bank_side_here)), "one operation per bank");
+    check(!(u_resp.result_hold && !u_resp.flight_q[3].held && &u_resp.hold_valid_q), "hold queue room");
+    check(5'(u_resp.close_tail_q - u_resp.close_head_q) <= 5'd16, "close queue room");
 
     got_unmapped      += int'(cnt_unmapped_inc);
     got_refused       += int'(cnt_refused_inc);
