@@ -254,7 +254,7 @@ module prq_ingest #(
 
   // Stage 1: ingest register, map indices and tracker slot
   assign skid_key  = {{(48 - RMAP_KEY_W){1'b0}}, skid_head[PR_PASID_LSB +: PASID_W], skid_head[PR_STREAM_LSB +: STREAM_W]};
-  assign skid_slot = track_slot(skid_head[PR_GROUP_LSB +: GROUP_W], skid_head[PR_STREAM_LSB +: STREAM_W]);
+  assign skid_slot = track_slot(skid_head[PR_GROUP_LSB +: GROUP_W], skid_head[PR_STREAM_LSB +: STREAM_W], SLOT_W);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin

@@ -184,12 +184,16 @@ package prq_pkg;
   endfunction
 
   // Tracker slot
-  // The group index XOR the host stream folded to ten bits, zero-extended past bit 9.
+  // The group index XOR the host stream folded to the slot width, so that every bank and
+  // entry is reachable at any bank count.
   function automatic logic [SLOT_MAX_W-1:0] track_slot(input logic [GROUP_W-1:0] group,
-                                                       input logic [STREAM_W-1:0] stream);
-    logic [9:0] folded;
-    folded = {1'b0, group} ^ stream[9:0] ^ {4'b0, stream[15:10]};
-    return {{(SLOT_MAX_W - 10){1'b0}}, folded};
+                                                       input logic [STREAM_W-1:0] stream,
+                                                       input int width = 10);
+    logic [SLOT_MAX_W-1:0] low;
+    logic [SLOT_MAX_W-1:0] high;
+    low = SLOT_MAX_W'(stream) & ((SLOT_MAX_W'(1) << width) - 1'b1);
+    high = SLOT_MAX_W'(stream) >> width;
+    return SLOT_MAX_W'(group) ^ low ^ high;
   endfunction
 
 endpackage
