@@ -97,6 +97,8 @@ module prq_track_bank
   // loop
   logic                   take_newest;
   logic [TRK_ENTRY_W-1:0] older;
+  logic [9:0]             candidate_seq [3];
+  logic [7:0]             candidate_count [3];
   logic [7:0]             older_count;
   logic                   older_in_flight;
   logic [TRK_ENTRY_W-1:0] word;
@@ -119,26 +121,18 @@ module prq_track_bank
   logic [1:0]             side_res_outcome_q;
   logic [9:0]             side_res_seq_q;
 
-  // Fields of the loop's candidates: the read data, and the two older result places
-  function automatic logic [9:0] candidate_seq(input int place);
-    return place == 0 ? read_word_q[TRK_SEQ_LSB +: SEQ_W] : result_word_q[place][TRK_SEQ_LSB +: SEQ_W];
-  endfunction
-
-  function automatic logic [7:0] candidate_count(input int place);
-    return place == 0 ? read_word_q[TRK_COUNT_LSB +: COUNT_W] : result_word_q[place][TRK_COUNT_LSB +: COUNT_W];
-  endfunction
-
   function automatic logic [7:0] count_plus(input logic [7:0] count);
     return count == 8'hff ? count : count + 8'd1;
   endfunction
 
   // The window runs from the oldest number up to the next, and may wrap past zero.
-  function automatic logic in_window(input logic [9:0] seq);
+  function automatic logic in_window(input logic [9:0] seq, input logic [9:0] oldest, input logic [9:0] next,
+                                     input logic wrap);
     logic above_oldest;
     logic below_next;
-    above_oldest = seq >= window_oldest_q;
-    below_next   = seq < window_next_q;
-    return window_wrap_q ? above_oldest || below_next : above_oldest && below_next;
+    above_oldest = seq >= oldest;
+    below_next   = seq < next;
+    return wrap ? above_oldest || below_next : above_oldest && below_next;
   endfunction
 
   // Root clock gate
@@ -225,17 +219,29 @@ module prq_track_bank
   assign word = take_newest ? result_word_q[0] : older;
 
   // Increments and window compares run on every candidate beside the mux.
+  assign candidate_seq[0]   = read_word_q[TRK_SEQ_LSB +: SEQ_W];
+  assign candidate_count[0] = read_word_q[TRK_COUNT_LSB +: COUNT_W];
+
+  for (genvar place = 1; place < 3; place++) begin : g_candidate
+    assign candidate_seq[place]   = result_word_q[place][TRK_SEQ_LSB +: SEQ_W];
+    assign candidate_count[place] = result_word_q[place][TRK_COUNT_LSB +: COUNT_W];
+  end
+
   always_comb begin
     older_count     = '0;
     older_in_flight = 1'b0;
     for (int place = 0; place < 3; place++) begin
-      older_count     = older_count | (count_plus(candidate_count(place)) & {8{select_q[place]}});
-      older_in_flight = older_in_flight || select_q[place] && in_window(candidate_seq(place));
+      older_count     = older_count | (count_plus(candidate_count[place]) & {8{select_q[place]}});
+      older_in_flight = older_in_flight ||
+                        select_q[place] && in_window(candidate_seq[place], window_oldest_q, window_next_q,
+                                                     window_wrap_q);
     end
   end
 
   assign count_next = open ? 8'd1 : take_newest ? count_plus(result_word_q[0][TRK_COUNT_LSB +: COUNT_W]) : older_count;
-  assign in_flight  = take_newest ? in_window(result_word_q[0][TRK_SEQ_LSB +: SEQ_W]) : older_in_flight;
+  assign in_flight  = take_newest ? in_window(result_word_q[0][TRK_SEQ_LSB +: SEQ_W], window_oldest_q, window_next_q,
+                                              window_wrap_q) :
+                      older_in_flight;
 
   assign state       = word[TRK_STATE_LSB +: 2];
   assign word_seq    = word[TRK_SEQ_LSB +: SEQ_W];
