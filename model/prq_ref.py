@@ -12,7 +12,6 @@ MASK64 = (1 << 64) - 1
 MAP_WAYS = 4
 MAP_ENTRIES = 256
 GUESTS = 128
-TRACKER_ENTRIES = 1024
 
 ID_VALUE = 0x5052_5130
 
@@ -87,9 +86,18 @@ def forward_key(guest, device, guest_pasid):
     return (guest & 0x7F) | ((device & 0xFFFF) << 7) | ((guest_pasid & 0xFFFFF) << 23)
 
 
+TRACK_BANKS = 16
+SLOT_BITS = (TRACK_BANKS - 1).bit_length() + 7
+TRACKER_ENTRIES = 1 << SLOT_BITS
+
+
+def stream_fold(stream):
+    mask = (1 << SLOT_BITS) - 1
+    return (stream & mask) ^ ((stream & 0xFFFF) >> SLOT_BITS)
+
+
 def tracker_slot(stream, group):
-    fold = (stream & 0x3FF) ^ ((stream >> 10) & 0x3F)
-    return (group ^ fold) & 0x3FF
+    return (group ^ stream_fold(stream)) & ((1 << SLOT_BITS) - 1)
 
 
 # Field layouts
@@ -544,7 +552,7 @@ class HandValues(unittest.TestCase):
         self.assertEqual(map_index(key, 2), 0x38)
 
     def test_tracker_slot(self):
-        self.assertEqual(tracker_slot(0xABCD, 0x155), 0x2B2)
+        self.assertEqual(tracker_slot(0xABCD, 0x155), 0x28D)
 
     def test_descriptor_layout(self):
         word = descriptor_word(0xBEEF, 0x12345, True, 0b1010, 0x1A5, True, 3, 1, 0xF_EDCB_A987_6543)
@@ -591,11 +599,11 @@ class HandValues(unittest.TestCase):
     def test_ring_full_last_and_collision(self):
         model = Prq()
         model.reverse[0][map_index(reverse_key(1, 0), 0)] = reverse_entry(1, 0, 2, 0, 0)
-        model.reverse[0][map_index(reverse_key(0x401, 0), 0)] = reverse_entry(0x401, 0, 2, 0, 0)
+        model.reverse[0][map_index(reverse_key(0x801, 0), 0)] = reverse_entry(0x801, 0, 2, 0, 0)
         model.rings[2] = Ring(ring_word(0x4000, 0, True))
         model.request(PageRequest(1, 0, 0, 4, False))
-        self.assertEqual(tracker_slot(1, 4), tracker_slot(0x401, 5))
-        refused = model.request(PageRequest(0x401, 0, 0, 5, True))
+        self.assertEqual(tracker_slot(1, 4), tracker_slot(0x801, 5))
+        refused = model.request(PageRequest(0x801, 0, 0, 5, True))
         self.assertEqual(refused.kind, "refused")
         self.assertEqual(bits(refused.response.word, 51, 49), 0b111)
         dropped = model.request(PageRequest(1, 0, 1, 4, True))

@@ -3,7 +3,7 @@
 // run through the forward map and the tracker's side slot to the root port. The
 // register agent and the event link cross into reg_clk.
 module prq #(
-  parameter int TRACK_BANKS = 8
+  parameter int TRACK_BANKS = 16
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -11,8 +11,8 @@ module prq #(
   input  logic         reg_rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out,
+  input  logic [31:0]  scan_in,
+  output logic [31:0]  scan_out,
 
   // page requests (west)
   input  logic         pr_valid,

@@ -529,7 +529,7 @@ module prq_resp
     end else if (candidate_load) begin
       slot_held_q <= 1'b0;
       slot_resp_q <= candidate;
-      slot_slot_q <= SLOT_W'(track_slot(candidate.group, candidate.stream));
+      slot_slot_q <= SLOT_W'(track_slot(candidate.group, candidate.stream, SLOT_W));
     end
   end
 

@@ -404,7 +404,7 @@ class Groups:
         for _ in range(10000):
             group = self.case.rng.randrange(512)
             slot = ref.tracker_slot(stream, group)
-            if bank is not None and slot % 8 != bank:
+            if bank is not None and slot % ref.TRACK_BANKS != bank:
                 continue
             if slot in self.recent or slot in avoid:
                 continue
@@ -637,7 +637,7 @@ def case_rings():
 
 
 def fold(stream):
-    return (stream & 0x3FF) ^ ((stream >> 10) & 0x3F)
+    return ref.stream_fold(stream)
 
 
 def mapped_way(case, context):
@@ -678,7 +678,7 @@ def case_tracker():
     case.quiet()
 
     # collision: the live group keeps the entry, the other group is refused
-    live, other = c1, c4
+    live, other = c4, c5
     assert fold(live[0]) >> 9 == fold(other[0]) >> 9
     live_group = groups.pick(live[0])
     other_group = ref.tracker_slot(live[0], live_group) ^ fold(other[0])
@@ -734,7 +734,7 @@ def case_tracker():
 
     # a last request dropped at a full ring, an early guest response, and its bank kept busy
     group = groups.pick(c3[0])
-    bank = ref.tracker_slot(c3[0], group) % 8
+    bank = ref.tracker_slot(c3[0], group) % ref.TRACK_BANKS
     index, _ = case.request(PageRequest(c3[0], c3[1], 0x50, group, True))
     for n in range(12):
         case.request(PageRequest(c6[0], c6[1], 0x51 + n, groups.pick(c6[0], bank=bank), False))
@@ -771,9 +771,9 @@ def case_bank():
     case.quiet()
     bank = 5
     answered, flood = ctx[0], ctx[1]
-    waiting = [g for g in range(512) if ref.tracker_slot(answered[0], g) % 8 == bank][:12]
+    waiting = [g for g in range(512) if ref.tracker_slot(answered[0], g) % ref.TRACK_BANKS == bank][:12]
     taken = {ref.tracker_slot(answered[0], g) for g in waiting}
-    flood_groups = [g for g in range(512) if ref.tracker_slot(flood[0], g) % 8 == bank
+    flood_groups = [g for g in range(512) if ref.tracker_slot(flood[0], g) % ref.TRACK_BANKS == bank
                     and ref.tracker_slot(flood[0], g) not in taken][:6]
     for group in waiting:
         case.group(answered, group, 2, answer=False)
@@ -896,7 +896,7 @@ def case_regs():
     ctx = contexts(case, 4, [1, 2])
     program(case, ctx, {1: (0x10_0000, 0, True), 2: (0x20_0000, 6, True)})
     case.quiet()
-    c1, c2 = ctx[0], ctx[3]
+    c1, c2 = ctx[2], ctx[1]
     assert fold(c1[0]) >> 9 == fold(c2[0]) >> 9
     case.group(c1, 3, 2, answer=False)
     case.group(c2, 4, 1)
