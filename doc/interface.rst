@@ -100,11 +100,11 @@ stable until the beat is taken.
      - north
      -
      - Test controls, 0 in functional use
-   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
      - in, out
      - north
      -
-     - Scan chains (chains 0 to 15 on core_clk, 16 to 19 on reg_clk)
+     - Scan chains (chains 0 to 30 on core_clk, 31 on reg_clk)
 
 The south edge abuts the PHY and has no signal pin.
 

@@ -10,13 +10,19 @@ guest answers each group once, after it has seen the group's last request.
 Its response is mapped back to the host stream and PASID, matched with the
 tracker entry, and sent to the device's root port, but never before the
 group's last descriptor has been posted. The block is one flat ASAP7 design
-with 22 SRAM macros, running at 0.9 GHz (core_clk) with a 200 MHz register
+with 30 SRAM macros, running at 0.9 GHz (core_clk) with a 200 MHz register
 clock (reg_clk).
 
 Ports, field layouts, registers and the outcome of every collision are given
 in the Jablonec-PRQ interface document. This document gives the operation
-behind them, the floorplan and the clocking. Sizes below are for the planned
-``TRACK_BANKS`` = 8.
+behind them, the floorplan and the clocking.
+
+The plan had eight tracker banks. The first synthesis of the full RTL gave
+35,502 cells with eight banks and 45,345 with sixteen, against the planned
+46,000, so ``TRACK_BANKS`` is 16 and the block has 30 macros (8 map, 16
+tracker, 2 ring and 4 staging). Sizes below are for sixteen banks. More banks
+only lower the chance that requests and responses meet at one bank, so the
+throughput targets stand as they were.
 
 Request pipeline
 ----------------
@@ -91,9 +97,10 @@ Hashes
 ~~~~~~
 
 The reverse map indices follow the hash in the interface document. The
-tracker slot is ten bits: the group index, zero-extended, XOR the host stream
-ID folded to ten bits (``stream[9:0] ^ stream[15:10]``). Its low three bits
-select the bank and the upper seven the entry in the bank. Consecutive group
+tracker slot is eleven bits: the group index, zero-extended, XOR the host
+stream ID folded to eleven bits (``stream[10:0] ^ stream[15:11]``). Its low four
+bits select the bank and the upper seven the entry in the bank, which gives
+2,048 entries. Consecutive group
 indices of one stream therefore fall into different banks, which is what the
 throughput target assumes.
 
@@ -391,7 +398,7 @@ Scan
 ----
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100
-MHz. There are 20 chains, 16 on core_clk and 4 on reg_clk, so no chain mixes
+MHz. There are 32 chains, 31 on core_clk and one on reg_clk, so no chain mixes
 clocks and no lockup latch is needed. Flops are replaced by scan flops after
 the floorplan and stitched by location after the first global placement, with
 no chain over 600 flops. Synchronizer stages stay out of the chains, and no
@@ -420,7 +427,7 @@ models settled these rules, which the RTL follows:
   stage, so the tracker never numbers requests far ahead of a stalled fw\_.
 - Issue numbers must not wrap while a response is held or a close is pending.
   With 10 bits the window (at most 64 staged descriptors, the pipeline and the
-  close queue) stays far below 1,024.
+  close queue) stays far below 1,024 numbers.
 - Automatic closes and guest responses each have their own wait counter, and
   serving one does not reset the other. A shared counter starved a close until
   the numbers wrapped.
@@ -442,7 +449,7 @@ Final drop
 ----------
 
 The final drop adds per-guest outstanding-group quotas. Each guest has a
-counter, wide enough for the 1,024 tracker entries, that rises when an opening
+counter, wide enough for the 2,048 tracker entries, that rises when an opening
 request of that guest is accepted and falls on every close of a group that it
 counted, the automatic close at ring full included, so it can neither leak nor
 underflow. The limit sits in the guest's ring pointer word. A request that
