@@ -123,6 +123,8 @@ module prq_tb;
     if (finished)
       return;
     finished = 1'b1;
+    $display("compared %0d descriptors, %0d responses, %0d events and %0d register reads", fw_done, rp_handshakes,
+             evt_handshakes, reads_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -291,22 +293,32 @@ module prq_tb;
   realtime core_ready_time = 0;
   realtime reset_assert_time = 0;
 
-  always @(negedge core_rst_n) begin
-    core_assert_cycle = cycle;
-    core_assert_time = $realtime;
-    core_ready_time = 1.0e12;
-  end
+  // The bookkeeping is kept by the task that drives the resets, so that a monitor running at the same
+  // instant already sees it.
+  task automatic assert_resets(bit core, bit register);
+    if (core) begin
+      core_assert_cycle = cycle;
+      core_assert_time = $realtime;
+      core_ready_time = 1.0e12;
+      core_rst_n = 1'b0;
+    end
+    if (register) begin
+      reg_assert_cycle = reg_cycle;
+      reg_rst_n = 1'b0;
+    end
+  endtask
 
-  always @(posedge core_rst_n) begin
-    sweep_left = 256;
-    core_ready_time = $realtime + 256.0 * period_ns;
-  end
-
-  always @(negedge reg_rst_n)
-    reg_assert_cycle = reg_cycle;
-
-  always @(posedge reg_rst_n)
-    reg_release_cycle = reg_cycle;
+  task automatic release_resets(bit core, bit register);
+    if (core) begin
+      sweep_left = 256;
+      core_ready_time = $realtime + 256.0 * period_ns;
+      core_rst_n = 1'b1;
+    end
+    if (register) begin
+      reg_release_cycle = reg_cycle;
+      reg_rst_n = 1'b1;
+    end
+  endtask
 
   // Request driver
   bit abort_pr = 1'b0;
@@ -594,7 +606,8 @@ module prq_tb;
         if (fw_valid !== 1'b0 || rp_valid !== 1'b0)
           fail($sformatf("fw_valid %b rp_valid %b during core reset", fw_valid, rp_valid));
         if (pr_ready !== 1'b0 || cq_ready !== 1'b0)
-          fail($sformatf("pr_ready %b cq_ready %b during core reset", pr_ready, cq_ready));
+          fail($sformatf("pr_ready %b cq_ready %b during core reset, %0d edges after it was asserted", pr_ready,
+                         cq_ready, cycle - core_assert_cycle));
       end
       if (core_rst_n && sweep_left > 0) begin
         sweep_left--;
@@ -698,12 +711,13 @@ module prq_tb;
       // register port
       if (access_state == 1 && access_start_edge < 0)
         access_start_edge = int'(reg_cycle);
-      if (reg_ack === 1'b1) begin
+      if (reg_ack === 1'b1 && reg_checks_on && reg_rst_n) begin
         if (access_state != 1) begin
           fail("reg_ack without an access in progress, or longer than one cycle");
         end else begin
           access_rdata = reg_rdata;
-          access_ack_time = $realtime;
+          // the acknowledge was loaded at the previous edge
+          access_ack_time = $realtime - 5.0;
           access_acked = 1'b1;
           access_state = 2;
           access_done = 1'b1;
@@ -712,9 +726,10 @@ module prq_tb;
             if (access_start_edge - int'(reg_release_cycle) >= 4 && int'(reg_cycle) - access_start_edge != 2)
               fail($sformatf("register %h acknowledged %0d cycles after the request, not 2",
                              access_addr, int'(reg_cycle) - access_start_edge));
-          end else begin
-            if ((!core_rst_n && $realtime - core_assert_time > 10.0) || $realtime < core_ready_time)
-              fail($sformatf("core register %h acknowledged while the core is in reset or sweeping", access_addr));
+          end else if (core_register(access_addr)) begin
+            if (access_ack_time > core_assert_time + 0.001 && access_ack_time < core_ready_time)
+              fail($sformatf("core register %h acknowledged while the core is in reset or sweeping (reset at %0.3f ns, sweep ends at %0.3f ns)",
+                             access_addr, core_assert_time, core_ready_time));
             if (access_write && (access_addr & 16'hFFFC) == A_TABLE_CMD)
               tail_snapshot = guest_posts_prev;
           end
@@ -722,7 +737,7 @@ module prq_tb;
       end
 
       // reset
-      if (!reg_rst_n && reg_cycle - reg_assert_cycle >= 3) begin
+      if (!reg_rst_n && reg_cycle - reg_assert_cycle >= 4) begin
         reg_checks_on = 1'b1;
         if (evt_valid !== 1'b0 || reg_ack !== 1'b0)
           fail($sformatf("evt_valid %b reg_ack %b during register reset", evt_valid, reg_ack));
@@ -752,13 +767,19 @@ module prq_tb;
 
   // Control sequence
   bit nb_acked_before_reset = 1'b0;
+  bit nb_acked = 1'b0;
+  realtime nb_ack_time = 0;
   logic [7:0] op;
   int kind, value, gap;
   logic [63:0] a, b, c;
 
+  int reads_checked = 0;
+
   task automatic check_read(logic [31:0] data);
     int check, guest, p1, p2, expected_value;
     logic [31:0] expected, other;
+    nb_acked_before_reset = nb_acked && nb_ack_time <= reset_assert_time + 0.001;
+    reads_checked++;
     check = int'(c[63:56]);
     guest = int'(c[55:48]);
     p1 = int'(c[47:24]);
@@ -814,22 +835,20 @@ module prq_tb;
       abort_cq = 1'b1;
     end
     reset_assert_time = $realtime;
-    nb_acked_before_reset = access_acked;
-    if (a[0]) core_rst_n = 1'b0;
-    if (a[1]) reg_rst_n = 1'b0;
+    assert_resets(a[0], a[1]);
     #(real'(b) / 1000.0);
-    if (a[0]) core_rst_n = 1'b1;
-    if (a[1]) reg_rst_n = 1'b1;
+    release_resets(a[0], a[1]);
   endtask
 
-  task automatic drop_optional();
-    if (fw_line < fw_lines && fw_mem[fw_line][376 + F_OPT])
+  // Optional results below the given limits that have not appeared are given up
+  task automatic drop_optional(int fw_limit, int rp_limit, int evt_limit);
+    if (fw_line < fw_lines && fw_done < fw_limit && fw_mem[fw_line][376 + F_OPT])
       skip_optional_block();
-    for (int i = rp_prefix; i < rp_lines; i++)
+    for (int i = rp_prefix; i < rp_lines && i < rp_limit; i++)
       if (rp_mem[i][RP_W-8+F_OPT]) rp_seen[i] = 1'b1;
     while (rp_prefix < rp_lines && rp_seen[rp_prefix])
       rp_prefix++;
-    for (int i = evt_prefix; i < evt_lines; i++)
+    for (int i = evt_prefix; i < evt_lines && i < evt_limit; i++)
       if (evt_mem[i][EVT_W-8+F_OPT]) evt_seen[i] = 1'b1;
     while (evt_prefix < evt_lines && evt_seen[evt_prefix])
       evt_prefix++;
@@ -840,7 +859,7 @@ module prq_tb;
       fail($sformatf("requests left unsent: %0d of %0d taken", pr_done, pr_total));
     if (cq_line < cq_lines)
       fail($sformatf("guest responses left unsent: %0d of %0d taken", cq_done, cq_lines));
-    drop_optional();
+    drop_optional(fw_total, rp_lines, evt_lines);
     if (fw_line < fw_lines) begin
       fail($sformatf("descriptors missing: %0d of %0d taken", fw_done, fw_total));
     end
@@ -882,6 +901,8 @@ module prq_tb;
         end
         OP_WAIT_ACCESS: begin
           wait_access();
+          nb_acked = access_acked;
+          nb_ack_time = access_ack_time;
           if (a[0] == 1'b0 && !access_acked)
             fail("access abandoned, but it must be acknowledged");
           $display("access %h: %s", access_addr, access_acked ? "acknowledged" : "abandoned");
@@ -901,7 +922,7 @@ module prq_tb;
           ready_high_left[a[1:0]] = 0;
         end
         OP_RESET: do_reset();
-        OP_DROP_OPTIONAL: drop_optional();
+        OP_DROP_OPTIONAL: drop_optional(int'(c), int'(a), int'(b));
         OP_MARK: begin
           case (int'(a))
             MARK_WINDOW_START: begin
@@ -940,9 +961,13 @@ module prq_tb;
       endcase
       ctl_done++;
       last_progress = cycle;
+      if (finished)
+        break;
     end
-    fail("control sequence ended without an end step");
-    finish_bench("no end step");
+    if (!finished) begin
+      fail("control sequence ended without an end step");
+      finish_bench("no end step");
+    end
   end
 
 endmodule

@@ -79,6 +79,12 @@ package prq_tb_pkg;
     return a == 16'h0000 || a == 16'h0004 || (a >= 16'h0010 && a < 16'h0030);
   endfunction
 
+  function automatic bit core_register(logic [15:0] address);
+    logic [15:0] a;
+    a = address & 16'hFFFC;
+    return a == 16'h0100 || a == 16'h0180 || (a >= 16'h0140 && a < 16'h0168);
+  endfunction
+
   function automatic logic [31:0] xorshift(logic [31:0] state);
     logic [31:0] s;
     s = state;

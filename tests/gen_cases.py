@@ -57,10 +57,27 @@ class Case:
         self.evt_optional = set()
         self.rp_bound = {}
         self.live = {}      # tracker slot -> response that closes it
+        self.gate = 0       # control steps that later traffic waits for
+        self.gate_pr = 0
+        self.gate_cq = 0
+        self.concurrent = False
 
     # Stimulus
 
+    def gated(self, link, trigger):
+        """Traffic waits for every control step that was not itself started by a trigger."""
+        applied = getattr(self, "gate_" + link)
+        if applied == self.gate:
+            return trigger
+        if trigger[0] == T_NONE or (trigger[0] == T_CTL and trigger[1] <= self.gate):
+            setattr(self, "gate_" + link, self.gate)
+            return (T_CTL, self.gate)
+        if trigger[0] == T_CTL:
+            setattr(self, "gate_" + link, self.gate)
+        return trigger
+
     def request(self, pr, trigger=(T_NONE, 0), gap=0):
+        trigger = self.gated("pr", trigger)
         index = self.pr_count
         self.pr.append([0, trigger[0], trigger[1], gap, pr.pack(), 0])
         self.pr_count += 1
@@ -72,6 +89,7 @@ class Case:
 
     def burst(self, pr, count, trigger=(T_NONE, 0), gap=0):
         """count requests that differ only in page address, one line of the request file."""
+        trigger = self.gated("pr", trigger)
         first = self.pr_count
         self.pr.append([0, trigger[0], trigger[1], gap, pr.pack(), count - 1])
         outcomes = []
@@ -85,6 +103,7 @@ class Case:
         return first, outcomes
 
     def response(self, cq, trigger=(T_NONE, 0), gap=0):
+        trigger = self.gated("cq", trigger)
         index = len(self.cq)
         self.cq.append([0, trigger[0], trigger[1], gap, cq.pack()])
         self.m.responses_seen = index
@@ -103,6 +122,8 @@ class Case:
 
     def step(self, op, a=0, b=0, c=0, trigger=(T_NONE, 0), gap=0):
         self.ctl.append((op, trigger[0], trigger[1], gap, a, b, c))
+        if trigger[0] == T_NONE and not self.concurrent:
+            self.gate = len(self.ctl)
         return len(self.ctl) - 1
 
     def after_step(self, index):
@@ -134,11 +155,15 @@ class Case:
         return first
 
     def table(self, command, operand=None, trigger=(T_NONE, 0), gap=0, nonblocking=False, model=True):
+        outer = self.concurrent
+        self.concurrent = outer or trigger[0] != T_NONE
         if operand is not None:
             first = self.wdata(operand, trigger)
             if first is not None:
                 trigger, gap = (T_NONE, 0), 0
-        return self.write(ref.REG_TABLE_CMD, command, trigger, gap, nonblocking, model)
+        index = self.write(ref.REG_TABLE_CMD, command, trigger, gap, nonblocking, model)
+        self.concurrent = outer
+        return index
 
     def reverse_map(self, stream, pasid, guest, device, guest_pasid, way=0, valid=True, trigger=(T_NONE, 0)):
         index = ref.map_index(ref.reverse_key(stream, pasid), way)
@@ -209,6 +234,9 @@ class Case:
             self.m.reg_reset()
         a = len(self.cq) << 32 | self.pr_count << 8 | which
         return self.step(OP_RESET, a, int(duration_ns * 1000), delay_ps << 32 | int(abort), trigger, gap)
+
+    def drop_optional(self):
+        return self.step(OP_DROP_OPTIONAL, len(self.m.rp), len(self.m.events), len(self.m.fw))
 
     def mark(self, which, trigger=(T_NONE, 0), gap=0):
         return self.step(OP_MARK, which, trigger=trigger, gap=gap)
@@ -991,7 +1019,7 @@ def case_resets():
     case.read_table(ref.table_command(ref.OP_FWD_READ, fwd_index, 0))
     case.check_ring(1)
     case.nop(300)
-    case.step(OP_DROP_OPTIONAL)
+    case.drop_optional()
     case.check_counters()
     # before the rest is programmed again a request finds no map entry and a response no forward entry
     case.request(PageRequest(ctx[1][0], ctx[1][1], 7, 9, True), trigger=(T_CTL, len(case.ctl)))
@@ -1029,7 +1057,7 @@ def case_resets():
     case.read_table(ref.table_command(ref.OP_REV_READ, index, 0))
     case.read(ref.REG_SCRATCH)
     case.nop(300)
-    case.step(OP_DROP_OPTIONAL)
+    case.drop_optional()
     case.check_counters()
 
     # a reset in each cycle of a core-register write, with an event raised just before
@@ -1063,7 +1091,7 @@ def case_resets():
             case.m.reverse[1][probe] = 0
             case.table(ref.table_command(ref.OP_REV_WRITE, probe, 1), 0)
     case.nop(400)
-    case.step(OP_DROP_OPTIONAL)
+    case.drop_optional()
     case.clear_counters()
     case.rearm()
     case.quiet()
@@ -1096,7 +1124,8 @@ def case_reprogram():
     case.reverse_map(*new_context, way=free_way(case.m.reverse, ref.reverse_key(0x0ACE, 0x321), 36),
                      trigger=(T_PR, case.pr_count - 30))
     case.forward_map(3, 0x7ACE, 0x654, 0x0ACE, 0x321,
-                     way=free_way(case.m.forward, ref.forward_key(3, 0x7ACE, 0x654), 43))
+                     way=free_way(case.m.forward, ref.forward_key(3, 0x7ACE, 0x654), 43),
+                     trigger=(T_PR, case.pr_count - 30))
     acknowledged = len(case.ctl)
     flow(60)
     case.group(new_context, groups.pick(new_context[0]), 2, trigger=(T_CTL, acknowledged))
@@ -1111,7 +1140,8 @@ def case_reprogram():
     case.reverse_map(moving[0], moving[1], 2, 0x2BAD, 0x2CAB, way=mapped_way(case, moving),
                      trigger=(T_PR, case.pr_count - 20))
     case.forward_map(2, 0x2BAD, 0x2CAB, moving[0], moving[1],
-                     way=free_way(case.m.forward, ref.forward_key(2, 0x2BAD, 0x2CAB), 43))
+                     way=free_way(case.m.forward, ref.forward_key(2, 0x2BAD, 0x2CAB), 43),
+                     trigger=(T_PR, case.pr_count - 20))
     acknowledged = len(case.ctl)
     flow(30)
     _, outcome = case.request(PageRequest(moving[0], moving[1], 0x71, group, True), trigger=(T_CTL, acknowledged))
