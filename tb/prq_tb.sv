@@ -475,6 +475,7 @@ module prq_tb;
   logic [63:0] rp_prev_data;
   int rp_load_edge = 0;
   int max_bank_wait = -1;
+  int bound_mark_edge = -1;
   int window_start_cycle, window_end_cycle;
   int window_start_requests, window_end_requests;
   int window_start_responses, window_end_responses;
@@ -522,7 +523,7 @@ module prq_tb;
   endtask
 
   task automatic rp_taken();
-    int found, after, cq_index, bound, wait_cycles;
+    int found, after, cq_index, bound, wait_cycles, from_edge;
     found = -1;
     for (int i = rp_prefix; i < rp_lines && found < 0; i++)
       if (!rp_seen[i] && rp_mem[i][63:0] === rp_data)
@@ -544,8 +545,17 @@ module prq_tb;
         fail($sformatf("response %h valid at edge %0d, last descriptor taken at edge %0d",
                        rp_data, rp_load_edge, fw_edge[after]));
     end
-    if (bound != 0 && cq_index != 'hFFFFFF && cq_edge[cq_index] >= 0) begin
-      wait_cycles = rp_load_edge - cq_edge[cq_index];
+    // the bound counts from a guest response, a request, or the last bound mark
+    from_edge = -1;
+    if (cq_index != 'hFFFFFF)
+      case (cq_index >> 22)
+        0: from_edge = cq_edge[cq_index];
+        2: from_edge = pr_edge[cq_index & 'h3FFFFF];
+        3: from_edge = bound_mark_edge;
+        default: ;
+      endcase
+    if (bound != 0 && from_edge >= 0) begin
+      wait_cycles = rp_load_edge - from_edge;
       if (wait_cycles > max_bank_wait)
         max_bank_wait = wait_cycles;
       if (wait_cycles > bound)
@@ -939,6 +949,7 @@ module prq_tb;
             MARK_GUEST_POSTS: foreach (guest_posts[i]) guest_posts[i] = 0;
             MARK_IDLE_START: $display("FIGURE idle_start_ns %0d", longint'($realtime));
             MARK_IDLE_END: $display("FIGURE idle_end_ns %0d", longint'($realtime));
+            MARK_BOUND: bound_mark_edge = int'(cycle);
             default: ;
           endcase
         end
@@ -951,7 +962,7 @@ module prq_tb;
                    real'(window_end_responses - window_start_responses) / real'(window_end_cycle - window_start_cycle));
         end
         OP_LATENCY: $display("FIGURE issue_latency_cycles %0d", max_latency);
-        OP_BANK_REPORT: $display("largest wait from cq_ to rp_ in one bank: %0d cycles", max_bank_wait);
+        OP_BANK_REPORT: $display("largest bounded wait for rp_: %0d cycles", max_bank_wait);
         OP_END: begin
           repeat (200) @(negedge core_clk);
           final_checks();

@@ -63,6 +63,7 @@ package prq_tb_pkg;
   localparam int MARK_GUEST_POSTS = 3;
   localparam int MARK_IDLE_START = 4;
   localparam int MARK_IDLE_END = 5;
+  localparam int MARK_BOUND = 6;
 
   // Ready modes
   localparam int RDY_LOW = 0;

@@ -25,7 +25,8 @@ T_NONE, T_PR, T_FW, T_RP, T_CQ, T_CTL, T_EVT, T_RPN = range(8)
 CHK_EXACT, CHK_EITHER, CHK_EVT_DIFF, CHK_TAIL, CHK_ACK_DEP, CHK_ACK_DEP_EITHER = range(6)
 
 # Marks
-MARK_WINDOW_START, MARK_WINDOW_END, MARK_EVENTS, MARK_GUEST_POSTS, MARK_IDLE_START, MARK_IDLE_END = range(6)
+(MARK_WINDOW_START, MARK_WINDOW_END, MARK_EVENTS, MARK_GUEST_POSTS, MARK_IDLE_START, MARK_IDLE_END,
+ MARK_BOUND) = range(7)
 
 # Links and ready modes
 FW, RP, EVT = range(3)
@@ -37,6 +38,11 @@ FULL_MASK = (1 << 64) - 1
 
 # Response bound for one bank: 16 cycles of waiting plus the response pipeline and the port registers
 BANK_BOUND = 16 + 12
+# An automatic close counted from its request: ring stage, 16 cycles of waiting, tracker, queue and port
+CLOSE_BOUND = 7 + 16 + 11
+# Bound references of a response: its guest response, a request, or the last bound mark
+FROM_REQUEST = 2 << 22
+FROM_MARK = 3 << 22
 
 
 class Case:
@@ -299,7 +305,7 @@ class Case:
             flags = int(response.number in self.rp_optional)
             after = NONE24 if response.after_descriptor is None else response.after_descriptor
             cq = NONE24 if response.cq is None else response.cq
-            bound = self.rp_bound.get(response.number, 0)
+            cq, bound = self.rp_bound.get(response.number, (cq, 0))
             lines.append(f"{flags:02x}{after:06x}{cq:06x}{bound:02x}{response.word:016x}")
         lines.append("ff" + "0" * 30)
         write(folder / f"{self.name}_rp.hex", head, lines)
@@ -814,7 +820,7 @@ def case_bank():
         _, result = case.response(GuestResponse(answered[2], answered[3], answered[4], group, n % 16),
                                   (T_PR, start + 30 + 40 * n))
         assert result == "sent"
-        case.rp_bound[len(case.m.rp) - 1] = BANK_BOUND
+        case.rp_bound[len(case.m.rp) - 1] = (case.m.rp[-1].cq, BANK_BOUND)
     case.quiet()
     case.step(OP_BANK_REPORT)
     case.check_counters()
@@ -1180,8 +1186,169 @@ def case_reprogram():
     return case
 
 
+def colliding_group(stream, group, other_stream):
+    """Group index of other_stream that lands on the tracker slot of (stream, group)."""
+    other = ref.tracker_slot(stream, group) ^ fold(other_stream)
+    assert other < 512 and ref.tracker_slot(other_stream, other) == ref.tracker_slot(stream, group)
+    return other
+
+
+def case_model_tracker():
+    case = Case("model_tracker", "protocol-model counterexamples: bypass gaps, guest switch, held response",
+                seed=21)
+    begin(case)
+    ctx = contexts(case, 8, [1, 2, 1, 2, 3, 3, 1, 1])
+    program(case, ctx, {1: (0x10_0000, 10, True), 2: (0x8000_0000_0020_0000, 10, True), 3: (0x30_0000, 0, True)})
+    case.quiet()
+    groups = Groups(case)
+
+    # another group's last request 0 to 4 idle cycles after a group's last request on one entry
+    live, other = ctx[1], ctx[2]
+    for gap in range(5):
+        group = groups.pick(live[0])
+        case.request(PageRequest(live[0], live[1], 0x100 + gap, group, False))
+        _, last = case.request(PageRequest(live[0], live[1], 0x200 + gap, group, True), gap=1)
+        case.request(PageRequest(other[0], other[1], 0x300 + gap, colliding_group(live[0], group, other[0]), True),
+                     gap=gap)
+        case.response(GuestResponse(live[2], live[3], live[4], group, gap), (T_FW, last.descriptor.number + 1))
+        case.quiet()
+
+    # a guest response 2 to 6 cycles after the last request, held while fw_ready is low
+    context = ctx[0]
+    for delay in range(2, 7):
+        group = groups.pick(context[0])
+        step = case.ready(FW, LOW)
+        case.m.auto_post = False
+        case.request(PageRequest(context[0], context[1], 0x400 + delay, group, False), trigger=(T_CTL, step + 1))
+        index, _ = case.request(PageRequest(context[0], context[1], 0x500 + delay, group, True), gap=1)
+        case.response(GuestResponse(context[2], context[3], context[4], group, delay), (T_PR, index + 1),
+                      gap=delay - 1)
+        case.ready(FW, HIGH, trigger=(T_CQ, len(case.cq)), gap=40)
+        case.m.post_all()
+        case.m.auto_post = True
+        case.quiet()
+
+    # a response held for a group dropped at a full ring, and the group index used again
+    small = ctx[4]
+    group = groups.pick(small[0])
+    bank = ref.tracker_slot(small[0], group) % ref.TRACK_BANKS
+    case.request(PageRequest(small[0], small[1], 0x700, group, False))
+    case.quiet()
+    index, outcome = case.request(PageRequest(small[0], small[1], 0x701, group, True))
+    assert outcome.kind == "ring_full"
+    for n in range(12):
+        case.request(PageRequest(ctx[5][0], ctx[5][1], 0x710 + n, groups.pick(ctx[5][0], bank=bank), False))
+    _, result = case.response(GuestResponse(small[2], small[3], small[4], group, 6), (T_PR, index + 1), gap=1)
+    assert result == "unexpected"
+    case.quiet()
+    case.head(3, 1)
+    outcomes = case.group(small, group, 1, trigger=(T_CTL, len(case.ctl)))
+    assert outcomes[0].kind == "posted"
+    case.quiet()
+
+    # a map write moves a stream to another guest in the middle of a group
+    moving = ctx[0]
+    group = groups.pick(moving[0])
+    case.request(PageRequest(moving[0], moving[1], 0x800, group, False))
+    case.quiet()
+    case.reverse_map(moving[0], moving[1], 2, 0x2BAD, 0x2CAB, way=mapped_way(case, moving))
+    case.forward_map(2, 0x2BAD, 0x2CAB, moving[0], moving[1],
+                     way=free_way(case.m.forward, ref.forward_key(2, 0x2BAD, 0x2CAB), 43))
+    case.quiet()
+    _, outcome = case.request(PageRequest(moving[0], moving[1], 0x801, group, True))
+    assert outcome.descriptor.guest == 2 and ref.bits(outcome.descriptor.data, 58, 51) == 2
+    _, result = case.response(GuestResponse(2, 0x2BAD, 0x2CAB, group, 5), (T_FW, outcome.descriptor.number + 1))
+    assert result == "sent"
+    # the entry is free again and the next group on it opens normally
+    case.group((moving[0], moving[1], 2, 0x2BAD, 0x2CAB), group, 2, trigger=(T_RP, len(case.m.rp) - 1))
+    case.quiet()
+    case.check_counters()
+    case.end()
+    return case
+
+
+def case_model_window():
+    case = Case("model_window", "protocol-model counterexamples: a starved close, a response without an rp_ place",
+                seed=22)
+    begin(case)
+    ctx = contexts(case, 8, [1, 2, 1, 2, 3, 3, 1, 1])
+    program(case, ctx, {1: (0x10_0000, 12, True), 2: (0x20_0000, 10, True), 3: (0x30_0000, 0, True)})
+    case.quiet()
+    groups = Groups(case)
+    holder, intruder, small, early_context = ctx[0], ctx[7], ctx[4], ctx[2]
+
+    # a ring of one holding an unread descriptor, and four open groups in the bank of group A
+    case.request(PageRequest(small[0], small[1], 0x10, groups.pick(small[0]), False))
+    group_a = groups.pick(small[0])
+    bank = ref.tracker_slot(small[0], group_a) % ref.TRACK_BANKS
+    holders = [groups.pick(holder[0], bank=bank) for _ in range(4)]
+    for group in holders:
+        case.request(PageRequest(holder[0], holder[1], 0x20, group, False))
+    case.quiet()
+
+    # with fw_ready low, two early responses wait in the hold queue
+    step = case.ready(FW, LOW)
+    case.m.auto_post = False
+    early = []
+    for n in range(2):
+        group = groups.pick(early_context[0])
+        case.request(PageRequest(early_context[0], early_context[1], 0x30 + n, group, True),
+                     trigger=(T_CTL, step + 1) if n == 0 else (T_NONE, 0))
+        early.append(group)
+    # the last request of A is dropped at the full ring, and its close must reach the bank in time
+    index_a, outcome_a = case.request(PageRequest(small[0], small[1], 0x40, group_a, True))
+    assert outcome_a.kind == "ring_full"
+    case.rp_bound[outcome_a.response.number] = (FROM_REQUEST | index_a, CLOSE_BOUND)
+    trigger = (T_PR, index_a + 1)
+    for group in early:
+        _, result = case.response(GuestResponse(early_context[2], early_context[3], early_context[4], group, 1),
+                                  trigger)
+        assert result == "held"
+        trigger = (T_NONE, 0)
+    # refused requests on the four entries in every cycle, and stray guest responses
+    for n in range(80):
+        group = colliding_group(holder[0], holders[n % 4], intruder[0])
+        _, outcome = case.request(PageRequest(intruder[0], intruder[1], 0x100 + n, group, n % 20 == 19))
+        assert outcome.kind == "refused"
+    for n in range(20):
+        _, result = case.response(GuestResponse(early_context[2], early_context[3], early_context[4],
+                                                groups.pick(early_context[0], bank=bank), 2))
+        assert result == "unexpected"
+    case.ready(FW, HIGH, trigger=(T_PR, index_a + 40))
+    case.m.post_all()
+    case.m.auto_post = True
+    case.quiet()
+    case.step(OP_BANK_REPORT)
+
+    # a guest response waits for a root-port place while requests hold the others
+    answered = ctx[1]
+    group = groups.pick(answered[0])
+    outcomes = case.group(answered, group, 1, answer=False)
+    case.quiet()
+    step = case.ready(RP, LOW)
+    case.request(PageRequest(0x7777, 1, 1, 3, True), trigger=(T_CTL, step + 1))
+    start = case.pr_count
+    busy = [groups.pick(ctx[3][0]) for _ in range(4)]
+    for n in range(150):
+        if n in (50, 90):
+            case.request(PageRequest(intruder[0], intruder[1], 0x300 + n,
+                                     colliding_group(holder[0], holders[n % 4], intruder[0]), True))
+        else:
+            case.request(PageRequest(ctx[3][0], ctx[3][1], 0x400 + n, busy[n % 4], False))
+    _, result = case.response(GuestResponse(answered[2], answered[3], answered[4], group, 9), (T_PR, start + 20))
+    assert result == "sent"
+    case.rp_bound[len(case.m.rp) - 1] = (FROM_MARK, BANK_BOUND)
+    case.ready(RP, HIGH, trigger=(T_PR, start + 100))
+    case.mark(MARK_BOUND, trigger=(T_PR, start + 100))
+    case.quiet()
+    case.step(OP_BANK_REPORT)
+    case.check_counters()
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_latency, case_ready, case_rings, case_tracker, case_bank, case_tailread,
-         case_regs, case_resets, case_reprogram]
+         case_regs, case_resets, case_reprogram, case_model_tracker, case_model_window]
 
 
 def main():
