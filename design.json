@@ -49,7 +49,9 @@
       "+test=tailread",
       "+test=regs",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reprogram"
+      "+test=reprogram",
+      "+test=model_tracker",
+      "+test=model_window"
     ]
   },
   "spec": "doc/specification.rst",

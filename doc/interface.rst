@@ -252,7 +252,8 @@ Event record (``evt_data``)
    * - 3
      - A request was refused because its tracker entry holds another group
    * - 4
-     - A guest response was dropped as unexpected
+     - A guest response was dropped as unexpected (host stream ID 0 when the
+       response has no forward map entry)
 
 Events are coalesced. Each cause and guest pair has an armed bit, which reset
 sets. An event is sent only while its pair is armed, and sending it clears the
@@ -274,11 +275,14 @@ stable until it sees ``reg_ack`` at 1, which lasts exactly one reg_clk cycle,
 with the read data on ``reg_rdata`` in the same cycle. The master must drive
 ``reg_req`` to 0 in the cycle after ``reg_ack`` and keep it there for at least
 one cycle before the next access. Accesses to registers in the reg_clk
-domain are acknowledged in the second cycle. Accesses to core registers cross
+domain, and to addresses outside 0x0100 to 0x01FF that hold no register, are
+acknowledged in the second cycle: ``reg_ack`` is 1 at the second rising edge
+after the edge that first sees ``reg_req``. Accesses to core registers cross
 to core_clk and are acknowledged after the core has carried them out, which
 takes about 12 reg_clk cycles and waits while the core domain is in reset or
 sweeping its tables. Addresses are byte addresses of 32-bit registers, bits
-1:0 are ignored, and a read of an address that holds no register returns 0.
+1:0 are ignored, and a read of an address that holds no register returns 0. Write-only
+registers read as 0, and ``RDATA`` bits that a table read does not fill are 0.
 
 .. list-table::
    :header-rows: 1
@@ -316,52 +320,52 @@ sweeping its tables. Addresses are byte addresses of 32-bit registers, bits
      - Table command (below); reads return 0
    * - 0x0140
      - ``CNT_REQUESTS``
-     - RC
+     - WC
      - core_clk
      - Requests accepted on pr\_
    * - 0x0144
      - ``CNT_POSTED``
-     - RC
+     - WC
      - core_clk
      - Descriptors taken on fw\_
    * - 0x0148
      - ``CNT_RING_FULL``
-     - RC
+     - WC
      - core_clk
      - Requests dropped at a full or disabled ring
    * - 0x014C
      - ``CNT_UNMAPPED``
-     - RC
+     - WC
      - core_clk
      - Requests with no reverse map entry
    * - 0x0150
      - ``CNT_REFUSED``
-     - RC
+     - WC
      - core_clk
      - Requests refused on a tracker collision
    * - 0x0154
      - ``CNT_RESPONSES``
-     - RC
+     - WC
      - core_clk
      - Guest responses sent on rp\_
    * - 0x0158
      - ``CNT_UNEXPECTED``
-     - RC
+     - WC
      - core_clk
      - Guest responses dropped as unexpected
    * - 0x015C
      - ``CNT_AUTO``
-     - RC
+     - WC
      - core_clk
      - Automatic responses sent on rp\_
    * - 0x0160
      - ``CNT_UNMAPPED_RESP``
-     - RC
+     - WC
      - core_clk
      - Guest responses with no forward map entry (also counted as unexpected)
    * - 0x0164
      - ``EVT_DROPPED``
-     - RC
+     - WC
      - core_clk
      - Events dropped at a full event queue
    * - 0x0180
@@ -371,7 +375,7 @@ sweeping its tables. Addresses are byte addresses of 32-bit registers, bits
      - Bits 6:0 guest, bits 11:8 cause, bit 31 re-arms every pair
 
 Counters are 32 bits wide, count on core_clk, saturate at 0xFFFF_FFFF, and
-clear on a write of any value (RC). A counter is read as one value, so a read
+clear on a write of any value (WC). A read does not clear them. A counter is read as one value, so a read
 never splits an increment. The clear takes effect one core cycle after the
 access, and an increment in that cycle is kept. Counters count the event when it happens in the
 pipeline (for example ``CNT_AUTO`` when the response enters the root-port queue,

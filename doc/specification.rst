@@ -151,12 +151,13 @@ uses that bank. The request's update, from the entry as the bypass gives it:
      - Extend: count + 1, guest g, and last received with the request's
        number if it is the last.
    * - last received, tag T
-     - Refuse. The device has sent more of a group that is already closed on
-       its side, so the entry is left alone.
+     - Refuse, as below. The device has sent more of a group that is already
+       closed on its side, so the entry is left alone.
    * - open or last received, another tag
      - Refuse. The entry is never written. A non-last request is dropped and
-       counted in ``CNT_REFUSED``. A last request is also answered at once
-       with an automatic response (reason 3).
+       counted in ``CNT_REFUSED``. A last request is counted too, and is
+       answered at once with an automatic response (reason 3). Every refused
+       request raises cause 3.
 
 An unmapped request is counted in ``CNT_UNMAPPED`` and never opens or extends
 an entry. If it is the last request and the entry holds its group, the entry
@@ -286,7 +287,9 @@ response is matched by tag and guest:
 A response that has waited 8 cycles for its bank asks ingest for a bubble,
 which reaches the bank stage 4 cycles later, so a response is never blocked for
 more than 16 cycles by requests to one bank. When the hold queue is full, the
-response pipeline stops taking cq\_ beats.
+response pipeline stops taking cq\_ beats. With ``rp_ready`` at 1 and the hold
+queue empty, a guest response to a posted group leaves on rp\_ within 28
+cycles of its cq\_ handshake.
 
 The root-port queue holds 16 responses. A guest response takes a place before
 its tracker read, and every request in flight holds one until the ring stage,
@@ -370,8 +373,11 @@ flops, which the synchronized reset forces to 1 so that synchronously reset
 flops get clock edges, and three reg_clk edges for the register side. No port
 accepts a transfer while the logic behind it is in reset: ``pr_ready`` and
 ``cq_ready`` are 0 from the reset until the sweep has ended, ``reg_ack`` stays
-0 for a core register until the core is ready, and ``fw_valid``, ``rp_valid``
-and ``evt_valid`` are 0 during reset.
+0 for a core register until the core is ready, ``fw_valid`` and ``rp_valid``
+are 0 from the fourth core_clk edge of a core reset, and ``evt_valid`` is 0
+from the fourth reg_clk edge of either reset, since the register side of the
+event FIFO is held in both. The sweep's 256 cycles count from the release of
+the synchronized core reset.
 
 Clock gating
 ------------
