@@ -29,8 +29,8 @@ set_timing_derate -cell_delay -late 1.10 $macro_cells
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside [at_mean_arrival reg_clk]
-set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
-set reg_chains {19}
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30}
+set reg_chains {31}
 
 # core_clk: page requests and root-port responses (west)
 set west_inputs [get_ports {pr_valid pr_data[*] rp_ready}]
@@ -56,7 +56,7 @@ set_input_delay {*}$core_outside -min 0 $queue_inputs
 set_output_delay {*}$core_outside -max 500 $queue_outputs
 set_output_delay {*}$core_outside -min 0 $queue_outputs
 
-# core_clk: scan chains 0 to 18
+# core_clk: scan chains 0 to 30
 set core_scan_inputs [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
 set core_scan_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
 set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_inputs
@@ -72,7 +72,7 @@ set_input_delay {*}$reg_outside -min 0 $register_inputs
 set_output_delay {*}$reg_outside -max 2000 $register_outputs
 set_output_delay {*}$reg_outside -min 0 $register_outputs
 
-# reg_clk: scan chain 19
+# reg_clk: scan chain 31
 set reg_scan_inputs [get_ports [lmap chain $reg_chains {string cat "scan_in\[" $chain "\]"}]]
 set reg_scan_outputs [get_ports [lmap chain $reg_chains {string cat "scan_out\[" $chain "\]"}]]
 set_input_delay {*}$reg_outside -max [expr {0.40 * $reg_period}] $reg_scan_inputs

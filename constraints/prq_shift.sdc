@@ -29,10 +29,10 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside [at_mean_arrival reg_clk]
 set port_delay [expr {0.40 * $shift_period}]
-set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
-set reg_chains {19}
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30}
+set reg_chains {31}
 
-# core_clk: data links and scan chains 0 to 18
+# core_clk: data links and scan chains 0 to 30
 set core_inputs [get_ports {pr_valid pr_data[*] rp_ready fw_ready cq_valid cq_data[*]}]
 lappend core_inputs {*}[get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
 set core_outputs [get_ports {pr_ready rp_valid rp_data[*] fw_valid fw_addr[*] fw_data[*] cq_ready}]
@@ -42,7 +42,7 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $port_delay $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# reg_clk: register port, event link and scan chain 19
+# reg_clk: register port, event link and scan chain 31
 set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] evt_ready}]
 lappend reg_inputs {*}[get_ports [lmap chain $reg_chains {string cat "scan_in\[" $chain "\]"}]]
 set reg_outputs [get_ports {reg_ack reg_rdata[*] evt_valid evt_data[*]}]
