@@ -57,7 +57,8 @@ read_sdc -read_dir /opt/signoff constraints/prq_func.sdc
 # The root gates that the RTL places stay, even where an enable turns out constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
 
-synthesize
+# Inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 
 # Reports
 report_results > $out_dir/results.txt
