@@ -1,7 +1,7 @@
 Jablonec-PRQ floorplan
 ======================
 
-Jablonec-PRQ is one flat ASAP7 block with 22 SRAM macros that fill more than
+Jablonec-PRQ is one flat ASAP7 block with 30 SRAM macros that fill more than
 half of its core. The outline, macro places, pins and power grid are set by
 the scripts in ``flow/`` from the values in ``flow/settings.tcl``, and
 ``flow/check_floorplan.py`` holds every placed design to the rules given here.
@@ -9,37 +9,40 @@ the scripts in ``flow/`` from the values in ``flow/settings.tcl``, and
 Outline
 -------
 
-The outline is a rectangle 1.25 times as wide as it is tall. It is sized so
-that the standard cells of the first synthesis of the full RTL (eight tracker
-banks) fill 50% of the core area less the macro footprints. The die and the
-core are the same rectangle, so macros can stand flush with the core edges.
+The outline is a rectangle 1.25 times as wide as it is tall. The plan had
+eight tracker banks, and the tracker bank count was set to 16 after the first
+synthesis. The outline is sized so that the standard cells of the synthesis
+of the full RTL with sixteen banks fill 50% of the core area less the macro
+footprints. The die and the core are the same rectangle, so macros can stand
+flush with the core edges.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Standard-cell area of the first synthesis (35,502 cells)
-     - 5,935.3 um2
-   * - Macro footprints (8 x 1,404.5, 10 x 280.9, 4 x 234.1)
-     - 14,981.1 um2
-   * - Core area for 50%: 5,935.3 / 0.5 + 14,981.1
-     - 26,851.7 um2
-   * - Width: square root of 1.25 x 26,851.7, rounded up to 3,394 sites of 0.054 um
-     - 183.276 um
-   * - Height: 183.2 / 1.25, rounded up to 543 rows of 0.27 um
-     - 146.610 um
+   * - Standard-cell area of the synthesis with sixteen banks (45,345 cells)
+     - 7,504.8 um2
+   * - Macro footprints (8 x 1,404.5, 18 x 280.9, 4 x 234.1)
+     - 17,228.3 um2
+   * - Core area for 50%: 7,504.8 / 0.5 + 17,228.3
+     - 32,237.9 um2
+   * - Width: square root of 1.25 x 32,237.9, rounded up to 3,718 sites of
+       0.054 um
+     - 200.772 um
+   * - Height: 200.772 / 1.25, rounded up to 595 rows of 0.27 um
+     - 160.650 um
    * - Core area less macros
-     - 11,889.0 um2
-   * - Utilization at the base (5,935.3 um2)
+     - 15,025.7 um2
+   * - Utilization at the base (7,504.8 um2)
      - 49.9%
    * - Utilization with 8% more logic for the final drop
      - 53.9%
 
 Rounding went up in both directions, so the outline is never tighter than
 50%. The scan flops, the scan_en tree, repair buffers and taps come on top of
-the synthesized area, and bring the placed cells to about 60% of the core
-less macros.
+the synthesized area, and bring the placed cells to 60% of the core less
+macros.
 
 Macros
 ------
@@ -48,6 +51,15 @@ Every macro has its pins on its left edge, on M4, and blocks M1 to M4. The
 macros therefore stand in pairs around a pin channel: the left macro of each
 pair is mirrored (MY), so both pin edges face the channel, and the backs of
 neighbouring pairs touch. Rows keep 0.54 um from every macro edge.
+
+The places follow the data flow. Requests enter on the west edge and look up
+the reverse map, which sits in the south-west corner under the pr\_ pins.
+Guest responses enter on the east edge beside the forward map in the
+south-east corner. Both streams meet in the tracker, whose banks stand above
+the middle of the map field, so that the crossbar reaches every bank over a
+short distance. The ring tables follow the tracker to the east, and the
+staging buffer of the descriptor writer stands against the east edge beside
+the fw\_ pins.
 
 .. list-table::
    :header-rows: 1
@@ -63,16 +75,29 @@ neighbouring pairs touch. Rows keep 0.54 um from every macro edge.
      - Two pairs along the south edge to the south-east corner, beside the cq\_
        pins
      - 12.36 um
-   * - Tracker banks, 8 x fakeregfile_128x64
-     - Four pairs in one row, 10.8 um above the field
+   * - Tracker banks, 16 x fakeregfile_128x64
+     - Two rows of four pairs, banks 0 to 7 in the lower row 2.7 um above the
+       field and banks 8 to 15 in the upper row, with a 4.32 um crossbar band
+       between the rows
      - 12.96 um
    * - Ring base and pointers, 2 x fakeregfile_128x64
-     - One pair east of the tracker banks, in the same row
+     - One pair east of the tracker banks, in the lower row
      - 12.96 um
    * - Descriptor staging, 4 x fakeregfile_64x64
      - Two pairs stacked against the east edge above the forward map, beside the
        fw\_ pins, sharing one channel
      - 12.96 um
+
+The sixteen banks do not fit in one row. Eight pairs, the ring pair and a
+staging pair would need 267 um against a width of 201 um, so the banks take two
+rows of four pairs. The height above the field is 76.65 um, and the two rows
+take 67.2 um of it. Of the 9.45 um left, 2.7 um lie between the field and the
+lower row, 4.32 um form the crossbar band and 2.43 um remain under the north
+pins. The tracker, ring and staging pairs together take 178.1 um of the width,
+so the tracker rows cannot be centred on the field. They start 22.69 um from
+the west edge, cover the field's centre, and leave a strip along the west
+edge above the reverse map for the pr\_ skid buffer, ingest and the root-port
+queue next to their pins.
 
 A channel holds the read-data registers of its pair, their compare or bypass
 logic, and the hold buffers of the macro inputs, which need 50 ps of hold.
@@ -80,14 +105,15 @@ With five BUFx2 (0.073 um2) on each of the 138 inputs of a 256x128 macro and
 the 256 read-data flops of a pair (SDFHx1, 0.365 um2), a map channel carries
 about 190 um2 of cells on its 948 um2 of rows. A tracker channel carries about
 105 um2 on 399 um2, since the write masks are tied and need no buffer. Soft
-placement blockages 5.4 um deep cover the open ends of the channels, so that
-unrelated logic does not crowd the entries that the channel's wires use.
+placement blockages 2.16 um deep cover the open ends of the channels, so that
+unrelated logic does not crowd the entries that the channel's wires use. In
+the crossbar band the blockages of two facing channels meet, and the crossbar
+logic sits in front of the macro backs between them.
 
-The band between the macro field and the tracker row carries the rp\_ stages.
-The register file, event FIFO and root clock gates take the area north of the
-tracker row, under the north pins. Because the tracker, ring and staging pairs
-together take the whole width, the tracker row sits west of the field's
-centre.
+Placement puts the event FIFO east of the upper tracker row, under the evt\_
+pins, and the register file with its counters in the gap between the two
+maps, next to the units that they count. Tap cells reach every row, the short
+rows of the channels and bands included.
 
 Pins
 ----
@@ -107,9 +133,9 @@ The south edge abuts the PHY and holds no signal pin.
    * - East, beside the forward map
      - cq_valid, cq_ready, cq_data
      - M6
-   * - East, beside the staging macros
+   * - East, beside the staging macros and above them
      - fw_valid, fw_ready, fw_addr, fw_data
-     - M6
+     - M6, and M4 above the staging macros
    * - North
      - scan_in, test_mode, scan_en, reg_req, reg_write, reg_addr, reg_wdata,
        core_rst_n, core_clk, reg_clk, reg_rst_n, reg_ack, reg_rdata, evt_valid,
@@ -141,8 +167,8 @@ of ``prq_sync`` and ``prq_reset_sync`` stay plain and out of the chains.
 After the first global placement the chains are stitched by location: each
 domain's flops are ordered along a serpentine of 5.4 um bands and cut into
 equal chains, so every chain covers one region of the core. The core_clk
-domain holds about 11,000 scan flops, so it takes chains 0 to 18 and reg_clk
-takes chain 19, which keeps every chain at 600 flops or fewer.
+domain holds about 13,700 scan flops, so it takes chains 0 to 30 and reg_clk
+takes chain 31, which keeps every chain at 600 flops or fewer.
 
 .. list-table::
    :header-rows: 1
@@ -152,11 +178,11 @@ takes chain 19, which keeps every chain at 600 flops or fewer.
      - Scan flops
      - Longest chain
    * - core_clk
-     - 0 to 18
-     - 11,021
-     - 581
+     - 0 to 30
+     - 13,736
+     - 444
    * - reg_clk
-     - 19
+     - 31
      - 420
      - 420
 

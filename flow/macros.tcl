@@ -20,7 +20,11 @@ proc macros_of {master pattern count {except ""}} {
     if {$count > 0 && [llength $found] != $count} {
         error "macro placement: [llength $found] instances of $master match $pattern, $count expected"
     }
-    return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+    set sorted {}
+    foreach inst $found {
+        lappend sorted [list [$inst getName] $inst]
+    }
+    return [lmap entry [lsort -dictionary -index 0 $sorted] {lindex $entry 1}]
 }
 
 proc macro_size {inst} {
@@ -82,25 +86,42 @@ foreach {left right} $staging {
 }
 block_mouths $left [expr {$stage_top - $stage_height}] $stage_height $bank_channel $mouth_depth top
 
-# Tracker banks in one row above the field, ring tables to their east
+# Tracker banks in rows of pairs above the field, ring tables east of the lowest row
+# The banks take one row if it fits west of the ring tables, else two rows of half each,
+# with the crossbar band between them.
 set rings [macros_of fakeregfile_128x64 u_ring.* 2]
-set banks [macros_of fakeregfile_128x64 * 0 u_ring.*]
+set banks [macros_of fakeregfile_128x64 u_tracker.* 0]
 if {[llength $banks] % 2} {
     error "macro placement: [llength $banks] tracker banks do not form pairs"
 }
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set bank_pair_width [expr {2 * $bank_width + $bank_channel}]
 set pair_count [expr {[llength $banks] / 2}]
-set row_width [expr {$pair_count * ($bank_pair_width + $bank_pair_gap) - $bank_pair_gap}]
 set ring_x [expr {$stage_x - $bank_pair_gap - $bank_pair_width}]
-set field_centre [expr {($core_left + $core_right) / 2}]
-set bank_x [expr {min($field_centre - $row_width / 2, $ring_x - $bank_pair_gap - $row_width)}]
-set bank_y [expr {$core_bottom + $ram_height + $field_band}]
-if {$bank_x < $core_left} {
-    error "macro placement: the tracker row does not fit west of the ring tables"
+set room [expr {$ring_x - $bank_pair_gap - $core_left}]
+set row_count [expr {$pair_count * ($bank_pair_width + $bank_pair_gap) - $bank_pair_gap <= $room ? 1 : 2}]
+set row_pairs [expr {($pair_count + $row_count - 1) / $row_count}]
+set row_width [expr {$row_pairs * ($bank_pair_width + $bank_pair_gap) - $bank_pair_gap}]
+if {$row_width > $room} {
+    error "macro placement: the tracker rows do not fit west of the ring tables"
 }
-foreach {left right} [concat $banks $rings] {
-    place_pair $left $right $bank_x $bank_y $bank_channel
+set field_centre [expr {($core_left + $core_right) / 2}]
+set row_x [expr {min($field_centre - $row_width / 2, $ring_x - $bank_pair_gap - $row_width)}]
+set bank_y [expr {$core_bottom + $ram_height + $field_band}]
+if {$bank_y + $row_count * $bank_height + ($row_count - 1) * $crossbar_band > $core_top + 1e-6} {
+    error "macro placement: the tracker rows do not fit under the north edge"
+}
+
+foreach {left right} $rings {
+    place_pair $left $right $ring_x $bank_y $bank_channel
     block_mouths $left $bank_y $bank_height $bank_channel $mouth_depth {bottom top}
-    set bank_x [expr {$bank_x + $bank_pair_width + $bank_pair_gap}]
+}
+for {set row 0} {$row < $row_count} {incr row} {
+    set bank_x $row_x
+    foreach {left right} [lrange $banks [expr {2 * $row * $row_pairs}] [expr {2 * ($row + 1) * $row_pairs - 1}]] {
+        place_pair $left $right $bank_x $bank_y $bank_channel
+        block_mouths $left $bank_y $bank_height $bank_channel $mouth_depth {bottom top}
+        set bank_x [expr {$bank_x + $bank_pair_width + $bank_pair_gap}]
+    }
+    set bank_y [expr {$bank_y + $bank_height + $crossbar_band}]
 }

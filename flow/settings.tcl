@@ -1,16 +1,17 @@
 # Floorplan and placement settings, in um (derived in the floorplan document)
 
 # Outline
-set core_width 183.276
-set core_height 146.61
+set core_width 200.772
+set core_height 160.65
 
 # Macro field and rows of banks
 set ram_channel 12.36
 set bank_channel 12.96
 set bank_pair_gap 0
-set field_band 10.8
+set field_band 2.7
+set crossbar_band 4.32
 set macro_halo 0.54
-set mouth_depth 5.4
+set mouth_depth 2.16
 
 # Pins
 set pin_margin 2.0
@@ -31,7 +32,7 @@ set clock_layers M4-M7
 set place_density 0.78
 
 # Scan
-set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} reg_clk {19}}
+set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30} reg_clk {31}}
 set scan_chain_limit 600
 set scan_band_height 5.4
 set scan_enable_tile 10.8
