@@ -15,6 +15,7 @@ LEF_FILES = [
     "lef/fakeregfile_128x64.lef",
     "lef/fakeregfile_64x64.lef",
 ]
+MACRO_COUNTS = {"fakeram_256x128": 8, "fakeregfile_128x64": 18, "fakeregfile_64x64": 4}
 EDGE_OF_PREFIX = [("pr_", "west"), ("rp_", "west"), ("fw_", "east"), ("cq_", "east")]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -159,7 +160,12 @@ def check_utilization(design, sizes, boxes, synthesis_area, limits, placed_limit
 
 def check_macros(design, sizes, boxes, settings, report):
     x1, y1, x2, y2 = design["die"]
-    report.check(len(boxes) == 22, f"{len(boxes)} macros placed, 22 expected")
+    counts = defaultdict(int)
+    for name in boxes:
+        counts[design["components"][name]["master"]] += 1
+    report.check(dict(counts) == MACRO_COUNTS,
+                 f"{len(boxes)} macros placed: " + ", ".join(f"{counts[m]} x {m}" for m in sorted(MACRO_COUNTS))
+                 + f", {sum(MACRO_COUNTS.values())} expected")
     illegal = []
     for name, box in sorted(boxes.items()):
         component = design["components"][name]
@@ -208,11 +214,33 @@ def check_macros(design, sizes, boxes, settings, report):
     report.check(len(forward) == 4 and all(boxes[n][0] >= middle for n in forward),
                  "forward map macros in the east half")
     ok, rows = pairs_of("fakeregfile_128x64", 10.0)
-    report.check(ok and len(rows) == 1, "tracker and ring macros in one row of mirrored pairs")
+    tracker = [n for n in boxes if n.startswith("u_tracker.")]
+    rings = [n for n in boxes if n.startswith("u_ring.")]
+    report.check(ok and len(rows) in (1, 2) and all(len(row) % 2 == 0 for row in rows.values()),
+                 f"tracker and ring macros in {len(rows)} rows of mirrored pairs")
+    field_top = max((boxes[n][3] for n in reverse + forward), default=y2)
+    report.check(tracker and all(boxes[n][1] > field_top for n in tracker)
+                 and min(boxes[n][0] for n in tracker) < middle < max(boxes[n][2] for n in tracker),
+                 "tracker banks above the map field, across its middle")
+    lowest = min((boxes[n][1] for n in tracker), default=0)
+    report.check(len(rings) == 2 and all(boxes[r][0] >= max(boxes[t][2] for t in tracker) - 1e-3
+                                         and abs(boxes[r][1] - lowest) < 1e-3 for r in rings),
+                 "ring macros east of the tracker banks, in the lowest row")
     ok, rows = pairs_of("fakeregfile_64x64", 10.0)
     staging = [n for n in boxes if design["components"][n]["master"] == "fakeregfile_64x64"]
     report.check(ok and sum(1 for n in staging if abs(boxes[n][2] - x2) < 1e-3) == len(staging) // 2,
                  "staging macros in mirrored pairs against the east edge")
+
+
+def check_taps(design, report):
+    taps = defaultdict(list)
+    for component in design["components"].values():
+        if component["master"].startswith("TAPCELL") and component["location"]:
+            taps[round(component["location"][1], 3)].append(component["location"][0])
+    bare = [row for row in design["rows"]
+            if not any(row[0] - 1e-3 <= x < row[2] for x in taps.get(round(row[1], 3), []))]
+    report.check(design["rows"] and not bare, f"a tap in each of {len(design['rows'])} rows"
+                 + ("" if not bare else f": {len(bare)} without, such as the row at ({bare[0][0]:.3f}, {bare[0][1]:.3f})"))
 
 
 def check_pins(design, settings, report):
@@ -246,8 +274,9 @@ def check_pins(design, settings, report):
 
 
 def check_chains(design, settings, report):
-    chains = re.findall(r"\{([^}]*)\}", settings["scan_chains"])
-    expected = [int(c) for group in chains for c in group.split()]
+    domain_of_chain = {int(chain): domain for domain, group in re.findall(r"(\w+)\s+\{([^}]*)\}", settings["scan_chains"])
+                       for chain in group.split()}
+    expected = sorted(domain_of_chain)
     limit = int(settings["scan_chain_limit"])
     pins_of = defaultdict(dict)
     for net, terminals in design["nets"].items():
@@ -278,6 +307,23 @@ def check_chains(design, settings, report):
                 ports += more_ports
         return found, ports
 
+    def clock_root(net):
+        """Clock port behind clock gates, buffers and inverters"""
+        for _ in range(64):
+            terminals = design["nets"].get(net, [])
+            ports = [pin for component, pin in terminals if component == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [(component, pin) for component, pin in terminals if pin in ("GCLK", "Y")]
+            if len(drivers) != 1:
+                return None
+            component, pin = drivers[0]
+            net = pins_of[component].get("CLK" if pin == "GCLK" else "A")
+        return None
+
+    scan_ports = sorted(int(m.group(1)) for m in (re.match(r"scan_in\[(\d+)\]$", name) for name in design["pins"]) if m)
+    report.check(scan_ports == expected, f"{len(expected)} chains in the settings for {len(scan_ports)} scan_in ports")
+    mixed = []
     for chain in expected:
         net = net_of_port.get(f"scan_in[{chain}]")
         length = 0
@@ -289,12 +335,20 @@ def check_chains(design, settings, report):
                 broken.append(f"chain {chain} is open, forks or loops after {length} flops")
                 break
             seen.add(loads[0])
+            if clock_root(pins_of[loads[0]].get("CLK")) != domain_of_chain[chain]:
+                mixed.append(f"{loads[0]} on chain {chain}")
             length += 1
             net = pins_of[loads[0]].get("QN")
         lengths[chain] = length
     report.check(not broken, f"{len(expected)} chains run from scan_in to scan_out" + ("" if not broken else f": {broken[0]}"))
     report.check(all(0 < n <= limit for n in lengths.values()),
                  f"chain lengths {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)} flops, at most {limit}")
+    groups = defaultdict(list)
+    for chain, domain in sorted(domain_of_chain.items()):
+        groups[domain].append(chain)
+    plan = ", ".join(f"{min(c)} to {max(c)} on {d}" if len(c) > 1 else f"{c[0]} on {d}" for d, c in groups.items())
+    report.check(not mixed, f"chains {plan}, each with the flops of its clock"
+                 + ("" if not mixed else f": {len(mixed)} flops elsewhere, such as {mixed[0]}"))
     left_out = scan_flops - seen
     report.check(not left_out, f"every one of {len(scan_flops)} scan flops on a chain"
                  + ("" if not left_out else f": {len(left_out)} left out, such as {sorted(left_out)[0]}"))
@@ -329,6 +383,7 @@ def main():
     synthesis_area = float(re.search(r"cell area \(um2\)\s+([0-9.]+)", open(args.synthesis).read()).group(1))
     check_utilization(design, sizes, boxes, synthesis_area, args.utilization, args.placed_limit, report)
     check_macros(design, sizes, boxes, settings, report)
+    check_taps(design, report)
     check_pins(design, settings, report)
     check_chains(design, settings, report)
     check_layers(design, settings, report)
