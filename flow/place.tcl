@@ -57,3 +57,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 write_db $results/3_place.odb
 write_def $results/3_place.def
+# Taps carry no logic and have no Liberty view, so the netlist leaves them out.
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $results/3_place.v
