@@ -32,4 +32,5 @@ check-floorplan: $(FLOW_DIR)/3_place.def
 place-image: $(FLOW_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
 	mkdir -p runs
+	command -v pngquant >/dev/null || { apt-get update -q && apt-get install -y -q pngquant; }
 	pngquant --force --quality 60-90 --output runs/prq_place.png $(FLOW_DIR)/3_place.png
