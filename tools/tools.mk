@@ -28,3 +28,30 @@ $(SYNTH_DIR)/prq.v: design.json $(DESIGN_FILES) tools/synth.tcl constraints/prq_
 	DESIGN_INCLUDES="$(DESIGN_INCLUDES)" TRACK_BANKS="$(TRACK_BANKS)" \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@cat $(SYNTH_DIR)/summary.txt
+
+# Equivalence of the placed netlist with the RTL
+# eqcheck refuses inputs in its working folder and paths through a link, so it runs in the
+# real folder with its inputs one level below. The scan outputs are taken off both sides,
+# scan_en is held at 0, and only exit 0 counts as a proof (2 is no answer).
+EQ_DIR ?= build/eqcheck
+EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQ_LIB_DIR)/asap7sc7p5t_, \
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
+	$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(EQ_LIB_DIR)/$(macro).lib)
+
+.PHONY: eqcheck
+eqcheck: $(FLOW_DIR)/3_place.def tools/eqcheck.yaml
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+		--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(DESIGN_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	sed -z -e 's/,\n *scan_out);/);/' -e 's/\n output \[31:0\] scan_out;/\n wire [31:0] scan_out;/' \
+		$(FLOW_DIR)/3_place.v > $(EQ_DIR)/in/net.v
+	@if grep -q 'output.*scan_out' $(EQ_DIR)/in/net.v; then echo "eqcheck: scan_out is still a port of the netlist"; exit 1; fi
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	libs=$$(printf "'%s', " $(EQ_LIBS)); sed "s|@LIBS@|$${libs%, }|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	status=0; (cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
+	grep -h 'Verdict' $(EQ_DIR)/run.log || tail -20 $(EQ_DIR)/run.log; \
+	if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, no proof"; exit 1; fi
