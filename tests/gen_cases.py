@@ -785,6 +785,44 @@ def case_tracker():
     case.group((stream, pasid, 1, 0x600E, 0x78), groups.pick(stream), 2, trigger=(T_CTL, len(case.ctl)))
     case.quiet()
 
+    # lookups in every way of both maps, with keys that set and clear every bit of the hash on its way
+    # through the key bytes
+    rings = {}
+    for way, chosen in enumerate(hash_cover_contexts(case)):
+        for context in chosen:
+            stream, pasid, guest, device, guest_pasid = context
+            if guest not in rings:
+                rings[guest] = case.ring(guest, 0x4000_0000 + (guest << 16), 6)
+            case.reverse_map(*context, way=way)
+            case.forward_map(guest, device, guest_pasid, stream, pasid, way=way)
+        for context in chosen:
+            outcomes = case.group(context, groups.pick(context[0]), 1, trigger=(T_CTL, len(case.ctl)))
+            assert outcomes[0].kind == "posted"
+        case.quiet()
+    case.check_counters(["unmapped", "unexpected", "unmapped_resp", "responses"])
+
+    # four early responses in a row fill the hold queue, then all retry once their groups are posted
+    ready_step = case.ready(FW, LOW)
+    case.m.auto_post = False
+    held = []
+    for context in (c1, c2, c4, c5):
+        group = groups.pick(context[0])
+        _, outcome = case.request(PageRequest(context[0], context[1], 0x48, group, True),
+                                  trigger=(T_CTL, ready_step + 1))
+        held.append((context, group, outcome.descriptor))
+    trigger = (T_PR, case.pr_count)
+    for context, group, _ in held:
+        _, result = case.response(GuestResponse(context[2], context[3], context[4], group, 11), trigger,
+                                  gap=20 if trigger[0] != T_NONE else 0)
+        assert result == "held"
+        trigger = (T_NONE, 0)
+    case.ready(FW, HIGH, trigger=(T_CQ, len(case.cq)), gap=40)
+    for _, _, descriptor in held:
+        case.m.post(descriptor.number)
+    case.m.auto_post = True
+    case.quiet()
+    case.check_counters(["responses", "unexpected"])
+
     # the request count saturates at 255
     group = groups.pick(c2[0])
     case.burst(PageRequest(c2[0], c2[1], 0x9000, group, False, 3, True), 259)
@@ -795,6 +833,53 @@ def case_tracker():
     case.check_counters()
     case.end()
     return case
+
+
+def hash_stages(key, way):
+    """The map hash after each key byte of one way."""
+    index, stages = 0, []
+    for j in range(6):
+        index ^= ref.rotl8((key >> (8 * j)) & 0xFF, (way * j) % 8)
+        stages.append(index)
+    return stages
+
+
+def hash_cover_contexts(case, candidates=300):
+    """For each way, a few random contexts that together take every reachable hash stage bit to 0 and 1
+    in both maps, placed on entries that are free in that way."""
+    result = []
+    for way in range(4):
+        pool = []
+        for _ in range(candidates):
+            context = (case.rng.getrandbits(16), case.rng.getrandbits(20), case.rng.randrange(40, 128),
+                       case.rng.getrandbits(16), case.rng.getrandbits(20))
+            stream, pasid, guest, device, guest_pasid = context
+            reverse, forward = ref.reverse_key(stream, pasid), ref.forward_key(guest, device, guest_pasid)
+            if case.m.reverse[way][ref.map_index(reverse, way)] & 1:
+                continue
+            if case.m.forward[way][ref.map_index(forward, way)] & 1:
+                continue
+            marks = set()
+            for table, key in (("reverse", reverse), ("forward", forward)):
+                for j, value in enumerate(hash_stages(key, way)):
+                    marks.update((table, j, bit, value >> bit & 1) for bit in range(8))
+            pool.append((context, marks))
+        chosen, covered = [], set()
+        reachable = set().union(*(marks for _, marks in pool))
+        used = set()
+        while covered != reachable:
+            context, marks = max(pool, key=lambda item: len(item[1] - covered))
+            stream, pasid, guest, device, guest_pasid = context
+            indices = (ref.map_index(ref.reverse_key(stream, pasid), way),
+                       ref.map_index(ref.forward_key(guest, device, guest_pasid), way))
+            pool.remove((context, marks))
+            if indices[0] in used or indices[1] + 256 in used:
+                continue
+            used.update((indices[0], indices[1] + 256))
+            chosen.append(context)
+            covered |= marks
+        result.append(chosen)
+    return result
 
 
 def case_bank():
@@ -918,6 +1003,19 @@ def case_regs():
         case.table(ref.table_command(ref.OP_REV_WRITE, index, way), 0)
         case.table(ref.table_command(ref.OP_FWD_WRITE, index, way), 0)
     case.read_table(ref.table_command(ref.OP_FWD_READ, index, 3))
+    # every way of both maps at indices that differ in one address bit each, written first and read
+    # back after, so that two indices that share a word show up; the entries are invalid so that no
+    # lookup later in the run can find them
+    indices = [0xA5] + [0xA5 ^ (1 << bit) for bit in range(8)]
+    for op in (ref.OP_REV_WRITE, ref.OP_FWD_WRITE):
+        for way in range(4):
+            for n, index in enumerate(indices):
+                entry = (0x3C5A_96F0_1234 * (op * 37 + way * 11 + n + 1)) << 1 & ((1 << 80) - 2)
+                case.table(ref.table_command(op, index, way), entry)
+    for op in (ref.OP_REV_READ, ref.OP_FWD_READ):
+        for way in range(4):
+            for index in indices:
+                case.read_table(ref.table_command(op, index, way), words=3)
     # rings: base, head and read
     case.ring(9, 0xFEDC_BA98_7654_3000, 13, True)
     case.check_ring(9)
