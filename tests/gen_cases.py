@@ -1081,6 +1081,61 @@ def case_regs():
     assert len(case.m.events) == raised
     case.quiet(200)
     case.read(ref.counter_address("evt_dropped"), 0)
+
+    # request and response events in the same cycles against a full event queue, then raised again
+    case.rearm()
+    case.quiet()
+    case.ready(EVT, LOW)
+    case.mark(MARK_EVENTS)
+    start = case.pr_count
+    for n in range(len(guests)):
+        case.request(PageRequest(0x5000 + n, 0x10, n, 80 + n, False), trigger=(T_CTL, len(case.ctl)))
+    for n, guest in enumerate(guests):
+        _, result = case.response(GuestResponse(guest, 0x7F00 + n, 0x31, 90 + n, 2),
+                                  trigger=(T_PR, start + 1) if n == 0 else (T_NONE, 0))
+        assert result == "unmapped"
+    case.nop(200, trigger=(T_PR, case.pr_count))
+    case.ready(EVT, HIGH)
+    case.nop(400)
+    case.read(ref.counter_address("evt_dropped"), check=CHK_EVT_DIFF, p1=2 * len(guests), p2=2)
+    case.write(ref.counter_address("evt_dropped"), 0)
+    raised = len(case.m.events)
+    start = case.pr_count
+    for n in range(len(guests)):
+        case.request(PageRequest(0x5000 + n, 0x10, n, 80 + n, False), trigger=(T_CTL, len(case.ctl)), gap=12)
+    for n, guest in enumerate(guests):
+        case.response(GuestResponse(guest, 0x7F00 + n, 0x31, 90 + n, 2),
+                      trigger=(T_PR, case.pr_count) if n == 0 else (T_NONE, 0), gap=12)
+    assert len(case.m.events) == raised
+    case.quiet(200)
+    case.read(ref.counter_address("evt_dropped"), 0)
+
+    # a re-arm of one pair arms that pair alone, with events of every cause for the guest after it
+    live, moved = (0x0123, 0x77, 2, 0x1230, 0x99), 0x0177
+    case.reverse_map(*live, way=free_way(case.m.reverse, ref.reverse_key(live[0], live[1]), 36))
+    live_group = 0x40
+    case.request(PageRequest(live[0], live[1], 0x1, live_group, False), trigger=(T_CTL, len(case.ctl)))
+    for guest in (59, 96):
+        context = (moved + guest, 0x88, guest, 0x3300 + guest, 0x55)
+        assert fold(context[0]) >> 9 == fold(live[0]) >> 9
+        case.reverse_map(*context, way=free_way(case.m.reverse, ref.reverse_key(context[0], context[1]), 36))
+        case.ring(guest, 0x70_0000 + (guest << 12), 0)
+        open_group = 0x41
+        refused_group = colliding_group(live[0], live_group, context[0])
+        assert ref.tracker_slot(context[0], open_group) != ref.tracker_slot(live[0], live_group)
+        for cause in (None, 0, 1, 2, 3, 4):
+            case.rearm(cause, guest)
+            case.head(guest, case.m.rings[guest].tail)
+            first = case.pr_count
+            _, posted = case.request(PageRequest(context[0], context[1], 0x10, open_group, False),
+                                     trigger=(T_CTL, len(case.ctl)))
+            _, full = case.request(PageRequest(context[0], context[1], 0x11, open_group, False),
+                                   trigger=(T_FW, posted.descriptor.number + 1))
+            _, refused = case.request(PageRequest(context[0], context[1], 0x12, refused_group, False))
+            case.request(PageRequest(0x4999, 0x1, 0x13, 0x7, False))
+            case.response(GuestResponse(guest, 0x7E00, 0x1, 0x22, 3), trigger=(T_PR, first + 4))
+            assert (posted.kind, full.kind, refused.kind) == ("posted", "ring_full", "refused")
+            case.quiet(60)
     case.check_counters()
     case.end()
     return case
