@@ -28,9 +28,9 @@ $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_st
 check-floorplan: $(FLOW_DIR)/3_place.def
 	python3 flow/check_floorplan.py $(FLOW_DIR)/3_place.def
 
-# Picture of the placement, drawn by OpenROAD and reduced to a palette (Debian's pngquant)
+# Picture of the placement, drawn by OpenROAD and reduced to eight colours (Debian's pngquant)
 place-image: $(FLOW_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
 	mkdir -p runs
 	command -v pngquant >/dev/null || { apt-get update -q && apt-get install -y -q pngquant; }
-	pngquant --force --quality 60-90 --output runs/prq_place.png $(FLOW_DIR)/3_place.png
+	pngquant --force --speed 1 --output runs/prq_place.png 8 -- $(FLOW_DIR)/3_place.png
