@@ -410,7 +410,9 @@ the floorplan and stitched by location after the first global placement, with
 no chain over 600 flops. Synchronizer stages stay out of the chains, and no
 chain ends on a synchronizer's first stage. ASAP7's scan flop has only an
 inverted output, so a chain inverts at every other stage. The scan ports stand
-in the RTL with the outputs tied to 0 until stitching.
+in the RTL with the outputs tied to 0 until stitching. While ``test_mode`` is 1
+the synchronized resets are held inactive, so a reset pulse leaves the block
+alone, and raising ``test_mode`` during a reset releases the block at once.
 
 Protocol models
 ---------------

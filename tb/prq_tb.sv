@@ -287,6 +287,9 @@ module prq_tb;
   int unsigned reg_assert_cycle = 0;
   int unsigned reg_release_cycle = 0;
   int sweep_left = 0;
+  bit ready_watch = 1'b0;
+  int ready_edges = 0;
+  int ready_limit = 0;
   bit core_checks_on = 1'b0;
   bit reg_checks_on = 1'b0;
   realtime core_assert_time = 0;
@@ -308,10 +311,20 @@ module prq_tb;
     end
   endtask
 
+  // The sweep's 256 cycles start once the synchronized reset is released, two edges after core_rst_n
+  // rises, or at once when test_mode rises during a reset. The ready flops follow one edge later, and the
+  // monitor sees them at the edge after that.
+  task automatic core_released(int sync_edges);
+    sweep_left = 256;
+    core_ready_time = $realtime + 256.0 * period_ns;
+    ready_watch = 1'b1;
+    ready_edges = 0;
+    ready_limit = sync_edges + 256 + 2;
+  endtask
+
   task automatic release_resets(bit core, bit register);
     if (core) begin
-      sweep_left = 256;
-      core_ready_time = $realtime + 256.0 * period_ns;
+      core_released(2);
       core_rst_n = 1'b1;
     end
     if (register) begin
@@ -611,7 +624,7 @@ module prq_tb;
       rp_prev_data = rp_data;
 
       // reset and sweep
-      if (!core_rst_n && cycle - core_assert_cycle >= 4) begin
+      if (!core_rst_n && !test_mode && cycle - core_assert_cycle >= 4) begin
         core_checks_on = 1'b1;
         if (fw_valid !== 1'b0 || rp_valid !== 1'b0)
           fail($sformatf("fw_valid %b rp_valid %b during core reset", fw_valid, rp_valid));
@@ -619,10 +632,20 @@ module prq_tb;
           fail($sformatf("pr_ready %b cq_ready %b during core reset, %0d edges after it was asserted", pr_ready,
                          cq_ready, cycle - core_assert_cycle));
       end
-      if (core_rst_n && sweep_left > 0) begin
+      if ((core_rst_n || test_mode) && sweep_left > 0) begin
         sweep_left--;
         if (pr_ready !== 1'b0 || cq_ready !== 1'b0)
           fail($sformatf("pr_ready %b cq_ready %b within 256 cycles of the core reset release", pr_ready, cq_ready));
+      end
+      if (ready_watch) begin
+        ready_edges++;
+        if (pr_ready === 1'b1 && cq_ready === 1'b1) begin
+          ready_watch = 1'b0;
+        end else if (ready_edges >= ready_limit) begin
+          ready_watch = 1'b0;
+          fail($sformatf("pr_ready %b cq_ready %b %0d edges after the core reset release", pr_ready, cq_ready,
+                         ready_edges));
+        end
       end
       if (core_checks_on && $isunknown({pr_ready, cq_ready, fw_valid, rp_valid}))
         fail($sformatf("unknown control output: pr_ready %b cq_ready %b fw_valid %b rp_valid %b",
@@ -675,7 +698,7 @@ module prq_tb;
   realtime access_ack_time = 0;
 
   always @(negedge reg_clk) begin
-    if (!reg_rst_n && access_state == 1) begin
+    if (!reg_rst_n && !test_mode && access_state == 1) begin
       reg_req <= 1'b0;
       access_state = 0;
       access_abandoned = 1'b1;
@@ -747,7 +770,7 @@ module prq_tb;
       end
 
       // reset
-      if (!reg_rst_n && reg_cycle - reg_assert_cycle >= 4) begin
+      if (!reg_rst_n && !test_mode && reg_cycle - reg_assert_cycle >= 4) begin
         reg_checks_on = 1'b1;
         if (evt_valid !== 1'b0 || reg_ack !== 1'b0)
           fail($sformatf("evt_valid %b reg_ack %b during register reset", evt_valid, reg_ack));
@@ -850,6 +873,31 @@ module prq_tb;
     release_resets(a[0], a[1]);
   endtask
 
+  // With test_mode at 1 the synchronized resets stay inactive: raising it during a core reset releases the
+  // core at once, and reset pulses while it is 1 reset nothing.
+  task automatic do_test_mode();
+    @(negedge core_clk);
+    if (a[0]) begin
+      reset_assert_time = $realtime;
+      assert_resets(1'b1, 1'b0);
+      #(real'(b) / 1000.0);
+      test_mode = 1'b1;
+      core_released(0);
+      #(real'(c) / 1000.0);
+      core_rst_n = 1'b1;
+    end else begin
+      test_mode = 1'b1;
+      #10;
+      core_rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      #(real'(b) / 1000.0);
+      core_rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      #10;
+    end
+    test_mode = 1'b0;
+  endtask
+
   // Optional results below the given limits that have not appeared are given up
   task automatic drop_optional(int fw_limit, int rp_limit, int evt_limit);
     if (fw_line < fw_lines && fw_done < fw_limit && fw_mem[fw_line][376 + F_OPT])
@@ -932,6 +980,7 @@ module prq_tb;
           ready_high_left[a[1:0]] = 0;
         end
         OP_RESET: do_reset();
+        OP_TEST_MODE: do_test_mode();
         OP_DROP_OPTIONAL: drop_optional(int'(c), int'(a), int'(b));
         OP_MARK: begin
           case (int'(a))
@@ -963,6 +1012,12 @@ module prq_tb;
         end
         OP_LATENCY: $display("FIGURE issue_latency_cycles %0d", max_latency);
         OP_BANK_REPORT: $display("largest bounded wait for rp_: %0d cycles", max_bank_wait);
+        OP_FULL_RATE: begin
+          $display("requests %0d to %0d taken in %0d cycles", a, b, pr_edge[b] - pr_edge[a] + 1);
+          if (pr_edge[a] < 0 || pr_edge[b] - pr_edge[a] != int'(b - a))
+            fail($sformatf("requests %0d to %0d were not taken one a cycle: edges %0d and %0d", a, b, pr_edge[a],
+                           pr_edge[b]));
+        end
         OP_END: begin
           repeat (200) @(negedge core_clk);
           final_checks();

@@ -47,6 +47,8 @@ package prq_tb_pkg;
   localparam int OP_LATENCY = 11;
   localparam int OP_BANK_REPORT = 12;
   localparam int OP_END = 13;
+  localparam int OP_FULL_RATE = 14;
+  localparam int OP_TEST_MODE = 15;
 
   // Read checks
   localparam int CHK_EXACT = 0;

@@ -19,7 +19,7 @@ T_NONE, T_PR, T_FW, T_RP, T_CQ, T_CTL, T_EVT, T_RPN = range(8)
 
 # Control operations
 (OP_WRITE, OP_READ, OP_WAIT_ACCESS, OP_NOP, OP_QUIET, OP_READY, OP_RESET, OP_DROP_OPTIONAL,
- OP_MARK, OP_FIGURES, OP_LATENCY, OP_BANK_REPORT, OP_END) = range(1, 14)
+ OP_MARK, OP_FIGURES, OP_LATENCY, OP_BANK_REPORT, OP_END, OP_FULL_RATE, OP_TEST_MODE) = range(1, 16)
 
 # Read checks
 CHK_EXACT, CHK_EITHER, CHK_EVT_DIFF, CHK_TAIL, CHK_ACK_DEP, CHK_ACK_DEP_EITHER = range(6)
@@ -240,6 +240,15 @@ class Case:
             self.m.reg_reset()
         a = len(self.cq) << 32 | self.pr_count << 8 | which
         return self.step(OP_RESET, a, int(duration_ns * 1000), delay_ps << 32 | int(abort), trigger, gap)
+
+    def test_mode_release(self, reset_ns=20, hold_ns=60):
+        """A core reset that test_mode ends early: it rises after reset_ns, core_rst_n hold_ns later."""
+        self.m.core_reset()
+        return self.step(OP_TEST_MODE, 1, int(reset_ns * 1000), int(hold_ns * 1000))
+
+    def test_mode_pulse(self, duration_ns=40):
+        """Both resets pulsed while test_mode is 1, which must leave the block alone."""
+        return self.step(OP_TEST_MODE, 0, int(duration_ns * 1000))
 
     def drop_optional(self):
         return self.step(OP_DROP_OPTIONAL, len(self.m.rp), len(self.m.events), len(self.m.fw))
@@ -908,6 +917,24 @@ def case_bank():
         case.rp_bound[len(case.m.rp) - 1] = (case.m.rp[-1].cq, BANK_BOUND)
     case.quiet()
     case.step(OP_BANK_REPORT)
+
+    # automatic closes that a request to their bank holds off for at most three cycles take no request
+    # cycle, so requests at full rate are taken in every cycle
+    closing, filler = ctx[3], ctx[2]
+    groups = Groups(case)
+    close_bank, other_bank = 9, 10
+    open_here = groups.pick(filler[0], bank=close_bank)
+    open_there = groups.pick(filler[0], bank=other_bank)
+    start = case.pr_count
+    for n in range(20):
+        _, outcome = case.request(PageRequest(closing[0], closing[1], 0x100 + n,
+                                              groups.pick(closing[0], bank=close_bank), True),
+                                  trigger=(T_CTL, len(case.ctl)) if n == 0 else (T_NONE, 0))
+        assert outcome.kind == "ring_full"
+        for group in (open_here, open_here, open_there):
+            case.request(PageRequest(filler[0], filler[1], 0x200 + n, group, False))
+    case.quiet()
+    case.step(OP_FULL_RATE, start, case.pr_count - 1)
     case.check_counters()
     case.end()
     return case
@@ -1256,6 +1283,26 @@ def case_resets():
     case.quiet()
     program(case, ctx, rings)
     traffic(20)
+    case.quiet()
+    case.check_counters()
+
+    # with test_mode at 1 reset pulses leave tables, counters and the register file alone
+    case.write(ref.REG_SCRATCH, 0xC0DE_0003)
+    case.test_mode_pulse(40)
+    case.read(ref.REG_SCRATCH)
+    case.check_counters()
+    case.read_table(ref.table_command(ref.OP_REV_READ, rev_index, 0))
+    traffic(10)
+    case.quiet()
+
+    # test_mode rising during a core reset releases the core at once, and its sweep starts then
+    case.test_mode_release(20, 60)
+    case.read(ref.REG_SCRATCH)
+    case.check_counters()
+    program(case, ctx, rings)
+    case.rearm()
+    case.quiet()
+    traffic(10)
     case.quiet()
     case.check_counters()
     case.end()
