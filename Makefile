@@ -16,7 +16,7 @@ include model/model.mk
 test: function place check-floorplan eqcheck early
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(FLOW_DIR)/3_place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/3_place.def --out build/signoff/early
