@@ -1,0 +1,37 @@
+Runs
+====
+
+Each run that decided something has a record here. Figures name the run and
+the commit that made them. Stage is the furthest stage reached; timing is
+setup and hold slack at SS (ps), ideal clocks before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - s1
+     - 14cf75d
+     - synthesis at 4, 8, 12 and 16 banks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,293 to 7,504
+   * - c1
+     - ef1c0f6
+     - global placement, landing checks
+     - +72.9
+     - 0
+     - -6.9
+     - not routed
+     - not routed
+     - 9,022 placed
