@@ -379,6 +379,23 @@ from the fourth reg_clk edge of either reset, since the register side of the
 event FIFO is held in both. The sweep's 256 cycles count from the release of
 the synchronized core reset.
 
+Floorplan
+---------
+
+The outline is a rectangle 1.25 times as wide as it is tall, 200.772 x
+160.650 um, sized so that the first synthesis' standard cells fill 50% of the
+core less the macro footprints. The final drop's 8% more logic then fills
+about 54% of the same outline. The eight map macros stand along the south
+edge, which has no pins, in mirrored pairs around their pin channels: the
+reverse map under the pr\_ pins at the south-west and the forward map beside
+the cq\_ pins at the south-east. The sixteen tracker banks stand above the
+middle of the field in two rows of pairs with the crossbar between them, the
+ring pair east of them, and the staging buffer against the east edge beside
+the fw\_ pins, so the 256-bit descriptor leaves the writer at the edge where
+it is sent. The register port, event link, clocks, resets and scan pins are on
+the north edge. The derivation of the outline, the channel widths and the
+power grid are in the Jablonec-PRQ floorplan document.
+
 Clock gating
 ------------
 
