@@ -158,3 +158,14 @@ reading of the plan and were checked against the specification as it stands.
        one request, so no response waits more than 16 cycles for its bank.
      - Bench run ``bank``: single-bank traffic with responses to that bank,
        the largest wait reported and bounded.
+   * - R16
+     - Sixteen banks after the first synthesis: eight pairs of tracker macros,
+       the ring pair and a staging pair need 267 um of width against 201 um,
+       so the planned single tracker row does not fit, and 14,184 flops in 20
+       chains exceed 600 flops a chain.
+     - serious
+     - The banks stand in two rows of four pairs with the crossbar band
+       between them, and the scan ports grew to 32 chains before the pins were
+       fixed. The throughput targets stand, since more banks only make bank
+       conflicts rarer.
+     - The floorplan and scan check in the landing test, and run c1.

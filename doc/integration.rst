@@ -74,9 +74,11 @@ reset inputs.
 Power
 -----
 
-The block's static IR drop is held to its share of the 3% limit with
-estimated macro power of 3 mW for each 256x128 memory and 1.5 mW for each
-128x64 or 64x64 memory. When no traffic arrives, the root clock gates stop
+The block is signed off for a static IR drop of at most 3% on each rail, fed
+at its M9 pins, with an estimated macro power of 3 mW for each 256x128 memory
+and 1.5 mW for each 128x64 or 64x64 memory. The quadrant's grid adds its own
+drop to the block's, so the quadrant must share the limit out between the
+levels. When no traffic arrives, the root clock gates stop
 nearly all of the clock, and the idle standard-cell power must stay under 15%
 of full load for the platform idle budget.
 
