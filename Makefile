@@ -9,6 +9,7 @@ SIGNOFF = signoff run signoff/prq.toml -j $(SIGNOFF_JOBS)
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include scripts/own.mk
 
 .PHONY: test function early cases signoff
 

@@ -1,0 +1,128 @@
+# Our own measurements of the targets that sign-off does not measure, included by the top Makefile
+
+include tools/simulator.mk
+
+OWN_DIR ?= build/own
+OWN_STAGE ?= final
+ifeq ($(OWN_STAGE),placed)
+OWN_DEF ?= $(FLOW_DIR)/3_place.def
+OWN_NETLIST ?= $(FLOW_DIR)/3_place.v
+OWN_SPEF ?=
+else
+OWN_DEF ?= $(FLOW_DIR)/6_final.def
+OWN_NETLIST ?= $(FLOW_DIR)/6_final.v
+OWN_SPEF ?= $(wildcard $(FLOW_DIR)/6_final.spef)
+endif
+OWN_OUT = $(OWN_DIR)/$(OWN_STAGE)
+OWN_LINES = $(OWN_DIR)/lines/$(OWN_STAGE)
+
+# Limits, from the Jablonec-PRQ specification (Clock gating) and the Jablonec-PRQ floorplan (Outline).
+# The layout's utilization bound is ours: the floorplan expects 60% once scan, repairs and taps are in.
+OWN_FLOORPLAN_UTILIZATION = --low 48 --high 52
+OWN_LAYOUT_UTILIZATION = --low 45 --high 65
+OWN_SLVT_PCT = 35
+OWN_GATED_PCT = 90
+OWN_HOLD_PCT = 10
+OWN_SKEW_PS = 80
+OWN_IDLE_PCT = 15
+
+OWN_MODELS = models/ICGx1_ASAP7_75t_R.v models/fakeram_256x128.v models/fakeregfile_128x64.v \
+	models/fakeregfile_64x64.v
+OWN_CHECKS = utilization slvt gated hold clock scan reset power
+OWN_LANDING = utilization slvt gated scan
+
+# A check's lines go to its own file and to the screen, and its exit status is kept.
+own_record = set -o pipefail; mkdir -p $(OWN_LINES); { $(1); } 2>&1 | tee $(OWN_LINES)/$(2).txt
+
+.PHONY: own-checks own-landing $(addprefix own-,$(OWN_CHECKS)) own-cells
+
+own-checks:
+	@$(call own_summary,$(OWN_CHECKS))
+
+# The cheap checks, on the placed design
+own-landing:
+	@$(MAKE) --no-print-directory OWN_STAGE=placed own-summary-landing
+
+.PHONY: own-summary-landing
+own-summary-landing:
+	@$(call own_summary,$(OWN_LANDING))
+
+define own_summary
+	rm -rf $(OWN_LINES); status=0; \
+	for check in $(1); do $(MAKE) --no-print-directory OWN_STAGE=$(OWN_STAGE) own-$$check || status=1; done; \
+	echo; echo "Own checks on the $(OWN_STAGE) design ($(OWN_DEF))"; \
+	for check in $(1); do \
+		if [ -s $(OWN_LINES)/$$check.txt ]; then grep -E 'PASS|FAIL|N/A' $(OWN_LINES)/$$check.txt || \
+			echo "$$check: FAIL, no result line"; else echo "$$check: FAIL, no result"; fi; \
+	done; exit $$status
+endef
+
+# 1. Utilization of the core less macros, at the floorplan and on the layout
+own-utilization:
+	@$(call own_record, mkdir -p $(OWN_OUT) && \
+		python3 scripts/utilization.py $(FLOW_DIR)/2_floorplan.def --synthesized --stage floorplan \
+			$(OWN_FLOORPLAN_UTILIZATION) --out $(OWN_DIR)/utilization_floorplan.json && \
+		python3 scripts/utilization.py $(OWN_DEF) --stage $(OWN_STAGE) $(OWN_LAYOUT_UTILIZATION) \
+			--out $(OWN_OUT)/utilization.json,utilization)
+
+# 2. SLVT share
+own-slvt:
+	@$(call own_record, mkdir -p $(OWN_OUT) && \
+		python3 scripts/slvt_share.py $(OWN_DEF) --limit $(OWN_SLVT_PCT) --out $(OWN_OUT)/slvt.json,slvt)
+
+# 3. Flops behind a clock gate
+own-gated:
+	@$(call own_record, mkdir -p $(OWN_OUT) && \
+		python3 scripts/gated_flops.py $(OWN_NETLIST) --limit $(OWN_GATED_PCT) --out $(OWN_OUT)/gated.json,gated)
+
+# 4. Hold buffers, by the router's names for them
+own-hold:
+	@$(call own_record, python3 scripts/hold_buffers.py $(OWN_NETLIST) --limit $(OWN_HOLD_PCT) \
+		--stage $(OWN_STAGE) --out $(OWN_OUT)/hold,hold)
+
+# 5 and 6. Skew across core_clk sinks, and clock-pin slew where the SDCs limit it
+own-clock:
+	@$(call own_record, python3 scripts/clock_tree.py $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
+		--func-sdc constraints/prq_func.sdc --shift-sdc constraints/prq_shift.sdc --skew-limit $(OWN_SKEW_PS) \
+		--stage $(OWN_STAGE) --out $(OWN_OUT)/clock,clock)
+
+# Cell models for the netlist simulations
+own-cells:
+	mkdir -p $(OWN_OUT)
+	python3 scripts/cell_models.py $(OWN_NETLIST) --out $(OWN_OUT)/cells.v
+
+# 7. Scan shift through every chain
+own-scan: own-cells
+	@$(call own_record, python3 scripts/scan_chains.py prepare $(OWN_NETLIST) --out $(OWN_OUT)/scan && \
+		printf '%s\n' $(OWN_OUT)/cells.v $(OWN_MODELS) $(OWN_NETLIST) $(OWN_OUT)/scan/prq_scan_tb.sv \
+			> $(OWN_OUT)/scan/files.f && \
+		{ $(call four_state_netlist,$(OWN_OUT)/scan/files.f,prq_scan_tb,$(OWN_OUT)/scan/sim.log) || \
+			{ tail -5 $(OWN_OUT)/scan/sim.log; echo "FAIL: scan shift simulation"; exit 1; }; } && \
+		python3 scripts/scan_chains.py check $(OWN_OUT)/scan/sim.log --stage $(OWN_STAGE) --out $(OWN_OUT)/scan,scan)
+
+# 8. Control outputs known after the minimum reset, on the RTL and the netlist
+own-reset: own-cells
+	@$(call own_record, mkdir -p $(OWN_OUT)/reset && \
+		python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(OWN_OUT)/reset/design.f && \
+		printf '%s\n' $(OWN_MODELS) $$(cat $(OWN_OUT)/reset/design.f) tb/own/prq_reset_tb.sv > $(OWN_OUT)/reset/rtl.f && \
+		printf '%s\n' $(OWN_OUT)/cells.v $(OWN_MODELS) $(OWN_NETLIST) tb/own/prq_reset_tb.sv > $(OWN_OUT)/reset/netlist.f && \
+		{ $(call four_state_rtl,$(OWN_OUT)/reset/rtl.f,prq_reset_tb,$(OWN_OUT)/reset/rtl.log) || true; } && \
+		{ $(call four_state_netlist,$(OWN_OUT)/reset/netlist.f,prq_reset_tb,$(OWN_OUT)/reset/netlist.log) || true; } && \
+		python3 scripts/reset_outputs.py $(OWN_OUT)/reset/rtl.log $(OWN_OUT)/reset/netlist.log --stage $(OWN_STAGE),reset)
+
+# 9. Idle standard-cell power against the workload's
+own-power: own-cells
+	@$(call own_record, mkdir -p $(OWN_OUT)/power && \
+		python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+			> $(OWN_OUT)/power/design.f && \
+		printf '%s\n' $(OWN_MODELS) $$(cat $(OWN_OUT)/power/design.f) tb/own/prq_power_tb.sv > $(OWN_OUT)/power/rtl.f && \
+		printf '%s\n' $(OWN_OUT)/cells.v $(OWN_MODELS) $(OWN_NETLIST) tb/prq_tb_pkg.sv tb/prq_tb.sv \
+			tb/own/prq_power_tb.sv > $(OWN_OUT)/power/netlist.f && \
+		$(call four_state_rtl,$(OWN_OUT)/power/rtl.f,prq_power_tb,$(OWN_OUT)/power/windows.log,+test=workload +period_ns=1.111) && \
+		for window in traffic idle; do \
+			limits=$$(python3 scripts/power.py window $$window $(OWN_OUT)/power/windows.log) && \
+			$(call four_state_netlist,$(OWN_OUT)/power/netlist.f,prq_power_tb,$(OWN_OUT)/power/$$window.log,\
+				+test=workload +period_ns=1.111 $$limits +vcd=$(OWN_OUT)/power/$$window.vcd) || exit 1; \
+		done && \
+		python3 scripts/power.py measure $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --sdc constraints/prq_func.sdc \
+			--limit $(OWN_IDLE_PCT) --stage $(OWN_STAGE) --out $(OWN_OUT)/power,power)
