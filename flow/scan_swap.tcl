@@ -33,3 +33,35 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan swap: $swapped flops swapped, $kept synchronizer stages kept"
+
+# Clock gate test enables
+# Synthesis ties the test enable of the gates that it infers low, which stops most of the
+# clock in shift. Every gate's SE goes to scan_en, and ties left without a load go.
+set rewired 0
+foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    if {$net ne "NULL"} {
+        $test_enable disconnect
+    }
+    $test_enable connect $scan_enable
+    incr rewired
+}
+
+set ties_removed 0
+foreach inst [$block getInsts] {
+    if {![string match TIELO* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm L]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+    }
+    incr ties_removed
+}
+
+puts "scan swap: $rewired clock gate test enables moved to scan_en, $ties_removed ties removed"
