@@ -33,6 +33,23 @@ proc macro_size {inst} {
     list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
+# Macro pins reach the M4 tracks only when the macro stands on the M4 pitch in y, so every
+# row of macros is raised onto it.
+proc on_pin_track {y} {
+    set pitch 0.048
+    format %.3f [expr {ceil($y / $pitch - 1e-6) * $pitch}]
+}
+
+# A mirrored macro's pins are reached cleanly where an M5 track runs along their outer edge,
+# and with a track inside them the router's vias crowd the macro's M4 obstruction. Each
+# tracker pair moves right onto such a column.
+proc on_pin_column {x width} {
+    set pitch 0.048
+    set offset 0.012
+    set edge [expr {ceil(($x + $width - $offset) / $pitch - 1e-6) * $pitch + $offset}]
+    format %.3f [expr {$edge - $width}]
+}
+
 # Places a pair from its left edge x, bottom y and channel width.
 proc place_pair {left right x y channel} {
     lassign [macro_size $left] width
@@ -78,11 +95,11 @@ foreach {pair x} $field_pairs {
 set staging [macros_of fakeregfile_64x64 * 4]
 lassign [macro_size [lindex $staging 0]] stage_width stage_height
 set stage_x [expr {$core_right - 2 * $stage_width - $bank_channel}]
-set stage_y [expr {$core_bottom + $ram_height + 2 * $macro_halo}]
+set stage_y [on_pin_track [expr {$core_bottom + $ram_height + 2 * $macro_halo}]]
 foreach {left right} $staging {
     place_pair $left $right $stage_x $stage_y $bank_channel
     set stage_top [expr {$stage_y + $stage_height}]
-    set stage_y [expr {$stage_top + 2 * $macro_halo}]
+    set stage_y [on_pin_track [expr {$stage_top + 2 * $macro_halo}]]
 }
 block_mouths $left [expr {$stage_top - $stage_height}] $stage_height $bank_channel $mouth_depth top
 
@@ -106,8 +123,8 @@ if {$row_width > $room} {
     error "macro placement: the tracker rows do not fit west of the ring tables"
 }
 set field_centre [expr {($core_left + $core_right) / 2}]
-set row_x [expr {min($field_centre - $row_width / 2, $ring_x - $bank_pair_gap - $row_width)}]
-set bank_y [expr {$core_bottom + $ram_height + $field_band}]
+set row_x [expr {min($field_centre - $row_width / 2, $ring_x - $bank_pair_gap - $row_width - 0.048 * $row_pairs)}]
+set bank_y [on_pin_track [expr {$core_bottom + $ram_height + $field_band}]]
 if {$bank_y + $row_count * $bank_height + ($row_count - 1) * $crossbar_band > $core_top + 1e-6} {
     error "macro placement: the tracker rows do not fit under the north edge"
 }
@@ -119,9 +136,10 @@ foreach {left right} $rings {
 for {set row 0} {$row < $row_count} {incr row} {
     set bank_x $row_x
     foreach {left right} [lrange $banks [expr {2 * $row * $row_pairs}] [expr {2 * ($row + 1) * $row_pairs - 1}]] {
+        set bank_x [on_pin_column $bank_x $bank_width]
         place_pair $left $right $bank_x $bank_y $bank_channel
         block_mouths $left $bank_y $bank_height $bank_channel $mouth_depth {bottom top}
         set bank_x [expr {$bank_x + $bank_pair_width + $bank_pair_gap}]
     }
-    set bank_y [expr {$bank_y + $bank_height + $crossbar_band}]
+    set bank_y [on_pin_track [expr {$bank_y + $bank_height + $crossbar_band}]]
 }
