@@ -25,3 +25,7 @@ early: $(FLOW_DIR)/3_place.def
 # Bench cases come from the reference model.
 cases:
 	python3 tests/gen_cases.py
+
+# Whole sign-off of the final layout, both modes and every corner
+signoff: $(FLOW_DIR)/6_final.gds
+	$(SIGNOFF) --out build/signoff/full

@@ -34,3 +34,34 @@ place-image: $(FLOW_DIR)/3_place.def
 	mkdir -p runs
 	command -v pngquant >/dev/null || { apt-get update -q && apt-get install -y -q pngquant; }
 	pngquant --force --speed 1 --output runs/prq_place.png 8 -- $(FLOW_DIR)/3_place.png
+
+# Clock tree, routing and the final layout, one session a stage on 8 pinned cores
+PYTHON_EXE ?= python3
+PINNED = taskset -c 0-7
+
+.PHONY: cts route final
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.def flow/cts.tcl flow/corners.tcl flow/settings.tcl constraints/prq_func.sdc
+	$(PINNED) $(PNR) flow/cts.tcl > $(FLOW_DIR)/logs/4_cts.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/4_cts.log; rm -f $@; exit 1; }
+	$(call check_pnr_log,$(FLOW_DIR)/logs/4_cts.log,$@)
+	@cat $(REPORTS_DIR)/4_cts_timing.txt
+
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl
+	$(PINNED) $(PNR) flow/route.tcl > $(FLOW_DIR)/logs/5_route.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/5_route.log; rm -f $@; exit 1; }
+	$(call check_pnr_log,$(FLOW_DIR)/logs/5_route.log,$@)
+
+final: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.odb flow/final.tcl
+	$(PINNED) $(PNR) flow/final.tcl > $(FLOW_DIR)/logs/6_final.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/6_final.log; rm -f $@; exit 1; }
+	$(call check_pnr_log,$(FLOW_DIR)/logs/6_final.log,$@)
+	@cat $(REPORTS_DIR)/6_final_timing.txt
+
+# GDS merged by KLayout, with the kit's cells
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ prq > $(FLOW_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
+	@cat $(FLOW_DIR)/logs/6_gds.log

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/prq.v"
-def = "build/flow/prq_final.def"
-gds = "build/flow/prq_final.gds"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 # Macros, with our own simulation models
 [[macro]]

@@ -1,0 +1,428 @@
+# Clock tree of prq, with the root gates beside the clock ports and the macros clocked early
+source flow/settings.tcl
+source flow/corners.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set_thread_count $::env(NUM_CORES)
+
+read_db $results/3_place.odb
+read_sdc constraints/prq_func.sdc
+source $platform_dir/setRC.tcl
+# The platform prices clock wires at about 51 ohm/um. The tree is routed on M5 and above, so it
+# is estimated with M5's values.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Clock arrival at a pin, midway between early and late, in ps
+proc clock_arrival {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Root gates
+# Placement spreads the root gates over their units. Each goes to the clock root instead, in
+# two rows just under the north edge, so that every gate sees the same early clock.
+set root_gates {}
+foreach inst [$block getInsts] {
+    if {[string match *u_root_gate* [$inst getName]]} {
+        lappend root_gates $inst
+    }
+}
+set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates]
+set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_x [microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
+set row_height 0.27
+set gate_pitch 1.08
+set gates_per_row 14
+set top_row [expr {floor([microns [[$block getCoreArea] yMax]] / $row_height) - 2}]
+set index 0
+foreach gate $root_gates {
+    set row [expr {$top_row - 2 * ($index / $gates_per_row)}]
+    set column [expr {$index % $gates_per_row - $gates_per_row / 2}]
+    set x [expr {$root_x + $column * $gate_pitch}]
+    set y [expr {$row * $row_height}]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    incr index
+}
+detailed_placement
+foreach gate $root_gates {
+    $gate setPlacementStatus FIRM
+    puts "root gate [$gate getName] at [lmap value [$gate getLocation] {microns $value}]"
+}
+puts "root gates: [llength $root_gates] placed beside the clock ports"
+
+# Macro clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well apart from their
+# registers. They are taken off and hung on their branch's register tree once it stands.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [regexp {clk$} [[$iterm getMTerm] getName]]} {
+            set net [$iterm getNet]
+            lappend macro_pins [list $iterm [[driver_of $net] getInst]]
+            $iterm disconnect
+        }
+    }
+}
+puts "macro clock pins taken off: [llength $macro_pins]"
+
+# Tree
+# With a skew limit of 50 ps the gated registers spread over 38 ps and the macros, 40 ps
+# ahead of them, took the whole spread past 80 ps. A limit of 30 ps kept it at 72.
+set clock_skew_aim 30
+set clock_sink_slew 60
+foreach gate $root_gates {
+    dict set gate_clocks [$gate getName] [[lindex [[[$gate findITerm CLK] getNet] getBTerms] 0] getName]
+}
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L -max_skew $clock_skew_aim -max_sink_slew $clock_sink_slew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Nets of a gate's register tree, through buffers and inverters
+proc tree_nets {gate} {
+    set nets {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+# Register clock pins behind a gate, fine gates included
+proc register_pins {gate} {
+    set pins {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins [iterm_name $iterm]
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins clock corner} {
+    set sum 0
+    set count 0
+    foreach pin $pins {
+        set time [clock_arrival $pin $clock $corner]
+        if {$time ne ""} {
+            set sum [expr {$sum + $time}]
+            incr count
+        }
+    }
+    expr {$count ? $sum / $count : 0}
+}
+
+proc sample {items count} {
+    set step [expr {max(1, [llength $items] / $count)}]
+    set picked {}
+    for {set index 0} {$index < [llength $items]} {incr index $step} {
+        lappend picked [lindex $items $index]
+    }
+    return $picked
+}
+
+# Branch arrivals
+proc report_branches {root_gates gate_clocks label} {
+    set means {}
+    foreach gate $root_gates {
+        set clock [dict get $gate_clocks [$gate getName]]
+        set pins [register_pins $gate]
+        set mean [mean_arrival [sample $pins 60] $clock slow]
+        puts [format "%s: %-50s %-8s %5d registers, mean arrival %6.1f ps" $label [$gate getName] $clock [llength $pins] $mean]
+        dict set means [$gate getName] $mean
+    }
+    return $means
+}
+set branch_means [report_branches $root_gates $gate_clocks "tree"]
+
+# New buffer between a driver's net and some of its loads, placed at a point
+proc buffer_loads {net loads master name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set branch [odb::dbNet_create $block ${name}_clock]
+    $branch setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $branch
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $branch
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Short branches padded after their gates
+# The tree builder balances the gated branches only to its skew limit. A branch that comes
+# more than a pad's delay before the latest one gets pads right after its gate.
+set pad_master BUFx4_ASAP7_75t_L
+set pad_delay 20
+set pads 0
+foreach clock {core_clk reg_clk} {
+    set latest 0
+    foreach gate $root_gates {
+        if {[dict get $gate_clocks [$gate getName]] eq $clock} {
+            set latest [expr {max($latest, [dict get $branch_means [$gate getName]])}]
+        }
+    }
+    foreach gate $root_gates {
+        if {[dict get $gate_clocks [$gate getName]] ne $clock} continue
+        set count [expr {int(([dict get $branch_means [$gate getName]] - $latest) / -$pad_delay)}]
+        lassign [$gate getLocation] x y
+        for {set pad 0} {$pad < $count} {incr pad} {
+            set output [$gate findITerm GCLK]
+            set net [$output getNet]
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            buffer_loads $net $loads $pad_master "root_pad_${pads}" $x [expr {$y - 270}]
+            incr pads
+        }
+    }
+}
+puts "branch pads: $pads"
+detailed_placement
+estimate_parasitics -placement
+set branch_means [report_branches $root_gates $gate_clocks "padded"]
+
+# Macro clocks hung on their branch's tree
+# A macro's clock pin loads as much as 50 register pins, so each macro gets a strong buffer of
+# its own beside its pins. The buffer takes the tree net near it whose driver comes that buffer's
+# delay ahead of the aim, 40 ps before the branch's registers, and a few rounds correct the
+# choice by the measured delay. The macros' 50 ps of hold then costs fewer hold cells.
+set macro_lead 40
+set macro_driver BUFx12_ASAP7_75t_L
+set macro_reach 90
+set macros [dict create]
+foreach entry $macro_pins {
+    lassign $entry iterm gate
+    set name [[$iterm getInst] getName]
+    dict lappend macros $name $iterm
+    dict set macro_gates $name $gate
+}
+set hung {}
+set index 0
+dict for {name pins} $macros {
+    set gate [dict get $macro_gates $name]
+    set inst [[lindex $pins 0] getInst]
+    set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set driver_x [expr {$pin_x + $side * 1000}]
+    set candidates {}
+    foreach net [tree_nets $gate] {
+        set source [driver_of $net]
+        lassign [$source getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $pin_y)}]
+        set arrival [clock_arrival [iterm_name $source] [dict get $gate_clocks [$gate getName]] slow]
+        if {$arrival ne ""} {
+            lappend candidates [list $net $arrival $distance]
+        }
+    }
+    # Far trunk nets are left out, since a long wire on them would slow the whole branch.
+    set near [lmap candidate $candidates {expr {[lindex $candidate 2] <= $macro_reach * $dbu ? $candidate : [continue]}}]
+    if {[llength $near]} {
+        set candidates $near
+    }
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $macro_driver] "macro_clock_$index"]
+    set net [odb::dbNet_create $block "macro_clock_${index}_net"]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    foreach pin $pins {
+        $pin connect $net
+    }
+    $driver setLocation [expr {round($driver_x)}] [expr {round($pin_y)}]
+    $driver setPlacementStatus PLACED
+    set target [expr {[dict get $branch_means [$gate getName]] - $macro_lead}]
+    lappend hung [dict create name $name pins $pins gate $gate target $target driver $driver \
+        candidates $candidates delay 25]
+    incr index
+}
+detailed_placement
+
+# Rounds of choosing each buffer's source
+# A source's arrival at the macro is foretold from its own arrival, the buffer and the wire to
+# it, and each round corrects the foretelling by what the last choice measured.
+set wire_delay 0.25
+for {set round 0} {$round < 6} {incr round} {
+    set changed 0
+    foreach entry $hung {
+        set input [[dict get $entry driver] findITerm A]
+        set best ""
+        set best_error 1e9
+        foreach candidate [dict get $entry candidates] {
+            lassign $candidate net arrival distance
+            set foretold [expr {$arrival + [dict get $entry delay] + $wire_delay * $distance / $dbu}]
+            set error [expr {abs($foretold - [dict get $entry target])}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {[$input getNet] ne $best} {
+            $input disconnect
+            $input connect $best
+            incr changed
+        }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+    set updated {}
+    foreach entry $hung {
+        set input [[dict get $entry driver] findITerm A]
+        set clock [dict get $gate_clocks [[dict get $entry gate] getName]]
+        set arrival [clock_arrival [iterm_name [lindex [dict get $entry pins] 0]] $clock slow]
+        set error [expr {abs($arrival - [dict get $entry target])}]
+        if {![dict exists $entry best_error] || $error < [dict get $entry best_error]} {
+            dict set entry best [$input getNet]
+            dict set entry best_error $error
+        }
+        foreach candidate [dict get $entry candidates] {
+            lassign $candidate net source distance
+            if {$net eq [$input getNet]} {
+                set foretold [expr {$source + [dict get $entry delay] + $wire_delay * $distance / $dbu}]
+                dict set entry delay [expr {[dict get $entry delay] + $arrival - $foretold}]
+            }
+        }
+        lappend updated $entry
+    }
+    set hung $updated
+}
+
+# Each buffer keeps the source that came nearest its aim in any round.
+foreach entry $hung {
+    set input [[dict get $entry driver] findITerm A]
+    if {[$input getNet] ne [dict get $entry best]} {
+        $input disconnect
+        $input connect [dict get $entry best]
+    }
+}
+estimate_parasitics -placement
+
+# Pads in front of the macros that still come early
+set macro_pads 0
+for {set round 0} {$round < 3} {incr round} {
+    set added 0
+    foreach entry $hung {
+        set pins [dict get $entry pins]
+        set clock [dict get $gate_clocks [[dict get $entry gate] getName]]
+        set shortfall [expr {[dict get $entry target] - [clock_arrival [iterm_name [lindex $pins 0]] $clock slow]}]
+        if {$shortfall < $pad_delay / 2} continue
+        set master [expr {$shortfall > 1.5 * $pad_delay ? $pad_master : "HB1xp67_ASAP7_75t_L"}]
+        set driver [dict get $entry driver]
+        set input [$driver findITerm A]
+        lassign [$driver getLocation] x y
+        buffer_loads [$input getNet] [list $input] $master "macro_pad_${macro_pads}" $x [expr {$y + 270}]
+        incr macro_pads
+        incr added
+    }
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "macro pads: $macro_pads"
+foreach entry $hung {
+    set clock [dict get $gate_clocks [[dict get $entry gate] getName]]
+    set arrival [clock_arrival [iterm_name [lindex [dict get $entry pins] 0]] $clock slow]
+    puts [format "macro %-50s arrival %6.1f ps, aim %6.1f ps" [dict get $entry name] $arrival [dict get $entry target]]
+}
+
+# Constraints again, with port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/prq_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair at both corners
+set cells_before [llength [$block getInsts]]
+set area_before [expr {[rsz::design_area] * 1e12}]
+repair_design
+repair_timing -setup -setup_margin 10
+set cells_setup [llength [$block getInsts]]
+set area_setup [expr {[rsz::design_area] * 1e12}]
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+estimate_parasitics -placement
+set hold_cells [expr {[llength [$block getInsts]] - $cells_setup}]
+set hold_area [expr {[rsz::design_area] * 1e12 - $area_setup}]
+
+# Reports
+set file [open $reports/4_cts_summary.txt w]
+puts $file [format "hold cells %d, %.1f um2" $hold_cells $hold_area]
+puts $file [format "cells added in repair %d, cell area %.1f to %.1f um2" \
+    [expr {[llength [$block getInsts]] - $cells_before}] $area_before [expr {[rsz::design_area] * 1e12}]]
+foreach entry $hung {
+    set clock [dict get $gate_clocks [[dict get $entry gate] getName]]
+    set arrival [clock_arrival [iterm_name [lindex [dict get $entry pins] 0]] $clock slow]
+    puts $file [format "macro %-50s arrival %6.1f ps, aim %6.1f ps" [dict get $entry name] $arrival [dict get $entry target]]
+}
+set sinks [concat {*}[lmap gate $root_gates {expr {[dict get $gate_clocks [$gate getName]] eq "core_clk" ? [register_pins $gate] : [continue]}}]]
+set times [lmap pin $sinks {clock_arrival $pin core_clk slow}]
+set macro_times [lmap entry $hung {clock_arrival [iterm_name [lindex [dict get $entry pins] 0]] core_clk slow}]
+set all_times [concat $times $macro_times]
+puts $file [format "core_clk at slow, midway between early and late: registers behind root gates %.1f to %.1f ps, macros %.1f to %.1f ps, spread %.1f ps" \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$macro_times] \
+    [tcl::mathfunc::max {*}$macro_times] [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]]
+close $file
+foreach corner {slow fast} {
+    report_clock_skew -scenes $corner -digits 1 > $reports/4_cts_skew_$corner.txt
+    report_clock_latency -scenes $corner -digits 1 > $reports/4_cts_latency_$corner.txt
+}
+set file [open $reports/4_cts_timing.txt w]
+foreach corner {slow fast} {
+    puts $file "$corner: setup [format %.1f [sta::worst_slack -max -scene $corner]] ps, hold [format %.1f [sta::worst_slack -min -scene $corner]] ps"
+}
+close $file
+report_tns -digits 1 >> $reports/4_cts_timing.txt
+foreach corner {slow fast} {
+    report_checks -path_delay max -scene $corner -group_path_count 10 -fields {fanout slew} -digits 1 \
+        > $reports/4_cts_setup_$corner.txt
+    report_checks -path_delay min -scene $corner -group_path_count 10 -digits 1 > $reports/4_cts_hold_$corner.txt
+}
+report_design_area > $reports/4_cts_area.txt
+
+write_db $results/4_cts.odb

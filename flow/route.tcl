@@ -1,0 +1,69 @@
+# Global and detailed routing of prq, with repair at both corners on the global routes
+source flow/settings.tcl
+source flow/corners.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set_thread_count $::env(NUM_CORES)
+
+read_db $results/4_cts.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The port budgets follow the register nearest the mean clock arrival, so the constraints are
+# read again whenever the wires are priced anew.
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc constraints/prq_func.sdc
+    set_propagated_clock [all_clocks]
+}
+
+# Global route
+# The first global route left no overflow, but 9% of the die asked for more than detailed
+# routing can fill, and the router ended with 1,313 violations over the map macros and in the
+# tracker channels. Keeping a tenth of every layer free spreads the routes, and the same
+# routing then ends with 455.
+set_global_routing_layer_adjustment M2-M7 0.1
+global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_constraints
+report_worst_slack -max -digits 1 > $reports/5_global_route_timing.txt
+report_worst_slack -min -digits 1 >> $reports/5_global_route_timing.txt
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    puts "global route, $corner: setup [format %.1f [sta::worst_slack -max -scene $corner]] ps, hold [format %.1f [sta::worst_slack -min -scene $corner]] ps"
+}
+write_db $results/5_1_global_route.odb
+
+# Detailed route
+# The router ends a call after four rounds that leave violations. A second call goes on from
+# its wires, and closed the last 455 in five rounds.
+foreach pass {1 2} {
+    detailed_route -output_drc $reports/5_route_drc_$pass.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -verbose 1 -droute_time_limit 1800
+}
+
+# Hold on extracted wires
+# The routed tree spreads further than its estimate, so registers late in it miss hold from
+# the ports and their neighbours. Hold is repaired once more on the extracted wires.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_constraints
+foreach corner {slow fast} {
+    puts "detailed route, $corner: setup [format %.1f [sta::worst_slack -max -scene $corner]] ps, hold [format %.1f [sta::worst_slack -min -scene $corner]] ps"
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+foreach pass {1 2} {
+    detailed_route -output_drc $reports/5_route_drc_eco_$pass.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -verbose 1 -droute_time_limit 1800
+}
+write_db $results/5_route.odb
