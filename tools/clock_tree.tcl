@@ -1,0 +1,6 @@
+# Limits of laypnr's tree builder, sourced by the clock tree stage
+# Without -max_skew the builder spends skew on timing. With a limit of 50 ps the gated
+# registers spread over 38 ps and the macros, 40 ps ahead of them, took the whole spread past
+# 80 ps. A limit of 30 ps kept it at 72. -max_sink_slew keeps the register clock pins within
+# sign-off's 60 ps at the typical corner.
+set clock_tree_limits {-max_skew 30 -max_sink_slew 60}
