@@ -92,15 +92,13 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off: [llength $macro_pins]"
 
 # Tree
-# With a skew limit of 50 ps the gated registers spread over 38 ps and the macros, 40 ps
-# ahead of them, took the whole spread past 80 ps. A limit of 30 ps kept it at 72.
-set clock_skew_aim 30
-set clock_sink_slew 60
+# The tree builder's own limits on skew and slew stand with the tools' settings.
+source tools/clock_tree.tcl
 foreach gate $root_gates {
     dict set gate_clocks [$gate getName] [[lindex [[[$gate findITerm CLK] getNet] getBTerms] 0] getName]
 }
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L -max_skew $clock_skew_aim -max_sink_slew $clock_sink_slew
+    -root_buf BUFx12_ASAP7_75t_L {*}$clock_tree_limits
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -379,11 +377,51 @@ estimate_parasitics -placement
 # Repair at both corners
 set cells_before [llength [$block getInsts]]
 set area_before [expr {[rsz::design_area] * 1e12}]
+# scan_en is held at 0 here, but sign-off holds its tree to the slew limit in both modes, so
+# the tree is repaired with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 set cells_setup [llength [$block getInsts]]
 set area_setup [expr {[rsz::design_area] * 1e12}]
 repair_timing -hold -hold_margin 15
+
+# Input buffers
+# Sign-off wants a buffer or inverter between every switching input and its logic, and the
+# repairs took some of them away. Each such input gets one back beside its pin, kept from
+# later repairs. The clocks have their trees, and scan_en and test_mode are constant.
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk reg_clk scan_en test_mode}} continue
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set name "input_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin] + 2000), [$core xMax] - 2000)}]
+    set y [expr {min(max([$pin yMin], [$core yMin] + 2000), [$core yMax] - 2000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr input_buffers
+}
+puts "input buffers: $input_buffers"
+
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -13,7 +13,7 @@ source $platform_dir/setRC.tcl
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
-detailed_route -check_only -output_drc $reports/6_final_drc.rpt
+drt::check_drc -output_file $reports/6_final_drc.rpt
 
 # The DEF is written before extraction, which drops the router's patches.
 write_db $results/6_final.odb
@@ -21,7 +21,9 @@ write_def $results/6_final.def
 
 # Timing on extracted wires
 # The constraints are read on the extracted wires, as sign-off reads them.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
 set ::clock_tree_built 1
 read_sdc constraints/prq_func.sdc
 set_propagated_clock [all_clocks]

@@ -39,11 +39,12 @@ place-image: $(FLOW_DIR)/3_place.def
 PYTHON_EXE ?= python3
 PINNED = taskset -c 0-7
 
-.PHONY: cts route final
+.PHONY: cts route final route-image
 
 cts: $(FLOW_DIR)/4_cts.odb
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.def flow/cts.tcl flow/corners.tcl flow/settings.tcl constraints/prq_func.sdc
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.def flow/cts.tcl flow/corners.tcl flow/settings.tcl tools/clock_tree.tcl \
+	constraints/prq_func.sdc
 	$(PINNED) $(PNR) flow/cts.tcl > $(FLOW_DIR)/logs/4_cts.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/4_cts.log; rm -f $@; exit 1; }
 	$(call check_pnr_log,$(FLOW_DIR)/logs/4_cts.log,$@)
 	@cat $(REPORTS_DIR)/4_cts_timing.txt
@@ -65,3 +66,10 @@ $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.odb flow/final.tcl
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ prq > $(FLOW_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
 	@cat $(FLOW_DIR)/logs/6_gds.log
+
+# Picture of the routed layout, drawn and reduced as the placement picture
+route-image: $(FLOW_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/route_image.tcl > $(FLOW_DIR)/logs/route_image.log 2>&1
+	mkdir -p runs
+	command -v pngquant >/dev/null || { apt-get update -q && apt-get install -y -q pngquant; }
+	pngquant --force --speed 1 --output runs/prq_route.png 8 -- $(FLOW_DIR)/6_final.png

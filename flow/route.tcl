@@ -21,7 +21,7 @@ proc read_constraints {} {
 # The first global route left no overflow, but 9% of the die asked for more than detailed
 # routing can fill, and the router ended with 1,313 violations over the map macros and in the
 # tracker channels. Keeping a tenth of every layer free spreads the routes, and the same
-# routing then ends with 455.
+# routing then ends with 550.
 set_global_routing_layer_adjustment M2-M7 0.1
 global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -44,16 +44,18 @@ write_db $results/5_1_global_route.odb
 
 # Detailed route
 # The router ends a call after four rounds that leave violations. A second call goes on from
-# its wires, and closed the last 455 in five rounds.
+# its wires, and closed the last 550 in five rounds.
 foreach pass {1 2} {
     detailed_route -output_drc $reports/5_route_drc_$pass.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-        -verbose 1 -droute_time_limit 1800
+        -verbose 1
 }
 
 # Hold on extracted wires
 # The routed tree spreads further than its estimate, so registers late in it miss hold from
 # the ports and their neighbours. Hold is repaired once more on the extracted wires.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
 read_constraints
 foreach corner {slow fast} {
     puts "detailed route, $corner: setup [format %.1f [sta::worst_slack -max -scene $corner]] ps, hold [format %.1f [sta::worst_slack -min -scene $corner]] ps"
@@ -64,6 +66,6 @@ detailed_placement
 global_route -end_incremental
 foreach pass {1 2} {
     detailed_route -output_drc $reports/5_route_drc_eco_$pass.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-        -verbose 1 -droute_time_limit 1800
+        -verbose 1
 }
 write_db $results/5_route.odb
