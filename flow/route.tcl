@@ -34,6 +34,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
+# Hold cells on long wires break the slew limit, so the limits are repaired once more.
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -62,6 +64,7 @@ foreach corner {slow fast} {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin 10
+repair_design
 detailed_placement
 global_route -end_incremental
 foreach pass {1 2} {
