@@ -39,5 +39,7 @@ foreach corner {slow fast} {
     report_checks -path_delay min -scene $corner -group_path_count 10 -digits 1 > $reports/6_final_hold_$corner.txt
     report_clock_skew -scenes $corner -digits 1 > $reports/6_final_skew_$corner.txt
 }
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
+set_case_analysis 0 [get_ports scan_en]
 report_design_area > $reports/6_final_area.txt

@@ -9,6 +9,14 @@ read_db $results/4_cts.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# scan_en is held at 0 here, but sign-off holds its tree to the slew limit in both modes, so
+# the limits are repaired with the case analysis lifted.
+proc repair_limits {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # The port budgets follow the register nearest the mean clock arrival, so the constraints are
 # read again whenever the wires are priced anew.
 proc read_constraints {} {
@@ -31,11 +39,11 @@ report_worst_slack -min -digits 1 >> $reports/5_global_route_timing.txt
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 # Hold cells on long wires break the slew limit, so the limits are repaired once more.
-repair_design
+repair_limits
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -64,7 +72,7 @@ foreach corner {slow fast} {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin 10
-repair_design
+repair_limits
 detailed_placement
 global_route -end_incremental
 foreach pass {1 2} {
