@@ -26,6 +26,7 @@ early: $(FLOW_DIR)/3_place.def
 cases:
 	python3 tests/gen_cases.py
 
-# Whole sign-off of the final layout, both modes and every corner
+# Whole sign-off of the final layout, both modes and every corner, then our own checks
 signoff: $(FLOW_DIR)/6_final.gds
-	$(SIGNOFF) --out build/signoff/full
+	status=0; $(SIGNOFF) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status

@@ -19,6 +19,9 @@ drt::check_drc -output_file $reports/6_final_drc.rpt
 write_db $results/6_final.odb
 write_def $results/6_final.def
 
+# Taps and fillers carry no logic and have no Liberty view, so the netlist leaves them out.
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL} $results/6_final.v
+
 # Timing on extracted wires
 # The constraints are read on the extracted wires, as sign-off reads them.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -29,7 +29,7 @@ def clock_slew_limits(sdc_files):
 
 def run_corner(args, mode, sdc, corner):
     environment = dict(os.environ, OWN_DEF=args.layout, OWN_CORNER=corner, OWN_MODE=mode, OWN_SDC=sdc,
-                       OWN_OUT=args.out, OWN_SPEF=args.spef or "")
+                       OWN_OUT=args.out, OWN_SPEF=args.spef.replace("{corner}", corner))
     log = os.path.join(args.out, "clock_tree_%s_%s.log" % (mode, corner))
     summary_path = os.path.join(args.out, "clock_tree_%s_%s.txt" % (mode, corner))
     if os.path.exists(summary_path):
@@ -58,6 +58,7 @@ def run_corner(args, mode, sdc, corner):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout")
+    # A {corner} in the name stands for SS or FF, for parasitics extracted at each corner.
     parser.add_argument("--spef", default="")
     parser.add_argument("--func-sdc", required=True)
     parser.add_argument("--shift-sdc", required=True)
@@ -69,8 +70,9 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     try:
         read_text(args.layout)
-        if args.spef:
-            read_text(args.spef)
+        for corner in ("SS", "FF"):
+            if args.spef:
+                read_text(args.spef.replace("{corner}", corner))
         limits = clock_slew_limits([args.func_sdc, args.shift_sdc])
     except (InputError, OSError) as error:
         fail(str(error))

@@ -73,6 +73,10 @@ if {$spef ne ""} {
     set parasitics "estimated from placement"
 }
 
+# The timing graph is built before any pin is asked for its arrival, which crashes otherwise
+# once parasitics are read.
+report_worst_slack -max > /dev/null
+
 # Clock sinks and tree pins, found by walking down from each clock port
 proc is_repeater {master} {
     return [regexp {^(BUF|INV|HB|ICG|CKINV)} $master]

@@ -11,7 +11,8 @@ OWN_SPEF ?=
 else
 OWN_DEF ?= $(FLOW_DIR)/6_final.def
 OWN_NETLIST ?= $(FLOW_DIR)/6_final.v
-OWN_SPEF ?= $(wildcard $(FLOW_DIR)/6_final.spef)
+# Skew is read on sign-off's own extraction of each corner, which the whole run leaves behind.
+OWN_SPEF ?= build/signoff/full/parasitics/{corner}.spef
 endif
 OWN_OUT = $(OWN_DIR)/$(OWN_STAGE)
 OWN_LINES = $(OWN_DIR)/lines/$(OWN_STAGE)

@@ -41,7 +41,7 @@ def measure_window(args, name):
     if os.path.exists(summary_path):
         os.remove(summary_path)
     environment = dict(os.environ, OWN_DEF=args.layout, OWN_VCD=vcd, OWN_SCOPE=args.scope, OWN_SDC=args.sdc,
-                       OWN_WINDOW=name, OWN_OUT=args.out, OWN_SPEF=args.spef or "")
+                       OWN_WINDOW=name, OWN_OUT=args.out, OWN_SPEF=args.spef.replace("{corner}", "TT"))
     report_log = os.path.join(args.out, "power_%s.log" % name)
     with open(report_log, "w") as handle:
         try:
