@@ -76,7 +76,7 @@ the fw\_ pins.
        pins
      - 12.36 um
    * - Tracker banks, 16 x fakeregfile_128x64
-     - Two rows of four pairs, banks 0 to 7 in the lower row 2.7 um above the
+     - Two rows of four pairs, banks 0 to 7 in the lower row 2.736 um above the
        field and banks 8 to 15 in the upper row, with a 4.32 um crossbar band
        between the rows
      - 12.96 um
@@ -91,13 +91,18 @@ the fw\_ pins.
 The sixteen banks do not fit in one row. Eight pairs, the ring pair and a
 staging pair would need 267 um against a width of 201 um, so the banks take two
 rows of four pairs. The height above the field is 76.65 um, and the two rows
-take 67.2 um of it. Of the 9.45 um left, 2.7 um lie between the field and the
-lower row, 4.32 um form the crossbar band and 2.43 um remain under the north
+take 67.2 um of it. Of the 9.45 um left, 2.736 um lie between the field and the
+lower row, 4.32 um form the crossbar band and 2.394 um remain under the north
 pins. The tracker, ring and staging pairs together take 178.1 um of the width,
-so the tracker rows cannot be centred on the field. They start 22.69 um from
+so the tracker rows cannot be centred on the field. They start 22.524 um from
 the west edge, cover the field's centre, and leave a strip along the west
 edge above the reverse map for the pr\_ skid buffer, ingest and the root-port
 queue next to their pins.
+
+Every macro row is raised onto the 48 nm pitch of the M4 tracks, and each
+tracker pair is moved onto an M5 track at its pin edge, by up to 48 nm. Off
+that grid the router could not reach 3,156 macro pins, and the mirrored
+tracker columns crowded the macros' M4 obstruction (run r1).
 
 A channel holds the read-data registers of its pair, their compare or bypass
 logic, and the hold buffers of the macro inputs, which need 50 ps of hold.

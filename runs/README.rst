@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record here. Figures name the run and
 the commit that made them. Stage is the furthest stage reached; timing is
-setup and hold slack at SS (ps), ideal clocks before the clock tree.
+setup and hold slack (ps) at SS unless marked, with ideal clocks before the
+clock tree and from sign-off's own extraction once routed.
 
 .. list-table::
    :header-rows: 1
@@ -35,3 +36,12 @@ setup and hold slack at SS (ps), ideal clocks before the clock tree.
      - not routed
      - not routed
      - 9,022 placed
+   * - r1
+     - 2a574d5
+     - GDS, whole sign-off
+     - +20.9
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 123 (M6.W.2)
+     - 10,052 placed
