@@ -40,7 +40,9 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQ_LIB_DIR)/asap7sc7p5t_, \
 	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
 	$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(EQ_LIB_DIR)/$(macro).lib)
 
-.PHONY: eqcheck
+.PHONY: equivalence eqcheck
+equivalence: eqcheck
+
 eqcheck: $(FLOW_DIR)/3_place.def tools/eqcheck.yaml
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
