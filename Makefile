@@ -14,7 +14,7 @@ include scripts/own.mk
 .PHONY: test function early cases signoff
 
 # Landing checks
-test: function place check-floorplan own-landing eqcheck early
+test: function place check-floorplan own-landing equivalence early
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
