@@ -255,6 +255,19 @@ corner:
 The clock-pin slew check does not apply, since neither mode's constraints
 limit slew on clock paths.
 
+IR drop
+-------
+
+The voltages that sign-off wrote for every VDD pin show where the 7.2% comes
+from. In 20 um tiles the worst drop stays under 15 mV everywhere but in the
+top band, and there it is one rail: the VDD rail of the topmost row, which
+lies on the core's north edge (y = 160.65 um). Its drop rises from 0.6 mV at
+the west end to 50.2 mV at the east end, so it is fed from one end along its
+own length and not through the M7 stacks that it crosses. The rail is half
+outside the die, and the stacks have no via onto it. The fix belongs in the
+power grid or the row layout (a rail that ends inside the core, or an
+extra connection at the edge) and was not tried in this run.
+
 Not checked
 -----------
 
