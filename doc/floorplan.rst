@@ -153,6 +153,12 @@ flush with the edge only the upper layer is used, because M4 is blocked there.
 Power grid
 ----------
 
+The row along the north edge is left out. Its VDD rail would lie on the die
+edge, where the via stacks give way to the north pins, and would be fed only
+from its west end: in run r1 it dropped 50 mV at its east end, while the rest
+of the core stayed under 15 mV. Without that row the drop is 2.0% on VDD and
+1.8% on VSS (run r2).
+
 VDD and VSS run as M1 and M2 rails in every row. They rise through via stacks
 to M7 straps (0.544 um wide) every 21.6 um, and from there to a mesh of
 1.6 um straps on M8 (10.8 um pitch) and M9 (21.6 um pitch), whose M9 straps are

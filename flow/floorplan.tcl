@@ -18,6 +18,17 @@ source $platform_dir/openRoad/make_tracks.tcl
 source flow/macros.tcl
 source flow/pins.tcl
 
+# Top row
+# The VDD rail on the north edge takes no via stack under the north pins, so a row along it
+# would hang on one rail fed from its west end. That row is left out.
+set block [ord::get_db_block]
+set core_top [expr {round($core_height * [$block getDbUnitsPerMicron])}]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] >= $core_top} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
