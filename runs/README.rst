@@ -45,3 +45,12 @@ clock tree and from sign-off's own extraction once routed.
      - 0
      - 123 (M6.W.2)
      - 10,052 placed
+   * - r2
+     - aeecdab
+     - GDS, ir and power (whole run stopped)
+     - +14.5 (flow)
+     - 0
+     - +15.3 (FF, flow)
+     - 0
+     - not run
+     - about 10,050 placed
