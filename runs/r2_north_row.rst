@@ -40,10 +40,10 @@ The layout was rebuilt from synthesis to the GDS with that change, and
 
 A whole sign-off run on the same layout was started next and stopped after
 about six minutes, because a trial layout was written into its folder while it
-ran. Up to then slack, clocks were still running; lock, placement, size,
-structure, grid, crossings, equiv, bench, parasitics, slack, corners,
-coverage, macros, lvs and routing had passed, and electrical had failed on one
-item::
+ran. By then lock, placement, size, structure, grid, crossings, equiv, bench,
+parasitics, slack, corners, coverage, macros, lvs and routing had passed, and
+electrical had failed on one item. The clock, DRC and remaining checks were
+still running and are not counted::
 
     FAIL  electrical   12 of 13 items passed, 206 s
             fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[24], scan_out[27]
