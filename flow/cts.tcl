@@ -422,6 +422,41 @@ foreach bterm [$block getBTerms] {
 }
 puts "input buffers: $input_buffers"
 
+# Output buffers
+# Sign-off also wants a buffer or inverter at every output that switches. An output driven
+# straight from a register or a gate (the last flop of a scan chain, for one) gets a buffer
+# beside its pin that drives the port alone; the register's other loads stay where they are.
+# Tie cells drive the reserved bits, which never switch.
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set source [driver_of $net]
+    if {$source eq ""} continue
+    set master [[$source getInst] getMaster]
+    if {[regexp {^(BUF|INV|HB|TIE)} [$master getName]]} continue
+    set name "output_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    # The port's net keeps the port's name, and the driver's net takes a new one.
+    set port_name [$net getName]
+    $net rename ${name}_source
+    set port_net [odb::dbNet_create $block $port_name]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin] + 2000), [$core xMax] - 2000)}]
+    set y [expr {min(max([$pin yMin], [$core yMin] + 2000), [$core yMax] - 2000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    puts "output buffer for [$bterm getName], driven by [[$source getInst] getName] ([$master getName])"
+    incr output_buffers
+}
+puts "output buffers: $output_buffers"
+
 detailed_placement
 check_placement
 estimate_parasitics -placement
