@@ -5,7 +5,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set_thread_count $::env(NUM_CORES)
 
-read_db $results/5_route.odb
+read_db $results/5_eco.odb
 source $platform_dir/setRC.tcl
 
 # Fill

@@ -39,7 +39,7 @@ place-image: $(FLOW_DIR)/3_place.def
 PYTHON_EXE ?= python3
 PINNED = taskset -c 0-7
 
-.PHONY: cts route final route-image
+.PHONY: cts route eco final route-image
 
 cts: $(FLOW_DIR)/4_cts.odb
 
@@ -55,9 +55,17 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl
 	$(PINNED) $(PNR) flow/route.tcl > $(FLOW_DIR)/logs/5_route.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/5_route.log; rm -f $@; exit 1; }
 	$(call check_pnr_log,$(FLOW_DIR)/logs/5_route.log,$@)
 
+# ECO stage: the last repairs on the routed database, on its extracted wires
+eco: $(FLOW_DIR)/5_eco.odb
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl
+	$(PINNED) $(PNR) flow/eco.tcl > $(FLOW_DIR)/logs/5_eco.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/5_eco.log; rm -f $@; exit 1; }
+	$(call check_pnr_log,$(FLOW_DIR)/logs/5_eco.log,$@)
+	@cat $(REPORTS_DIR)/5_eco_summary.txt
+
 final: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.odb flow/final.tcl
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_eco.odb flow/final.tcl
 	$(PINNED) $(PNR) flow/final.tcl > $(FLOW_DIR)/logs/6_final.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/6_final.log; rm -f $@; exit 1; }
 	$(call check_pnr_log,$(FLOW_DIR)/logs/6_final.log,$@)
 	@cat $(REPORTS_DIR)/6_final_timing.txt

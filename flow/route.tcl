@@ -1,4 +1,5 @@
-# Global and detailed routing of prq, with repair at both corners on the global routes
+# Global and detailed routing of prq, with repair at both corners on the global routes.
+# The last repairs, on extracted wires, are the ECO stage (flow/eco.tcl).
 source flow/settings.tcl
 source flow/corners.tcl
 set results $::env(RESULTS_DIR)
@@ -60,23 +61,4 @@ foreach pass {1 2} {
         -verbose 1
 }
 
-# Hold on extracted wires
-# The routed tree spreads further than its estimate, so registers late in it miss hold from
-# the ports and their neighbours. Hold is repaired once more on the extracted wires.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
-read_constraints
-foreach corner {slow fast} {
-    puts "detailed route, $corner: setup [format %.1f [sta::worst_slack -max -scene $corner]] ps, hold [format %.1f [sta::worst_slack -min -scene $corner]] ps"
-}
-global_route -start_incremental
-repair_timing -hold -hold_margin 10
-repair_limits
-detailed_placement
-global_route -end_incremental
-foreach pass {1 2} {
-    detailed_route -output_drc $reports/5_route_drc_eco_$pass.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-        -verbose 1
-}
 write_db $results/5_route.odb
