@@ -1069,6 +1069,18 @@ def case_regs():
     case.response(GuestResponse(c2[2], c2[3], c2[4], group, 1), (T_FW, outcomes[-1].descriptor.number + 1))
     case.quiet()
     case.check_counters()
+
+    # RDATA kept through other accesses
+    way = mapped_way(case, c1)
+    case.read_table(ref.table_command(ref.OP_REV_READ, ref.map_index(ref.reverse_key(c1[0], c1[1]), way), way))
+    assert case.m.counters["requests"] != case.m.rdata[0]
+    case.read(ref.counter_address("requests"))
+    case.write(ref.REG_ID, ref.OP_REV_READ)
+    case.write(ref.REG_ID | 3, ref.OP_RING_READ)
+    case.write(0x0200, ref.OP_FWD_READ)
+    for i in range(4):
+        case.read(ref.REG_RDATA + 4 * i)
+
     case.clear_counters()
     case.check_counters()
 
@@ -1380,6 +1392,36 @@ def case_reprogram():
     case.group(small, groups.pick(small[0]), 3, trigger=(T_CTL, acknowledged))
     flow(20)
     case.quiet()
+
+    # forward map commands inside a response burst
+    waiting = []
+    for _ in range(240):
+        context = case.rng.choice(background)
+        group = groups.pick(context[0])
+        case.group(context, group, 1, answer=False)
+        waiting.append((context, group))
+    case.quiet()
+    added = (3, 0x7D0C, 0x1F00D, 0x0D0C, 0x4321)
+    added_key = ref.forward_key(*added[:3])
+    added_way = free_way(case.m.forward, added_key, 43)
+    added_index = ref.map_index(added_key, added_way)
+    # WDATA is written ahead, so that the map write starts early in the burst.
+    case.wdata(ref.forward_entry(*added))
+    first = len(case.cq)
+    for context, group in waiting:
+        _, result = case.response(GuestResponse(context[2], context[3], context[4], group, case.rng.randrange(16)))
+        assert result == "sent"
+    written = case.forward_map(*added, way=added_way, trigger=(T_CQ, first + 20))
+    case.read_table(ref.table_command(ref.OP_FWD_READ, added_index, added_way), trigger=case.after_step(written),
+                    words=3)
+    busy_key = ref.forward_key(*background[1][2:])
+    busy_way = free_way(case.m.forward, busy_key, 43)
+    case.read_table(ref.table_command(ref.OP_FWD_READ, ref.map_index(busy_key, busy_way), busy_way),
+                    trigger=(T_CQ, first + 150), words=3)
+    case.quiet()
+    for way in range(4):
+        case.read_table(ref.table_command(ref.OP_FWD_READ, added_index, way), words=3)
+
     case.check_ring(3)
     case.check_counters()
     case.end()
