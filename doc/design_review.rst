@@ -91,8 +91,9 @@ reading of the plan and were checked against the specification as it stands.
        five buffers a pin that is some 15% of the cell area, against the 10%
        limit.
      - serious
-     - Macros are clocked about 40 ps ahead of their launch registers inside
-       the 80 ps skew budget. Hold repair may use delay cells.
+     - Macros are clocked about 30 ps ahead of their launch registers inside
+       the 80 ps skew budget (40 ps, as first planned, took the skew to 84 ps).
+       Hold repair may use delay cells.
      - The hold-buffer script after the first clock tree and hold repair. Not
        run yet.
    * - R9

@@ -413,9 +413,10 @@ macros' clocks are gated too.
 Every root-gated branch is built to one common insertion delay, with short
 branches padded after their gates, so that the skew across core_clk sinks,
 macros included, stays within 80 ps. Inside that budget the macros are clocked
-about 40 ps ahead of the registers that launch into them, because their 50 ps
+about 30 ps ahead of the registers that launch into them, because their 50 ps
 hold time would otherwise cost more hold buffers than the 10% of cell area
-allowed.
+allowed. The lead is what the budget leaves: the routed registers spread over
+46 ps at SS, and a lead of 40 ps took the skew to 84 ps.
 
 Scan
 ----

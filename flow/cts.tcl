@@ -230,9 +230,11 @@ set branch_means [report_branches $root_gates $gate_clocks "padded"]
 # Macro clocks hung on their branch's tree
 # A macro's clock pin loads as much as 50 register pins, so each macro gets a strong buffer of
 # its own beside its pins. The buffer takes the tree net near it whose driver comes that buffer's
-# delay ahead of the aim, 40 ps before the branch's registers, and a few rounds correct the
+# delay ahead of the aim, 30 ps before the branch's registers, and a few rounds correct the
 # choice by the measured delay. The macros' 50 ps of hold then costs fewer hold cells.
-set macro_lead 40
+# The routed registers spread over 46 ps at SS, so a lead of 40 ps took the skew to 84 ps,
+# past the 80 ps limit.
+set macro_lead 30
 set macro_driver BUFx12_ASAP7_75t_L
 set macro_reach 90
 set macros [dict create]
