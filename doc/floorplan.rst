@@ -164,9 +164,11 @@ to M7 straps (0.544 um wide) every 21.6 um, and from there to a mesh of
 1.6 um straps on M8 (10.8 um pitch) and M9 (21.6 um pitch), whose M9 straps are
 the supply pins of the block. Nothing else of the grid lies on M3 to M7, which
 are left to signals. Each macro has M5 straps over its M4 supply pins, joined
-to the M8 mesh by via stacks of four cuts a layer. A stack as tall as the M8
+to the M8 mesh by via stacks of seven cuts a layer. A stack as tall as the M8
 strap would leave an M6 pad of 1.6 um, and M6 may be at most 0.64 um wide
-across its direction, so the four cuts keep the pads at 0.29 um. The M6 to M7 cuts are spread to 0.078 um and 0.34 um, and the
+across its direction, so the seven cuts keep the pads at 0.53 um. Four cuts
+were tried first and raised the drop at the staging macros from 2.0% to 2.9%
+of VDD (run r3). The M6 to M7 cuts are spread to 0.078 um and 0.34 um, and the
 M8 to M9 cuts to 0.114 um, to keep the via spacing rules. Tap cells
 (TAPCELL_ASAP7_75t_R) stand at both ends of every row piece and every 25 um.
 Signals are routed on M2 to M7, clocks on M4 to M7.

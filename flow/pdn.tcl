@@ -26,6 +26,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo 0.5
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 1.2
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 
 pdngen
