@@ -52,9 +52,11 @@ foreach inst [$block getInsts] {
 
 # Repairs
 # The routed tree spreads further than its estimate, so registers late in it miss hold from the
-# ports and their neighbours; setup gets a small margin back where the wires took it.
+# ports and their neighbours. Setup is repaired to a 50 ps margin, because the routed slack at
+# SS moved between +17 and +61 ps from one layout to the next, and here only the resized and
+# new cells move.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 50
 repair_timing -hold -hold_margin 10
 repair_limits
 
