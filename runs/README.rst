@@ -54,3 +54,21 @@ clock tree and from sign-off's own extraction once routed.
      - 0
      - not run
      - about 10,050 placed
+   * - r3
+     - ba35cfe
+     - GDS, whole sign-off from a clean checkout
+     - +61.1
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 10,024 placed
+   * - r4
+     - ea7647e
+     - GDS, whole sign-off from a clean checkout, SIGNOFF PASS
+     - +52.6
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 10,036 placed
