@@ -94,8 +94,8 @@ reading of the plan and were checked against the specification as it stands.
      - Macros are clocked about 30 ps ahead of their launch registers inside
        the 80 ps skew budget (40 ps, as first planned, took the skew to 84 ps).
        Hold repair may use delay cells.
-     - The hold-buffer script after the first clock tree and hold repair. Not
-       run yet.
+     - The hold-buffer script on the routed layout: 4.38% of cell area and
+       0.12 delay cells a macro input pin (run r4).
    * - R9
      - A ring base needs address bits 63:5, which with size and enable is 76
        bits in a 64-bit word, so a base at or above 2^52 cannot be set.

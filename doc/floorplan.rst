@@ -32,17 +32,22 @@ flush with the core edges.
      - 200.772 um
    * - Height: 200.772 / 1.25, rounded up to 595 rows of 0.27 um
      - 160.650 um
-   * - Core area less macros
-     - 15,025.7 um2
-   * - Utilization at the base (7,504.8 um2)
-     - 49.9%
+   * - Core area less macros, without the north row
+     - 14,971.5 um2
+   * - Utilization at the base (7,504.0 um2)
+     - 50.1%
    * - Utilization with 8% more logic for the final drop
-     - 53.9%
+     - 54.1%
 
-Rounding went up in both directions, so the outline is never tighter than
-50%. The scan flops, the scan_en tree, repair buffers and taps come on top of
-the synthesized area, and bring the placed cells to 60% of the core less
-macros.
+Rounding went up in both directions, so the outline was never tighter than
+50%. Leaving out the row along the north edge (see Power grid) took 54 um2
+from the rows and moved the base to 50.1%. The scan flops, the scan_en tree,
+repair buffers and taps come on top of the synthesized area. We expected them
+to bring the placed cells to 60% of the core less macros and the routed cells
+to 65% at most. Routed, the cells take 68.4% (run r4): the scan flops add
+about 1,000 um2, the clock tree 625 um2, the hold cells 440 um2 and the taps
+201 um2. The layout routes without overflow or violations at that density,
+but the miss against our own 65% bound stays listed.
 
 Macros
 ------
