@@ -73,3 +73,13 @@ left out or estimated:
 - The DRC deck ran on 72 of the die's 357 windows.
 - The activity for power comes from a run without cell delays, so glitch
   power is left out.
+
+Tried after r4
+--------------
+
+The tree builder starts every gated net with its root buffer, so each of the
+1,943 fine clock gates drives a BUFx12 that drives 5 to 8 flops, 453 um2 in
+all. A trial layout with BUFx4 in their place (0.10 instead of 0.23 um2)
+routed to 66.4% utilization, but a BUFx4 with 8 flops is slower, the registers
+spread further, and the core_clk skew at SS rose to 97.5 ps by the flow's
+extraction. The change was not kept.
