@@ -529,3 +529,85 @@ resource is given here. Where the order is free, the block may take either.
    * - Responses blocked by requests to one bank
      - A response that has waited 8 cycles for its bank makes ingest hold back
        one request, so it reaches the bank within 16 cycles of arriving there.
+
+Final drop
+----------
+
+The final drop adds per-guest quotas of open page groups. Everything above
+holds for it too, with the additions below. Software can tell the two
+revisions apart by ``ID``, which reads 0x5052_5131 in the final drop.
+
+Each guest has a count of its open groups and a limit. The count rises by one
+when a request opens a group for the guest, and falls by one when such a group
+is closed: by its guest response, by the automatic close of a last request
+dropped at a full ring, or by an unmapped last request that frees its entry.
+A group is counted for the guest that opened it, even if its stream is moved
+to another guest before it closes. A core reset clears every count. A limit of
+0 means no quota, and every limit is 0 after a core reset and after a ring
+base write.
+
+A request that would open a group while its guest's count is at or above a
+limit other than 0 is over quota, and its whole group is refused:
+
+- Every request of the group is dropped, counted in ``CNT_QUOTA`` and raises
+  event cause 5. None is counted in ``CNT_RING_FULL``, ``CNT_REFUSED`` or the
+  guest's count.
+- The group's last request gets the one automatic response (reason 3, code 0,
+  so the device retries) after the group's tracker entry is freed. If the
+  opening request is itself the last, that is its own response.
+- While the entry holds the refused group, a request of another group is
+  refused as on any tracker collision, and a guest response for the refused
+  group is dropped as unexpected.
+
+The count that an opening request is checked against includes every group
+opened by an earlier request and every close whose root-port response has
+completed its rp\_ handshake before the request's pr\_ handshake. Closes
+after that may or may not be included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 10 54
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Contents
+   * - 0x0168
+     - ``CNT_QUOTA``
+     - WC
+     - core_clk
+     - Requests dropped over their guest's quota
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table command, event or field
+     - Final drop
+   * - ``TABLE_CMD`` operation 8
+     - Quota write: the limit of the guest in bits 30:24 from ``WDATA0`` bits
+       11:0. It takes effect in the ring stage as a head write does, and keeps
+       the guest's count, tail and head.
+   * - Ring read (operation 7)
+     - Also returns the limit in ``RDATA`` bits 92:81 and the guest's count in
+       bits 124:113, both as of the read.
+   * - Event cause 5
+     - A request was dropped over its guest's quota.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Quota write under traffic
+     - As a head write: the check of every later request uses the new limit,
+       an earlier request used the old one. Which side a request falls on is
+       free.
+   * - A close of the guest's group against an opening request
+     - The close is included if its response completed the rp\_ handshake
+       before the request's pr\_ handshake. Otherwise either outcome is
+       allowed.
+   * - A limit lowered below the count
+     - Open groups are kept and close normally. Opening requests are refused
+       until the count has fallen below the limit.
