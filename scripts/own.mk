@@ -12,7 +12,8 @@ else
 OWN_DEF ?= $(FLOW_DIR)/6_final.def
 OWN_NETLIST ?= $(FLOW_DIR)/6_final.v
 # Skew is read on sign-off's own extraction of each corner, which the whole run leaves behind.
-OWN_SPEF ?= build/signoff/full/parasitics/{corner}.spef
+OWN_SIGNOFF_DIR ?= build/signoff/full
+OWN_SPEF ?= $(OWN_SIGNOFF_DIR)/parasitics/{corner}.spef
 endif
 OWN_OUT = $(OWN_DIR)/$(OWN_STAGE)
 OWN_LINES = $(OWN_DIR)/lines/$(OWN_STAGE)
@@ -104,7 +105,7 @@ own-scan: own-cells
 # 8. Control outputs known after the minimum reset, on the RTL and the netlist
 own-reset: own-cells
 	@$(call own_record, mkdir -p $(OWN_OUT)/reset && \
-		python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(OWN_OUT)/reset/design.f && \
+		python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $(OWN_OUT)/reset/design.f && \
 		printf '%s\n' $(OWN_MODELS) $$(cat $(OWN_OUT)/reset/design.f) tb/own/prq_reset_tb.sv > $(OWN_OUT)/reset/rtl.f && \
 		printf '%s\n' $(OWN_OUT)/cells.v $(OWN_MODELS) $(OWN_NETLIST) tb/own/prq_reset_tb.sv > $(OWN_OUT)/reset/netlist.f && \
 		{ $(call four_state_rtl,$(OWN_OUT)/reset/rtl.f,prq_reset_tb,$(OWN_OUT)/reset/rtl.log) || true; } && \
@@ -114,7 +115,7 @@ own-reset: own-cells
 # 9. Idle standard-cell power against the workload's
 own-power: own-cells
 	@$(call own_record, mkdir -p $(OWN_OUT)/power && \
-		python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+		python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 			> $(OWN_OUT)/power/design.f && \
 		printf '%s\n' $(OWN_MODELS) $$(cat $(OWN_OUT)/power/design.f) tb/own/prq_power_tb.sv > $(OWN_OUT)/power/rtl.f && \
 		printf '%s\n' $(OWN_OUT)/cells.v $(OWN_MODELS) $(OWN_NETLIST) tb/prq_tb_pkg.sv tb/prq_tb.sv \
