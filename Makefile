@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include scripts/own.mk
+include eco/final.mk
 
 .PHONY: test function early cases signoff
 

@@ -1,0 +1,32 @@
+# Final drop: the frozen base with the quota patches, built in build/final beside the base.
+# Included by the top Makefile.
+
+FINAL_DIR = build/final
+FINAL_PATCHES = $(sort $(wildcard eco/*.patch))
+FINAL_DESIGN = $(FINAL_DIR)/design.json
+FINAL_VARS = DESIGN_JSON=$(FINAL_DESIGN) SYNTH_DIR=$(FINAL_DIR)/synth FLOW_DIR=$(FINAL_DIR)/flow
+
+.PHONY: final-sources final-synth final-layout final-signoff
+
+# Sources
+# rtl/ and tb/ are copied and patched, so that the base stays as it was frozen.
+final-sources: $(FINAL_DESIGN)
+
+$(FINAL_DESIGN): design.json eco/final_design.py $(FINAL_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/cases_final/*)
+	rm -rf $(FINAL_DIR)/rtl $(FINAL_DIR)/tb
+	mkdir -p $(FINAL_DIR)
+	cp -r rtl tb $(FINAL_DIR)/
+	for patch in $(FINAL_PATCHES); do patch -p1 -s -d $(FINAL_DIR) < $$patch || exit 1; done
+	python3 eco/final_design.py design.json $(FINAL_DIR) > $@.new && mv $@.new $@
+
+final-synth: $(FINAL_DESIGN)
+	$(MAKE) --no-print-directory $(FINAL_VARS) synth
+
+final-layout: $(FINAL_DESIGN)
+	$(MAKE) --no-print-directory $(FINAL_VARS) final
+
+# Sign-off of the final drop, held to the base's outline and pins, then our own checks
+final-signoff: $(FLOW_DIR)/6_final.def final-layout
+	status=0; signoff run signoff/prq_final.toml -j $(SIGNOFF_JOBS) --out build/signoff/final || status=1; \
+	$(MAKE) --no-print-directory $(FINAL_VARS) OWN_DIR=build/own_final OWN_SIGNOFF_DIR=build/signoff/final \
+		own-checks || status=1; exit $$status
