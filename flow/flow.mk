@@ -82,13 +82,13 @@ route-image: $(FLOW_DIR)/6_final.def
 	command -v pngquant >/dev/null || { apt-get update -q && apt-get install -y -q pngquant; }
 	pngquant --force --speed 1 --output runs/prq_route.png 8 -- $(FLOW_DIR)/6_final.png
 
-# Hand-off views: GDS, abstract, timing models at SS and FF, netlist, parasitics and the
+# Hand-off views: GDS, abstract, timing models at SS, TT and FF, netlist, parasitics and the
 # constraints of both modes
 VIEWS_DIR ?= build/views
 
 .PHONY: views
 
-views: $(VIEWS_DIR)/prq_SS.lib $(VIEWS_DIR)/prq_FF.lib
+views: $(VIEWS_DIR)/prq_SS.lib $(VIEWS_DIR)/prq_TT.lib $(VIEWS_DIR)/prq_FF.lib
 	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/prq.gds
 	cp constraints/prq_func.sdc constraints/prq_shift.sdc $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
@@ -98,6 +98,12 @@ $(VIEWS_DIR)/prq_SS.lib: $(FLOW_DIR)/6_final.gds flow/views.tcl
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow $(PINNED) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/7_views_slow.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/7_views_slow.log; rm -f $@; exit 1; }
 	$(call check_pnr_log,$(FLOW_DIR)/logs/7_views_slow.log,$@)
+
+$(VIEWS_DIR)/prq_TT.lib: $(FLOW_DIR)/6_final.gds flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=typical $(PINNED) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/7_views_typical.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/7_views_typical.log; rm -f $@; exit 1; }
+	$(call check_pnr_log,$(FLOW_DIR)/logs/7_views_typical.log,$@)
 
 $(VIEWS_DIR)/prq_FF.lib: $(FLOW_DIR)/6_final.gds flow/views.tcl
 	mkdir -p $(VIEWS_DIR)

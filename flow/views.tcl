@@ -9,7 +9,7 @@ set_thread_count $::env(NUM_CORES)
 # One corner a session
 # With both corners loaded, the fast model takes the slow corner's clock-to-output delays,
 # which would hide hold misses at the top level.
-set suffix [dict get {slow SS fast FF} $corner]
+set suffix [dict get {slow SS typical TT fast FF} $corner]
 define_corners $corner
 foreach vt {RVT LVT SLVT} {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz

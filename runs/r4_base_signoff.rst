@@ -83,3 +83,10 @@ all. A trial layout with BUFx4 in their place (0.10 instead of 0.23 um2)
 routed to 66.4% utilization, but a BUFx4 with 8 flops is slower, the registers
 spread further, and the core_clk skew at SS rose to 97.5 ps by the flow's
 extraction. The change was not kept.
+
+A second trial let the tree builder itself start every gated net with a BUFx4
+(its root buffer), so that it balanced the branches with the smaller buffers.
+That layout routed to 66.7% utilization and +50.4 ps of setup at SS, but the
+registers still spread further (375 to 419 ps at SS before routing), and the
+skew at SS was 85.5 ps. It was not kept either, and the utilization miss
+stands with the figure of r4.
