@@ -14,6 +14,7 @@ MAP_ENTRIES = 256
 GUESTS = 128
 
 ID_VALUE = 0x5052_5130
+FINAL_ID_VALUE = 0x5052_5131
 
 # Register addresses
 REG_ID = 0x0000
@@ -27,11 +28,12 @@ COUNTERS = [
     "requests", "posted", "ring_full", "unmapped", "refused",
     "responses", "unexpected", "auto", "unmapped_resp", "evt_dropped",
 ]
+FINAL_COUNTERS = COUNTERS + ["quota"]
 COUNTER_BASE = 0x0140
 
 
 def counter_address(name):
-    return COUNTER_BASE + 4 * COUNTERS.index(name)
+    return COUNTER_BASE + 4 * FINAL_COUNTERS.index(name)
 
 
 # Table operations
@@ -42,6 +44,7 @@ OP_FWD_READ = 4
 OP_RING_BASE = 5
 OP_RING_HEAD = 6
 OP_RING_READ = 7
+OP_QUOTA = 8
 
 # Event causes
 CAUSE_POSTED = 0
@@ -49,6 +52,7 @@ CAUSE_RING_FULL = 1
 CAUSE_UNMAPPED = 2
 CAUSE_REFUSED = 3
 CAUSE_UNEXPECTED = 4
+CAUSE_QUOTA = 5
 
 # Automatic response reasons
 REASON_GUEST = 0
@@ -60,6 +64,9 @@ REASON_REFUSED = 3
 FREE = 0
 OPEN = 1
 LAST = 2
+REFUSED = 3
+
+QUOTA_MASK = 0xFFF
 
 
 def bits(value, high, low):
@@ -233,6 +240,7 @@ class Entry:
     count: int = 0
     last_descriptor: int | None = None
     instance: int = 0
+    opener: int | None = None      # guest whose open count holds the group
 
 
 @dataclass
@@ -266,7 +274,7 @@ class Ring:
 
 @dataclass
 class Outcome:
-    kind: str                  # posted, ring_full, unmapped, refused
+    kind: str                  # posted, ring_full, unmapped, refused, quota
     descriptor: Descriptor | None = None
     response: Response | None = None
 
@@ -274,8 +282,10 @@ class Outcome:
 class Prq:
     """Block state and the effect of each transaction, in pipeline order."""
 
-    def __init__(self, auto_post=True):
+    def __init__(self, auto_post=True, final=False):
         self.auto_post = auto_post
+        self.final = final
+        self.counter_names = FINAL_COUNTERS if final else COUNTERS
         self.fw: list[Descriptor] = []
         self.rp: list[Response] = []
         self.events: list[Event] = []
@@ -294,9 +304,11 @@ class Prq:
         self.forward = [[0] * MAP_ENTRIES for _ in range(MAP_WAYS)]
         self.tracker = [Entry() for _ in range(TRACKER_ENTRIES)]
         self.rings = [Ring() for _ in range(GUESTS)]
-        self.counters = {name: 0 for name in COUNTERS}
+        self.counters = {name: 0 for name in self.counter_names}
         self.armed = {}
         self.held = []
+        self.limits = [0] * GUESTS
+        self.open_groups = [0] * GUESTS
 
     def reg_reset(self):
         self.scratch = 0
@@ -366,16 +378,21 @@ class Prq:
             response = None
             if pr.last:
                 if tag_equal:
-                    self.tracker[slot] = Entry()
+                    self.close(slot)
                 response = self.auto_response(pr, 1, REASON_UNMAPPED, number)
             return Outcome("unmapped", response=response)
         guest, device, guest_pasid = mapped
 
         # tracker update
+        if entry.state == FREE and self.over_quota(guest):
+            return self.quota_drop(pr, guest, slot, number, opening=True)
+        if entry.state == REFUSED and tag_equal:
+            return self.quota_drop(pr, guest, slot, number, opening=False)
         if entry.state == FREE:
             self.instances += 1
-            entry = Entry(OPEN, pr.stream, pr.group, guest, 1, None, self.instances)
+            entry = Entry(OPEN, pr.stream, pr.group, guest, 1, None, self.instances, guest)
             self.tracker[slot] = entry
+            self.open_groups[guest] += 1
         elif entry.state == OPEN and tag_equal:
             entry.count = min(entry.count + 1, 255)
             entry.guest = guest
@@ -396,7 +413,7 @@ class Prq:
             if pr.last:
                 # automatic close, then the one automatic response
                 if self.tracker[slot] is entry:
-                    self.tracker[slot] = Entry()
+                    self.close(slot)
                 response = self.auto_response(pr, 0, REASON_RING_FULL, number)
                 self.retry_held()
             return Outcome("ring_full", response=response)
@@ -417,6 +434,33 @@ class Prq:
         if self.auto_post:
             self.post(descriptor.number)
         return Outcome("posted", descriptor=descriptor)
+
+    def close(self, slot):
+        """Free an entry, and give its group back to the guest that opened it."""
+        entry = self.tracker[slot]
+        if entry.state in (OPEN, LAST) and entry.opener is not None:
+            assert self.open_groups[entry.opener] > 0
+            self.open_groups[entry.opener] -= 1
+        self.tracker[slot] = Entry()
+
+    # Quotas
+
+    def over_quota(self, guest):
+        limit = self.limits[guest]
+        return self.final and limit != 0 and self.open_groups[guest] >= limit
+
+    def quota_drop(self, pr, guest, slot, number, opening):
+        """A request of a group refused over quota. The entry holds the group until its last request."""
+        self.count("quota")
+        self.raise_event(CAUSE_QUOTA, guest, pr.stream, pr.group)
+        response = None
+        if pr.last:
+            if not opening:
+                self.tracker[slot] = Entry()
+            response = self.auto_response(pr, 0, REASON_REFUSED, number)
+        elif opening:
+            self.tracker[slot] = Entry(REFUSED, pr.stream, pr.group, guest)
+        return Outcome("quota", response=response)
 
     def auto_response(self, pr, code, reason, number):
         self.count("auto")
@@ -463,7 +507,7 @@ class Prq:
                 self.held.append((cq, number, entry))
                 return "held"
             after = entry.last_descriptor
-            self.tracker[slot] = Entry()
+            self.close(slot)
             self.count("responses")
             self.rp.append(Response(len(self.rp), rp_word(stream, pasid, cq.group, cq.code, False, 0),
                                     after, cq=number))
@@ -496,12 +540,17 @@ class Prq:
             result = self.forward[way][index]
         elif op == OP_RING_BASE:
             self.rings[guest] = Ring(operand & ((1 << 58) - 1), 0, 0)
+            self.limits[guest] = 0
         elif op == OP_RING_HEAD:
             ring = self.rings[guest]
             ring.head = (operand & 0x1FFFF) % (2 * ring.size)
         elif op == OP_RING_READ:
             ring = self.rings[guest]
             result = ring.word | ring.tail << 64 | ring.head << 96
+            if self.final:
+                result |= self.limits[guest] << 81 | self.open_groups[guest] << 113
+        elif op == OP_QUOTA and self.final:
+            self.limits[guest] = operand & QUOTA_MASK
         if result is not None:
             self.rdata = [(result >> (32 * i)) & MASK32 for i in range(4)]
 
@@ -518,21 +567,21 @@ class Prq:
             self.table(value)
         elif address == REG_EVT_REARM:
             self.rearm(value)
-        elif COUNTER_BASE <= address < COUNTER_BASE + 4 * len(COUNTERS):
-            self.counters[COUNTERS[(address - COUNTER_BASE) // 4]] = 0
+        elif COUNTER_BASE <= address < COUNTER_BASE + 4 * len(self.counter_names):
+            self.counters[self.counter_names[(address - COUNTER_BASE) // 4]] = 0
 
     def reg_read(self, address):
         address &= 0xFFFC
         if address == REG_ID:
-            return ID_VALUE
+            return FINAL_ID_VALUE if self.final else ID_VALUE
         if address == REG_SCRATCH:
             return self.scratch
         if REG_WDATA <= address < REG_WDATA + 16:
             return self.wdata[(address - REG_WDATA) // 4]
         if REG_RDATA <= address < REG_RDATA + 16:
             return self.rdata[(address - REG_RDATA) // 4]
-        if COUNTER_BASE <= address < COUNTER_BASE + 4 * len(COUNTERS):
-            return self.counters[COUNTERS[(address - COUNTER_BASE) // 4]]
+        if COUNTER_BASE <= address < COUNTER_BASE + 4 * len(self.counter_names):
+            return self.counters[self.counter_names[(address - COUNTER_BASE) // 4]]
         return 0
 
     @staticmethod
@@ -632,6 +681,44 @@ class HandValues(unittest.TestCase):
         model.raise_event(CAUSE_POSTED, 9, 1, 1)
         self.assertEqual(model.counters["evt_dropped"], 1)
         self.assertTrue(model.armed.get((CAUSE_POSTED, 9), True))
+
+    def test_quota_refuses_whole_group(self):
+        model = Prq(final=True)
+        model.reverse[0][map_index(reverse_key(1, 0), 0)] = reverse_entry(1, 0, 2, 0x10, 0x20)
+        model.forward[0][map_index(forward_key(2, 0x10, 0x20), 0)] = forward_entry(2, 0x10, 0x20, 1, 0)
+        model.rings[2] = Ring(ring_word(0x4000, 4, True))
+        model.wdata = [1, 0, 0, 0]
+        model.table(table_command(OP_QUOTA, guest=2))
+        self.assertEqual(model.request(PageRequest(1, 0, 0, 4, True)).kind, "posted")
+        self.assertEqual(model.request(PageRequest(1, 0, 1, 5, False)).kind, "quota")
+        self.assertEqual(model.tracker[tracker_slot(1, 5)].state, REFUSED)
+        self.assertEqual(model.response(GuestResponse(2, 0x10, 0x20, 5, 1)), "unexpected")
+        self.assertEqual(model.response(GuestResponse(2, 0x10, 0x20, 4, 1)), "sent")
+        last = model.request(PageRequest(1, 0, 2, 5, True))
+        self.assertEqual(last.kind, "quota")
+        self.assertEqual(bits(last.response.word, 51, 45), 0b1110000)
+        self.assertEqual(model.tracker[tracker_slot(1, 5)].state, FREE)
+        self.assertEqual((model.counters["quota"], model.counters["refused"], model.counters["ring_full"]), (2, 0, 0))
+        self.assertEqual(model.request(PageRequest(1, 0, 3, 5, True)).kind, "posted")
+        model.table(table_command(OP_RING_READ, guest=2))
+        self.assertEqual((bits(model.rdata[2], 28, 17), bits(model.rdata[3], 28, 17)), (1, 1))
+        self.assertEqual(model.reg_read(REG_ID), FINAL_ID_VALUE)
+        self.assertEqual(model.reg_read(counter_address("quota")), 2)
+
+    def test_quota_opener_keeps_group(self):
+        model = Prq(final=True)
+        model.reverse[0][map_index(reverse_key(1, 0), 0)] = reverse_entry(1, 0, 2, 0x10, 0x20)
+        model.rings[2] = Ring(ring_word(0x4000, 4, True))
+        model.rings[3] = Ring(ring_word(0x8000, 4, True))
+        model.request(PageRequest(1, 0, 0, 4, False))
+        model.reverse[0][map_index(reverse_key(1, 0), 0)] = reverse_entry(1, 0, 3, 0x10, 0x20)
+        model.request(PageRequest(1, 0, 1, 4, False))
+        self.assertEqual((model.open_groups[2], model.open_groups[3]), (1, 0))
+        model.wdata = [0x1234_5000, 0, 0, 0]
+        model.table(table_command(OP_RING_BASE, guest=2))
+        model.reverse[0][map_index(reverse_key(1, 0), 0)] = 0
+        model.request(PageRequest(1, 0, 2, 4, True))
+        self.assertEqual(model.open_groups[2], 0)
 
 
 def main():

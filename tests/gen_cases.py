@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Build the stimulus and expected results of every bench run into tests/cases/."""
+"""Build the stimulus and expected results of every bench run into tests/cases/, and of the final drop's
+runs into tests/cases_final/."""
 
 import argparse
 import random
@@ -19,7 +20,7 @@ T_NONE, T_PR, T_FW, T_RP, T_CQ, T_CTL, T_EVT, T_RPN = range(8)
 
 # Control operations
 (OP_WRITE, OP_READ, OP_WAIT_ACCESS, OP_NOP, OP_QUIET, OP_READY, OP_RESET, OP_DROP_OPTIONAL,
- OP_MARK, OP_FIGURES, OP_LATENCY, OP_BANK_REPORT, OP_END, OP_FULL_RATE, OP_TEST_MODE) = range(1, 16)
+ OP_MARK, OP_FIGURES, OP_LATENCY, OP_BANK_REPORT, OP_END, OP_FULL_RATE, OP_TEST_MODE, OP_RATE) = range(1, 17)
 
 # Read checks
 CHK_EXACT, CHK_EITHER, CHK_EVT_DIFF, CHK_TAIL, CHK_ACK_DEP, CHK_ACK_DEP_EITHER = range(6)
@@ -48,11 +49,13 @@ FROM_MARK = 3 << 22
 class Case:
     """Stimulus threads, control steps and the model's expected results of one run."""
 
+    final = False       # model of the final drop, for tests/cases_final
+
     def __init__(self, name, summary, seed=1):
         self.name = name
         self.summary = summary
         self.rng = random.Random(seed)
-        self.m = Prq()
+        self.m = Prq(final=Case.final)
         self.pr = []        # flags, trigger, value, gap, data, repeat
         self.cq = []
         self.ctl = []
@@ -67,6 +70,7 @@ class Case:
         self.gate_pr = 0
         self.gate_cq = 0
         self.concurrent = False
+        self.more = False   # another case's steps follow in the same run
 
     # Stimulus
 
@@ -192,6 +196,9 @@ class Case:
     def head(self, guest, head, trigger=(T_NONE, 0), gap=0):
         return self.table(ref.table_command(ref.OP_RING_HEAD, guest=guest), head, trigger, gap)
 
+    def quota(self, guest, limit, trigger=(T_NONE, 0)):
+        return self.table(ref.table_command(ref.OP_QUOTA, guest=guest), limit, trigger)
+
     def read_table(self, command, trigger=(T_NONE, 0), words=4, masks=None):
         first = self.table(command, trigger=trigger)
         for i in range(words):
@@ -203,13 +210,13 @@ class Case:
 
     def check_counters(self, names=None, trigger=(T_NONE, 0)):
         first = None
-        for name in names or ref.COUNTERS:
+        for name in names or self.m.counter_names:
             index = self.read(ref.counter_address(name), trigger=trigger if first is None else (T_NONE, 0))
             first = index if first is None else first
         return first
 
     def clear_counters(self, names=None):
-        for name in names or ref.COUNTERS:
+        for name in names or self.m.counter_names:
             self.write(ref.counter_address(name), 0)
 
     def rearm(self, cause=None, guest=0, trigger=(T_NONE, 0)):
@@ -258,7 +265,8 @@ class Case:
 
     def end(self):
         self.quiet(100)
-        self.step(OP_END)
+        if not self.more:
+            self.step(OP_END)
 
     # Helpers for groups and slots
 
@@ -952,8 +960,10 @@ def case_tailread():
     # fw_ready low: the read waits for every descriptor below its tail
     case.ready(FW, LOW)
     mark = case.mark(MARK_GUEST_POSTS)
+    opened = 0
     while case.m.rings[1].tail < 20:
         case.group(c1, groups.pick(c1[0]), case.rng.randint(1, 4), trigger=(T_CTL, mark + 1))
+        opened += 1
     case.nop(30, trigger=(T_PR, case.pr_count))
     case.table(ref.table_command(ref.OP_RING_READ, guest=1), nonblocking=True)
     case.ready(FW, HIGH, gap=200)
@@ -962,7 +972,13 @@ def case_tailread():
     case.read(ref.REG_RDATA, case.m.rdata[0])
     case.read(ref.REG_RDATA + 4, case.m.rdata[1])
     case.read(ref.REG_RDATA + 8, check=CHK_TAIL, guest=1, p1=tail, p2=tail)
-    case.read(ref.REG_RDATA + 12, case.m.rdata[3])
+    # The model has already closed every group, but no guest response can come before fw_ready rises, so
+    # the final drop's ring read still counts each group as open.
+    head_word = case.m.rdata[3]
+    if case.m.final:
+        assert ref.bits(head_word, 28, 17) == 0
+        head_word |= opened << 17
+    case.read(ref.REG_RDATA + 12, head_word)
     case.quiet()
 
     # reads within a flowing stream and a slow fabric
@@ -1435,9 +1451,9 @@ def colliding_group(stream, group, other_stream):
     return other
 
 
-def case_model_tracker():
-    case = Case("model_tracker", "protocol-model counterexamples: bypass gaps, guest switch, held response",
-                seed=21)
+def case_model_tracker(case=None):
+    case = case or Case("model_tracker", "protocol-model counterexamples: bypass gaps, guest switch, held response",
+                        seed=21)
     begin(case)
     ctx = contexts(case, 8, [1, 2, 1, 2, 3, 3, 1, 1])
     program(case, ctx, {1: (0x10_0000, 10, True), 2: (0x8000_0000_0020_0000, 10, True), 3: (0x30_0000, 0, True)})
@@ -1509,9 +1525,9 @@ def case_model_tracker():
     return case
 
 
-def case_model_window():
-    case = Case("model_window", "protocol-model counterexamples: a starved close, a response without an rp_ place",
-                seed=22)
+def case_model_window(case=None):
+    case = case or Case("model_window",
+                        "protocol-model counterexamples: a starved close, a response without an rp_ place", seed=22)
     begin(case)
     ctx = contexts(case, 8, [1, 2, 1, 2, 3, 3, 1, 1])
     program(case, ctx, {1: (0x10_0000, 12, True), 2: (0x20_0000, 10, True), 3: (0x30_0000, 0, True)})
@@ -1589,26 +1605,427 @@ def case_model_window():
     return case
 
 
+def case_quota():
+    case = Case("quota", "per-guest open-group quotas: refusals, closes, limits and full-rate traffic", seed=23)
+    begin(case)
+    ctx = contexts(case, 10, [1, 2, 3, 4, 5, 6, 7, 8, 1, 7])
+    rings = {guest: (0x100_0000 * guest, 8, True) for guest in range(1, 9)}
+    rings[4] = (0x400_0000, 0, True)
+    program(case, ctx, rings)
+    case.quiet()
+    groups = Groups(case)
+    c1, c2, c3, c4, c5, c6, c7, c8, c1b, c7b = ctx
+    m = case.m
+
+    def send(context, group, page, last=False, trigger=(T_NONE, 0), gap=0):
+        return case.request(PageRequest(context[0], context[1], page, group, last, 0b0011, True), trigger, gap)[1]
+
+    def answer(context, group, descriptor, code=0):
+        _, result = case.response(GuestResponse(context[2], context[3], context[4], group, code),
+                                  (T_FW, descriptor.number + 1))
+        assert result == "sent"
+        case.live[ref.tracker_slot(context[0], group)] = len(m.rp) - 1
+        return len(m.rp) - 1
+
+    def refused(outcome, last):
+        assert outcome.kind == "quota", outcome.kind
+        assert (outcome.response is not None) == last
+        if last:
+            assert ref.bits(outcome.response.word, 51, 45) == 0b1110000
+        return outcome
+
+    # limit 2, openers back to back
+    case.check_ring(1)
+    case.quota(1, 0x7000_0002)
+    case.check_ring(1)
+    held = [groups.pick(c1[0]) for _ in range(2)]
+    for n, group in enumerate(held):
+        assert send(c1, group, 0x100 + n).kind == "posted"
+    refused(send(c1, groups.pick(c1[0]), 0x102, last=True), True)
+    refused(send(c1, groups.pick(c1[0]), 0x103, last=True), True)
+    case.quiet()
+    assert m.open_groups[1] == 2
+    case.check_ring(1)
+
+    # refused group of four
+    group = groups.pick(c1[0])
+    for n in range(4):
+        refused(send(c1, group, 0x110 + n, last=n == 3), n == 3)
+    case.quiet()
+    case.check_counters(["quota", "refused", "ring_full", "unmapped", "auto", "requests", "posted"])
+    case.check_ring(1)
+
+    # refused group, requests far apart
+    group = groups.pick(c1[0])
+    for n in range(3):
+        case.rearm(ref.CAUSE_QUOTA, 1)
+        if n == 2:
+            _, result = case.response(GuestResponse(c1[2], c1[3], c1[4], group, 3))
+            assert result == "unexpected"
+            case.quiet()
+        refused(send(c1, group, 0x120 + n, last=n == 2), n == 2)
+        case.quiet()
+    assert sum(1 for event in m.events if event.word & 0xF == ref.CAUSE_QUOTA) == 4
+
+    # second request 0 to 6 cycles after the opener
+    for gap in range(7):
+        group = groups.pick(c1[0])
+        size = 2 + gap % 2
+        refused(send(c1, group, 0x130 + gap), False)
+        for n in range(1, size):
+            refused(send(c1, group, 0x140 + n, last=n == size - 1, gap=gap if n == 1 else 0), n == size - 1)
+        case.quiet()
+    case.check_counters(["quota", "refused", "auto", "unexpected"])
+    case.clear_counters(["quota"])
+    case.read(ref.counter_address("quota"))
+
+    # collision with a refused entry
+    group = groups.pick(c1[0])
+    other = colliding_group(c1[0], group, c8[0])
+    refused(send(c1, group, 0x150), False)
+    case.quiet()
+    assert send(c8, other, 0x151).kind == "refused"
+    assert send(c8, other, 0x152, last=True).kind == "refused"
+    case.quiet()
+    outcome = refused(send(c1, group, 0x153, last=True), True)
+    first = send(c8, other, 0x154, trigger=(T_RP, outcome.response.number))
+    last = send(c8, other, 0x155, last=True)
+    assert (first.kind, last.kind) == ("posted", "posted")
+    answer(c8, other, last.descriptor)
+    case.quiet()
+    case.check_counters(["quota", "refused", "auto"])
+
+    # limit 0
+    case.quota(1, 0)
+    extra = [groups.pick(c1[0]) for _ in range(3)]
+    for n, group in enumerate(extra):
+        assert send(c1, group, 0x160 + n).kind == "posted"
+    case.quiet()
+    case.check_ring(1)
+    for n, group in enumerate(held + extra):
+        answer(c1, group, send(c1, group, 0x170 + n, last=True).descriptor)
+    case.quiet()
+    case.check_ring(1)
+
+    # ring base write
+    case.quota(3, 1)
+    kept = groups.pick(c3[0])
+    assert send(c3, kept, 0x200).kind == "posted"
+    refused(send(c3, groups.pick(c3[0]), 0x201, last=True), True)
+    case.quiet()
+    case.ring(3, *rings[3])
+    case.check_ring(3)
+    later = groups.pick(c3[0])
+    assert send(c3, later, 0x202).kind == "posted"
+    case.quiet()
+    case.check_ring(3)
+    case.quota(3, 1)
+    refused(send(c3, groups.pick(c3[0]), 0x203, last=True), True)
+    for n, group in enumerate((kept, later)):
+        answer(c3, group, send(c3, group, 0x204 + n, last=True).descriptor)
+    case.quiet()
+    case.check_ring(3)
+
+    # close by a guest response
+    # An opener that follows the response's rp_ handshake with no idle cycle must see the count fall.
+    case.quota(5, 1)
+    group = groups.pick(c5[0])
+    assert send(c5, group, 0x300).kind == "posted"
+    refused(send(c5, groups.pick(c5[0]), 0x301, last=True), True)
+    answered = answer(c5, group, send(c5, group, 0x302, last=True).descriptor)
+    for n in range(4):
+        group = groups.pick(c5[0])
+        size = 1 + n % 2
+        outcomes = [send(c5, group, 0x310 + 4 * n, last=size == 1, trigger=(T_RP, answered))]
+        if size == 2:
+            outcomes.append(send(c5, group, 0x311 + 4 * n, last=True))
+        assert all(outcome.kind == "posted" for outcome in outcomes)
+        answered = answer(c5, group, outcomes[-1].descriptor)
+    case.quiet()
+    case.check_ring(5)
+
+    # close at a full ring
+    group = groups.pick(c4[0])
+    answer(c4, group, send(c4, group, 0x400, last=True).descriptor)
+    case.quiet()
+    case.quota(4, 1)
+    group = groups.pick(c4[0])
+    assert send(c4, group, 0x401).kind == "ring_full"
+    refused(send(c4, groups.pick(c4[0]), 0x402, last=True), True)
+    closed = send(c4, group, 0x403, last=True)
+    assert closed.kind == "ring_full"
+    for n in range(3):
+        closed = send(c4, groups.pick(c4[0]), 0x404 + n, last=True, trigger=(T_RP, closed.response.number))
+        assert closed.kind == "ring_full"
+    case.quiet()
+    case.check_ring(4)
+    case.head(4, 1)
+    group = groups.pick(c4[0])
+    answer(c4, group, send(c4, group, 0x408, last=True).descriptor)
+    case.quiet()
+    case.check_counters(["quota", "ring_full", "auto"])
+
+    # close by an unmapped last request
+    case.quota(6, 1)
+    group = groups.pick(c6[0])
+    assert send(c6, group, 0x500).kind == "posted"
+    case.quiet()
+    way = mapped_way(case, c6)
+    case.reverse_map(*c6, way=way, valid=False)
+    assert send(c6, group, 0x501, last=True).kind == "unmapped"
+    case.quiet()
+    case.check_ring(6)
+    case.reverse_map(*c6, way=way)
+    group = groups.pick(c6[0])
+    assert send(c6, group, 0x502).kind == "posted"
+    case.quiet()
+    case.reverse_map(*c6, way=way, valid=False)
+    assert send(c6, groups.pick(c6[0]), 0x503, last=True).kind == "unmapped"
+    case.quiet()
+    case.check_ring(6)
+    case.reverse_map(*c6, way=way)
+    refused(send(c6, groups.pick(c6[0]), 0x504, last=True), True)
+    answer(c6, group, send(c6, group, 0x505, last=True).descriptor)
+    case.quiet()
+    case.check_ring(6)
+
+    # stream moved to another guest
+    case.quota(7, 1)
+    case.quota(2, 1)
+    moving = groups.pick(c7[0])
+    assert send(c7, moving, 0x600).kind == "posted"
+    case.quiet()
+    moved = (c7[0], c7[1], 2, 0x2BAD, 0x2CAB)
+    case.reverse_map(*moved, way=mapped_way(case, c7))
+    case.forward_map(2, 0x2BAD, 0x2CAB, c7[0], c7[1], way=free_way(m.forward, ref.forward_key(2, 0x2BAD, 0x2CAB), 43))
+    outcome = send(moved, moving, 0x601)
+    assert outcome.descriptor.guest == 2
+    case.quiet()
+    case.check_ring(7)
+    case.check_ring(2)
+    own = groups.pick(c2[0])
+    assert send(c2, own, 0x602).kind == "posted"
+    refused(send(c7b, groups.pick(c7b[0]), 0x603, last=True), True)
+    answered = answer(moved, moving, send(moved, moving, 0x604, last=True).descriptor)
+    case.quiet()
+    case.check_ring(7)
+    case.check_ring(2)
+    group = groups.pick(c7b[0])
+    answer(c7b, group, send(c7b, group, 0x605, last=True).descriptor)
+    answer(c2, own, send(c2, own, 0x606, last=True).descriptor)
+    case.quiet()
+    case.check_ring(7)
+    case.check_ring(2)
+
+    # limit lowered below the count
+    case.quota(3, 4)
+    open_three = [groups.pick(c3[0]) for _ in range(3)]
+    for n, group in enumerate(open_three):
+        assert send(c3, group, 0x700 + n).kind == "posted"
+    case.quiet()
+    case.quota(3, 1)
+    case.check_ring(3)
+    for n, group in enumerate(open_three):
+        assert send(c3, group, 0x710 + n).kind == "posted"
+    stuck = groups.pick(c3[0])
+    refused(send(c3, stuck, 0x713), False)
+    answered = None
+    for n, group in enumerate(open_three):
+        trigger = (T_NONE, 0) if answered is None else (T_RP, answered)
+        refused(send(c3, groups.pick(c3[0]), 0x720 + n, last=True, trigger=trigger), True)
+        answered = answer(c3, group, send(c3, group, 0x730 + n, last=True).descriptor)
+    refused(send(c3, stuck, 0x740, trigger=(T_RP, answered)), False)
+    outcome = refused(send(c3, stuck, 0x741, last=True), True)
+    group = groups.pick(c3[0])
+    outcome = send(c3, group, 0x742, last=True, trigger=(T_RP, outcome.response.number))
+    assert outcome.kind == "posted"
+    answer(c3, group, outcome.descriptor)
+    case.quiet()
+    case.check_ring(3)
+    case.check_counters()
+
+    # full-rate traffic under quotas
+    # Guests 1 and 2 sit at their limits, so every new group of theirs is refused and no close can change
+    # that. Guest 5 never reaches its limit, and guests 6 and 8 have none.
+    for guest in (1, 2, 5, 6, 8):
+        case.ring(guest, 0x100_0000 * guest, 12, True)
+    limits = {1: 3, 2: 2, 5: 64}
+    # guest 5's limit moves from 64 to 48 under the traffic, and neither is reachable
+    reachable = 48
+    for guest, limit in limits.items():
+        case.quota(guest, limit)
+    saturated = {1: [c1, c1b], 2: [c2]}
+    pinned = []
+    for guest, limit in limits.items():
+        if guest in saturated:
+            for n in range(limit):
+                context = saturated[guest][n % len(saturated[guest])]
+                group = groups.pick(context[0])
+                assert send(context, group, 0x800 + n).kind == "posted"
+                pinned.append((context, group))
+    case.quiet()
+    pinned_slots = {ref.tracker_slot(context[0], group) for context, group in pinned}
+    answered_contexts = [c5, c6, c8]
+    refused_contexts = [c1, c1b, c2]
+    sizes = [1] * 40 + [2] * 35 + [3] * 15 + [4] * 10
+    start, total = case.pr_count, 2400
+    window = (start + 300, start + total - 300)
+    active = []
+    opened_at = []              # request positions of guest 5's openers
+    while case.pr_count < start + total:
+        if case.pr_count in window:
+            case.mark(MARK_WINDOW_START if case.pr_count == window[0] else MARK_WINDOW_END,
+                      trigger=(T_PR, case.pr_count))
+        if case.pr_count == start + 1000:
+            case.quota(5, reachable, trigger=(T_PR, case.pr_count))
+        while len(active) < 6:
+            draw = case.rng.random()
+            if draw < 0.45:
+                context = case.rng.choice(answered_contexts)
+                kind = "answered"
+            elif draw < 0.8:
+                context = case.rng.choice(refused_contexts)
+                kind = "refused"
+            else:
+                context, group = case.rng.choice(pinned)
+                active.append([context, group, case.rng.randint(1, 3), 0, "pinned", (T_NONE, 0)])
+                continue
+            group = groups.pick(context[0], avoid=pinned_slots)
+            active.append([context, group, case.rng.choice(sizes), 0, kind, case.slot_trigger(context[0], group)])
+        entry = case.rng.choice(active)
+        context, group, size, sent, kind, trigger = entry
+        last = kind != "pinned" and sent + 1 == size
+        if kind == "answered" and sent == 0 and context[2] == 5:
+            opened_at.append(case.pr_count)
+            # every guest 5 group opened in the last 200 requests may still count, and that stays below both
+            # limits
+            assert sum(1 for at in opened_at if at > case.pr_count - 200) + m.open_groups[5] < reachable
+        outcome = send(context, group, case.rng.getrandbits(52), last=last, trigger=trigger if sent == 0 else (T_NONE, 0))
+        entry[3] += 1
+        if kind == "refused":
+            refused(outcome, last)
+            if last:
+                case.live[ref.tracker_slot(context[0], group)] = outcome.response.number
+        else:
+            assert outcome.kind == "posted", outcome.kind
+            if last:
+                answer(context, group, outcome.descriptor, code=case.rng.randrange(16))
+        if entry[3] == size:
+            active.remove(entry)
+    case.quiet(50)
+    case.step(OP_RATE, 900)
+    for n, (context, group) in enumerate(pinned):
+        answer(context, group, send(context, group, 0x900 + n, last=True).descriptor)
+    case.quiet()
+    case.check_counters()
+    for guest in (1, 2, 5, 6, 8):
+        case.check_ring(guest)
+
+    # core reset
+    case.quota(1, 1)
+    assert send(c1, groups.pick(c1[0]), 0xA00).kind == "posted"
+    refused(send(c1, groups.pick(c1[0]), 0xA01, last=True), True)
+    case.quiet()
+    case.check_ring(1)
+    case.reset(CORE_RESET, 20, abort=False)
+    case.read(ref.counter_address("quota"))
+    case.check_counters()
+    for guest in (1, 2, 5):
+        case.check_ring(guest)
+    program(case, ctx[:1] + ctx[8:9], {1: rings[1]})
+    case.quota(1, 2)
+    opened = [groups.pick(c1[0]) for _ in range(2)]
+    for n, group in enumerate(opened):
+        assert send(c1, group, 0xA10 + n).kind == "posted"
+    refused(send(c1, groups.pick(c1[0]), 0xA12, last=True), True)
+    for n, group in enumerate(opened):
+        answer(c1, group, send(c1, group, 0xA14 + n, last=True).descriptor)
+    case.quiet()
+    case.check_ring(1)
+    case.check_counters()
+
+    # every count and limit bit
+    # Four streams of guest 9 reach every tracker entry, so 2,047 groups can be held open at once.
+    wide = [(stream, 0x99, 9, 0x9000 + stream, 0x909) for stream in (0x1050, 0x1250, 0x1450, 0x1650)]
+    assert sorted(fold(context[0]) >> 9 for context in wide) == [0, 1, 2, 3]
+    program(case, wide, {9: (0x900_0000, 12, True)})
+    case.quiet()
+    entries = []
+    for slot in range(ref.TRACKER_ENTRIES):
+        context = wide[slot >> 9]
+        entries.append((context, slot ^ fold(context[0])))
+    spare = entries.pop(case.rng.randrange(len(entries)))
+    for n, (context, group) in enumerate(entries):
+        assert send(context, group, 0xB000 + n, last=True).kind == "posted"
+    case.quiet()
+    case.check_ring(9)
+    case.quota(9, 2047)
+    refused(send(*spare, 0xB800), False)
+    refused(send(*spare, 0xB801, last=True), True)
+    case.quiet()
+    case.check_ring(9)
+    case.quota(9, 2048)
+    outcome = send(*spare, 0xB802, last=True)
+    assert outcome.kind == "posted"
+    entries.append(spare)
+    case.quiet()
+    read = case.check_ring(9)
+    assert m.open_groups[9] == 2048
+    for n, (context, group) in enumerate(entries):
+        _, result = case.response(GuestResponse(context[2], context[3], context[4], group, n % 16),
+                                  trigger=(T_CTL, read + 5) if n == 0 else (T_NONE, 0))
+        assert result == "sent"
+    case.quiet()
+    case.check_ring(9)
+    case.check_counters()
+    case.end()
+    return case
+
+
+def case_model():
+    """Both protocol-model cases in one run, each from its own reset, so that the final drop's bench keeps to
+    twelve runs with the quota run added."""
+    case = Case("model", "protocol-model counterexamples: model_tracker, then model_window", seed=21)
+    case.more = True
+    case_model_tracker(case)
+    case.rng = random.Random(22)
+    case.live = {}
+    case.more = False
+    return case_model_window(case)
+
+
 CASES = [case_workload, case_latency, case_ready, case_rings, case_tracker, case_bank, case_tailread,
          case_regs, case_resets, case_reprogram, case_model_tracker, case_model_window]
+FINAL_CASES = CASES[:-2] + [case_model, case_quota]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to build (default: all)")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--final-out", default=str(ROOT / "tests" / "cases_final"))
     options = parser.parse_args()
-    folder = Path(options.out)
-    folder.mkdir(parents=True, exist_ok=True)
-    for build in CASES:
-        name = build.__name__[len("case_"):]
-        if options.names and name not in options.names:
-            continue
-        case = build()
-        case.write_files(folder)
-        print(f"{name}: {case.pr_count} requests, {len(case.cq)} guest responses, {len(case.m.fw)} descriptors, "
-              f"{len(case.m.rp)} responses, {len(case.m.events)} events, {len(case.ctl)} control steps")
-
+    for final, folder, builds in ((False, Path(options.out), CASES), (True, Path(options.final_out), FINAL_CASES)):
+        Case.final = final
+        folder.mkdir(parents=True, exist_ok=True)
+        written = set()
+        for build in builds:
+            name = build.__name__[len("case_"):]
+            if options.names and name not in options.names:
+                continue
+            case = build()
+            case.write_files(folder)
+            written.add(name)
+            print(f"{folder.name}/{name}: {case.pr_count} requests, {len(case.cq)} guest responses, "
+                  f"{len(case.m.fw)} descriptors, {len(case.m.rp)} responses, {len(case.m.events)} events, "
+                  f"{len(case.ctl)} control steps")
+        # a case that is no longer built would still be found as a run
+        if not options.names:
+            for path in folder.glob("*_ctl.hex"):
+                name = path.name[: -len("_ctl.hex")]
+                if name not in written:
+                    for suffix in ("pr", "cq", "ctl", "fw", "rp", "evt"):
+                        (folder / f"{name}_{suffix}.hex").unlink(missing_ok=True)
 
 if __name__ == "__main__":
     main()
