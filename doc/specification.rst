@@ -489,9 +489,80 @@ request of that guest is accepted and falls on every close of a group that it
 counted, the automatic close at ring full included, so it can neither leak nor
 underflow. The limit sits in the guest's ring pointer word. A request that
 opens a group while its guest is at the limit refuses the whole group: the
-ring stage marks the tracker entry refused through a close, and a short list of
-recent refusals covers later requests of that group until that write lands.
-Non-last requests of a refused group are dropped and counted, and its last
-request gets the one automatic response after the entry is freed. The compare
-is computed a stage ahead from the guest's counter, corrected for opens and
-closes still in flight, and adds one AND term to the ring loop.
+ring stage marks the tracker entry refused through a close, and the marks
+still waiting in the close queue cover later requests of that group until the
+mark is written. Non-last requests of a refused group are dropped and counted,
+and its last request gets the one automatic response after the entry is freed.
+The compare is computed a stage ahead from the guest's counter, corrected for
+the open still in the loop, and adds one AND term to the ring loop.
+
+Counts and limits
+~~~~~~~~~~~~~~~~~
+
+The 128 counts are 12-bit flops in the ring unit, behind a root gate of their
+own, and the sweep clears them through the increment port. The ring loop
+raises the count of a request that the tracker opened and the ring stage did
+not refuse, whether or not its descriptor finds room. A count falls one cycle
+after the rp\_ handshake of the response that ends a counted group, which is
+exactly the point from which the interface requires the close to be seen, and
+which brings every kind of close down to at most one a cycle. For this every
+root-port queue entry carries the opening guest and a counted bit. The
+increment uses the read that the check made a stage earlier, corrected for the
+writes of the cycle it missed, and the decrement has a read port of its own.
+An increment and a decrement of one guest in one cycle are written as one.
+
+The tracker entry keeps the opening guest in bits 58:52, written when the
+group opens and kept while it is extended, so a group is counted down for
+that guest even if its stream moves. The limit is bits 45:34 of the pointer
+word. Quota writes use a bubble at the ring stage like head writes and only
+replace the limit, and a ring base write clears the whole word.
+
+The check runs in stage 6 beside the pointer read. It reads the count of the
+request's guest, adds one if the request in the loop opens a group for the
+same guest, and compares the sum with the limit taken from the macro, from the
+last quota or base write (kept for the two cycles in which the macro misses
+it) or from such a write in the loop. Only the registered result enters the
+loop. A ring read returns the count as of its loop cycle.
+
+Refused groups
+~~~~~~~~~~~~~~
+
+A request that the ring stage refuses over quota is counted in ``CNT_QUOTA``,
+raises cause 5 and returns its staging slot. The close queue carries three
+kinds of close, which run on the tracker bank in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Close
+     - Pushed for
+     - Effect on the entry, and afterwards
+   * - ring full
+     - Last request dropped at a full ring
+     - Freed if tag and number match. Response with reason 1.
+   * - quota
+     - Last request refused over quota at the ring stage
+     - Freed if the tag matches and the entry is refused or holds that last
+       request. Response with reason 3, code 0.
+   * - mark
+     - Opening non-last request refused over quota
+     - Set to state 3 if it holds the group. No response, and the request's
+       root-port place is returned when the mark has run.
+
+While a mark waits in the close queue or is being pushed, or when the refused
+request is in the loop a cycle ahead, a later request of the same stream and
+group is refused at the ring stage in the same way, and its last request
+pushes a quota close behind the mark. The tags of the waiting marks are
+compared with every request a stage ahead of the loop. Once the mark is
+written, the tracker itself refuses the group's requests (``CNT_QUOTA``,
+cause 5), and the group's last request frees the entry and is answered at once
+with reason 3. Requests of other groups are refused on the entry as on any
+collision, and a guest response finds no closed group there and is dropped.
+
+We use the close queue as the list of refused groups, rather than a few
+entries that age out, because a mark can wait any number of cycles behind
+other closes and requests to its bank. A mark keeps the root-port place of its
+request, so marks and closes together never exceed the 16 places and the close
+queue never overflows. An unmapped last request that frees an entry while its
+group is listed was never counted, so it does not lower the count.
