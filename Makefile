@@ -15,7 +15,7 @@ include eco/final.mk
 .PHONY: test function early cases signoff
 
 # Landing checks
-test: function place check-floorplan own-landing equivalence early
+test: function place check-floorplan own-landing equivalence early final-function
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -6,7 +6,7 @@ FINAL_PATCHES = $(sort $(wildcard eco/*.patch))
 FINAL_DESIGN = $(FINAL_DIR)/design.json
 FINAL_VARS = DESIGN_JSON=$(FINAL_DESIGN) SYNTH_DIR=$(FINAL_DIR)/synth FLOW_DIR=$(FINAL_DIR)/flow
 
-.PHONY: final-sources final-synth final-layout final-signoff
+.PHONY: final-sources final-function final-synth final-layout final-signoff
 
 # Sources
 # rtl/ and tb/ are copied and patched, so that the base stays as it was frozen.
@@ -18,6 +18,11 @@ $(FINAL_DESIGN): design.json eco/final_design.py $(FINAL_PATCHES) $(wildcard rtl
 	cp -r rtl tb $(FINAL_DIR)/
 	for patch in $(FINAL_PATCHES); do patch -p1 -s -d $(FINAL_DIR) < $$patch || exit 1; done
 	python3 eco/final_design.py design.json $(FINAL_DIR) > $@.new && mv $@.new $@
+
+# Landing checks of the final drop's sources
+final-function: $(FINAL_DESIGN)
+	signoff run signoff/prq_final.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out build/signoff/final_function
 
 final-synth: $(FINAL_DESIGN)
 	$(MAKE) --no-print-directory $(FINAL_VARS) synth
