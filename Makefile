@@ -4,7 +4,8 @@ SHELL := /bin/bash
 SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
 SIGNOFF_JOBS ?= 8
-SIGNOFF = signoff run signoff/prq.toml -j $(SIGNOFF_JOBS)
+SIGNOFF_FLAGS ?=
+SIGNOFF = signoff run signoff/prq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 include tools/tools.mk
 include flow/flow.mk
@@ -27,7 +28,8 @@ early: $(FLOW_DIR)/3_place.def
 cases:
 	python3 tests/gen_cases.py
 
-# Whole sign-off of the final layout, both modes and every corner, then our own checks
+# Whole sign-off of both revisions, both modes and every corner, each followed by our own checks
 signoff: $(FLOW_DIR)/6_final.gds
 	status=0; $(SIGNOFF) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory final-signoff || status=1; exit $$status

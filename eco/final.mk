@@ -34,6 +34,6 @@ final-layout: $(FINAL_DESIGN)
 # The final drop's logic is about 8% larger on the same outline, so its synthesized cells
 # are held to 54% of the core less macros (Jablonec-PRQ floorplan, Outline).
 final-signoff: $(FLOW_DIR)/6_final.def final-layout
-	status=0; signoff run signoff/prq_final.toml -j $(SIGNOFF_JOBS) --out build/signoff/final || status=1; \
+	status=0; signoff run signoff/prq_final.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/final || status=1; \
 	$(MAKE) --no-print-directory $(FINAL_VARS) OWN_DIR=build/own_final OWN_SIGNOFF_DIR=build/signoff/final \
-		OWN_FLOORPLAN_UTILIZATION="--low 52 --high 56" own-checks || status=1; exit $$status
+		OWN_FLOORPLAN_UTILIZATION="--low 52 --high 56" OWN_CASES=tests/cases_final/ own-checks || status=1; exit $$status

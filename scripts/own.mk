@@ -13,6 +13,7 @@ OWN_DEF ?= $(FLOW_DIR)/6_final.def
 OWN_NETLIST ?= $(FLOW_DIR)/6_final.v
 # Skew is read on sign-off's own extraction of each corner, which the whole run leaves behind.
 OWN_SIGNOFF_DIR ?= build/signoff/full
+OWN_CASES ?= tests/cases/
 OWN_SPEF ?= $(OWN_SIGNOFF_DIR)/parasitics/{corner}.spef
 endif
 OWN_OUT = $(OWN_DIR)/$(OWN_STAGE)
@@ -60,12 +61,13 @@ define own_summary
 endef
 
 # 1. Utilization of the core less macros, at the floorplan and on the layout
+# Both stages are measured, whichever fails.
 own-utilization:
 	@$(call own_record, mkdir -p $(OWN_OUT) && \
-		python3 scripts/utilization.py $(FLOW_DIR)/2_floorplan.def --synthesized --stage floorplan \
-			$(OWN_FLOORPLAN_UTILIZATION) --out $(OWN_DIR)/utilization_floorplan.json && \
+		{ python3 scripts/utilization.py $(FLOW_DIR)/2_floorplan.def --synthesized --stage floorplan \
+			$(OWN_FLOORPLAN_UTILIZATION) --out $(OWN_DIR)/utilization_floorplan.json; floorplan=$$?; \
 		python3 scripts/utilization.py $(OWN_DEF) --stage $(OWN_STAGE) $(OWN_LAYOUT_UTILIZATION) \
-			--out $(OWN_OUT)/utilization.json,utilization)
+			--out $(OWN_OUT)/utilization.json; layout=$$?; [ $$floorplan -eq 0 ] && [ $$layout -eq 0 ]; },utilization)
 
 # 2. SLVT share
 own-slvt:
@@ -118,13 +120,16 @@ own-power: own-cells
 		python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 			> $(OWN_OUT)/power/design.f && \
 		printf '%s\n' $(OWN_MODELS) $$(cat $(OWN_OUT)/power/design.f) tb/own/prq_power_tb.sv > $(OWN_OUT)/power/rtl.f && \
-		printf '%s\n' $(OWN_OUT)/cells.v $(OWN_MODELS) $(OWN_NETLIST) tb/prq_tb_pkg.sv tb/prq_tb.sv \
+		python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' \
+			> $(OWN_OUT)/power/bench.f && \
+		printf '%s\n' $(OWN_OUT)/cells.v $(OWN_MODELS) $(OWN_NETLIST) $$(cat $(OWN_OUT)/power/bench.f) \
 			tb/own/prq_power_tb.sv > $(OWN_OUT)/power/netlist.f && \
-		$(call four_state_rtl,$(OWN_OUT)/power/rtl.f,prq_power_tb,$(OWN_OUT)/power/windows.log,+test=workload +period_ns=1.111) && \
+		$(call four_state_rtl,$(OWN_OUT)/power/rtl.f,prq_power_tb,$(OWN_OUT)/power/windows.log,\
+			+test=workload +cases=$(OWN_CASES) +period_ns=1.111) && \
 		for window in traffic idle; do \
 			limits=$$(python3 scripts/power.py window $$window $(OWN_OUT)/power/windows.log) && \
 			$(call four_state_netlist,$(OWN_OUT)/power/netlist.f,prq_power_tb,$(OWN_OUT)/power/$$window.log,\
-				+test=workload +period_ns=1.111 $$limits +vcd=$(OWN_OUT)/power/$$window.vcd) || exit 1; \
+				+test=workload +cases=$(OWN_CASES) +period_ns=1.111 $$limits +vcd=$(OWN_OUT)/power/$$window.vcd) || exit 1; \
 		done && \
 		python3 scripts/power.py measure $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --sdc constraints/prq_func.sdc \
 			--limit $(OWN_IDLE_PCT) --stage $(OWN_STAGE) --out $(OWN_OUT)/power,power)
