@@ -49,6 +49,13 @@ about 1,000 um2, the clock tree 625 um2, the hold cells 440 um2 and the taps
 201 um2. The layout routes without overflow or violations at that density,
 but the miss against our own 65% bound stays listed.
 
+The final drop keeps this outline. Its logic came out 24% larger than the
+base instead of 8%, mostly in the 128 flop counts of its quotas, so its
+synthesized cells take 61.8% of the core less macros and its routed cells
+82.4% (run f1). The same floorplan, grid and flow still route it with no
+overflow or violation and meet timing, and both figures stand as listed
+misses.
+
 Macros
 ------
 
