@@ -72,3 +72,12 @@ clock tree and from sign-off's own extraction once routed.
      - 0
      - 0
      - 10,036 placed
+   * - f1
+     - b85642b
+     - final drop, GDS, whole sign-off in place
+     - +37.5
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 12,142 placed
