@@ -76,11 +76,13 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
 	@cat $(FLOW_DIR)/logs/6_gds.log
 
 # Picture of the routed layout, drawn and reduced as the placement picture
+ROUTE_IMAGE ?= runs/prq_route.png
+
 route-image: $(FLOW_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/route_image.tcl > $(FLOW_DIR)/logs/route_image.log 2>&1
 	mkdir -p runs
 	command -v pngquant >/dev/null || { apt-get update -q && apt-get install -y -q pngquant; }
-	pngquant --force --speed 1 --output runs/prq_route.png 8 -- $(FLOW_DIR)/6_final.png
+	pngquant --force --speed 1 --output $(ROUTE_IMAGE) 8 -- $(FLOW_DIR)/6_final.png
 
 # Hand-off views: GDS, abstract, timing models at SS, TT and FF, netlist, parasitics and the
 # constraints of both modes
