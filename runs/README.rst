@@ -81,3 +81,12 @@ clock tree and from sign-off's own extraction once routed.
      - 0
      - 0
      - 12,142 placed
+   * - r5
+     - f0a9e68
+     - both revisions, GDS, whole sign-offs from a clean checkout, SIGNOFF PASS for each
+     - +52.6, +37.5 (final drop)
+     - 0
+     - +14.3, +12.6 (FF)
+     - 0
+     - 0
+     - 10,036 and 12,142 placed
