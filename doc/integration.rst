@@ -5,6 +5,17 @@ Jablonec-PRQ is delivered as one hard block with its GDS, LEF, Liberty views
 at the slow, typical and fast corners, the netlist, SPEF and the SDC of each
 mode. This note lists what the quadrant has to provide around it.
 
+Revisions
+---------
+
+The block comes in two revisions on one outline and pin order: the base, and
+the final drop with per-guest quotas of open page groups. Either can be placed
+in the same slot of the quadrant. Software tells them apart by the ``ID``
+register (0x5052_5130 for the base, 0x5052_5131 for the final drop), and the
+final drop's additions are described in the Jablonec-PRQ interface document,
+Final drop. Each revision has its own set of views, built by ``make views``
+for the base and by ``make final-views`` for the final drop.
+
 Placement and pins
 ------------------
 

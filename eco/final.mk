@@ -6,7 +6,7 @@ FINAL_PATCHES = $(sort $(wildcard eco/*.patch))
 FINAL_DESIGN = $(FINAL_DIR)/design.json
 FINAL_VARS = DESIGN_JSON=$(FINAL_DESIGN) SYNTH_DIR=$(FINAL_DIR)/synth FLOW_DIR=$(FINAL_DIR)/flow
 
-.PHONY: final-sources final-function final-synth final-layout final-route-image final-signoff
+.PHONY: final-sources final-function final-synth final-layout final-route-image final-views final-signoff
 
 # Sources
 # rtl/ and tb/ are copied and patched, so that the base stays as it was frozen.
@@ -29,6 +29,9 @@ final-synth: $(FINAL_DESIGN)
 
 final-layout: $(FINAL_DESIGN)
 	$(MAKE) --no-print-directory $(FINAL_VARS) final
+
+final-views: $(FINAL_DESIGN)
+	$(MAKE) --no-print-directory $(FINAL_VARS) VIEWS_DIR=$(FINAL_DIR)/views views
 
 final-route-image: $(FINAL_DESIGN)
 	$(MAKE) --no-print-directory $(FINAL_VARS) ROUTE_IMAGE=runs/prq_final_route.png route-image
