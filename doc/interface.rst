@@ -544,7 +544,8 @@ dropped at a full ring, or by an unmapped last request that frees its entry.
 A group is counted for the guest that opened it, even if its stream is moved
 to another guest before it closes. A core reset clears every count. A limit of
 0 means no quota, and every limit is 0 after a core reset and after a ring
-base write.
+base write. A ring base write keeps the guest's count, because its open groups
+still close.
 
 A request that would open a group while its guest's count is at or above a
 limit other than 0 is over quota, and its whole group is refused:
