@@ -268,7 +268,7 @@ class Case:
         if not self.more:
             self.step(OP_END)
 
-    # Helpers for groups and slots
+    # Groups and slots
 
     def slot_trigger(self, stream, group):
         """Trigger that holds a request back until the tracker slot's previous group has been answered."""
