@@ -75,8 +75,9 @@ reading of the plan and were checked against the specification as it stands.
      - The refusal covers the whole group through a close that marks the entry
        refused, a short list covers the cycles until it lands, and the counter
        moves only on accepted opens and on closes of counted groups.
-     - Final drop bench at limits 0 and 1, groups of 1 to 4 requests. Not built
-       yet: the quota is part of the final drop.
+     - Final drop bench run ``quota``: limits 0, 1 and 2, refused groups of
+       one and four requests, requests of a refused group 0 to 6 cycles after
+       the opener, and counts read back after every kind of close (run r5).
    * - R7
      - A full ring drops 1,000 requests in 247 reg_clk cycles. A counter on
        reg_clk fed by the event FIFO or a toggle reads 80 to 247.
