@@ -6,6 +6,8 @@ working concrete cases through it. Each finding below has the case that broke
 the plan, how serious it is, the fix now in the specification, and the bench
 run or layout run that covers it. Findings R12 to R15 came from a second
 reading of the plan and were checked against the specification as it stands.
+Findings R17 to R19 came from a review of the final drop's RTL after run r5,
+with cases run on its bench; they are not fixed yet.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +173,38 @@ reading of the plan and were checked against the specification as it stands.
        fixed. The throughput targets stand, since more banks only make bank
        conflicts rarer.
      - The floorplan and scan check in the landing test, and run c1.
+   * - R17
+     - Final drop, guest at its limit. A single-request group is refused over
+       quota at the ring stage, so a quota close is queued and no mark. An
+       unmapped last request of the same stream and group one cycle later
+       frees the entry before that close runs, is taken as the close of a
+       counted group, and lowers the count. The count wraps to 4,095 when the
+       guest's counted group closes, and the guest can open no group until a
+       core reset.
+     - serious
+     - Open. The check of whether a freed entry was counted must also compare
+       the unmapped request's tag with the waiting quota closes, or the entry
+       must carry a counted bit.
+     - Not yet in the bench. The case was run on the final bench with the
+       reference model, which expects the count to stay.
+   * - R18
+     - Final drop. A refused group's mark waits behind six others for a
+       flooded bank while an unmapped last request frees the group's entry and
+       the guest's count falls below its limit. A new group with the same
+       stream and group index arrives after the count fell, passes the compare,
+       but is still taken as refused because the mark has not run, and the
+       mark then turns its entry to refused.
+     - minor
+     - Open. An unmapped last request that frees a refused group's entry must
+       take the group off the list and turn its waiting marks into no-ops.
+     - Not yet in the bench.
+   * - R19
+     - Final drop. Ten marks of one guest wait for a flooded bank. Their issue
+       numbers hold the oldest number in flight back, so another guest's
+       response to a posted group is held as not yet posted and leaves 54
+       cycles after its cq\_ handshake, against 28.
+     - moderate
+     - Open. Marks protect no response, so the oldest number in flight should
+       be taken over ring-full and quota closes only, or marks should have a
+       queue of their own.
+     - Not yet in the bench.
