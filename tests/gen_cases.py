@@ -1789,6 +1789,30 @@ def case_quota():
     case.quiet()
     case.check_ring(6)
 
+    # quota close overtaken by an unmapped last request
+    # A single-request group is refused at the limit, and an unmapped last request of its stream and group one
+    # cycle later frees the entry before the quota close runs. The count must stay at the held group.
+    held = groups.pick(c6[0])
+    assert send(c6, held, 0x510).kind == "posted"
+    case.quiet()
+    case.check_ring(6)
+    group = groups.pick(c6[0])
+    refused(send(c6, group, 0x511, last=True), True)
+    assert case.request(PageRequest(c6[0], 0xABCDE, 0x512, group, True, 0b0011, True))[1].kind == "unmapped"
+    assert m.open_groups[6] == 1
+    case.quiet()
+    case.check_ring(6)
+    answer(c6, held, send(c6, held, 0x513, last=True).descriptor)
+    case.quiet()
+    case.check_ring(6)
+    group = groups.pick(c6[0])
+    outcome = send(c6, group, 0x514, last=True)
+    assert outcome.kind == "posted", outcome.kind
+    answer(c6, group, outcome.descriptor)
+    case.quiet()
+    case.check_ring(6)
+    case.check_counters(["quota", "unmapped", "auto"])
+
     # stream moved to another guest
     case.quota(7, 1)
     case.quota(2, 1)
