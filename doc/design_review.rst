@@ -7,7 +7,8 @@ the plan, how serious it is, the fix now in the specification, and the bench
 run or layout run that covers it. Findings R12 to R15 came from a second
 reading of the plan and were checked against the specification as it stands.
 Findings R17 to R19 came from a review of the final drop's RTL after run r5,
-with cases run on its bench; they are not fixed yet.
+with cases run on its bench. R17 is fixed in the final drop, and R18 and R19
+are not fixed yet.
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +183,14 @@ with cases run on its bench; they are not fixed yet.
        guest's counted group closes, and the guest can open no group until a
        core reset.
      - serious
-     - Open. The check of whether a freed entry was counted must also compare
-       the unmapped request's tag with the waiting quota closes, or the entry
-       must carry a counted bit.
-     - Not yet in the bench. The case was run on the final bench with the
-       reference model, which expects the count to stay.
+     - The response pipeline keeps a flag for each quota close in the close
+       queue until its bank has run it. An unmapped last request that frees
+       an entry is not counted when its stream and group match a flagged close
+       or the close being queued, and the match clears that flag, since the
+       entry may open again for a counted group.
+     - Bench run ``quota``, step "quota close overtaken by an unmapped last
+       request": the count is read after the refusal and the unmapped
+       request, after the held group closes, and after a new group opens.
    * - R18
      - Final drop. A refused group's mark waits behind six others for a
        flooded bank while an unmapped last request frees the group's entry and
