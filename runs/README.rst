@@ -90,3 +90,12 @@ clock tree and from sign-off's own extraction once routed.
      - 0
      - 0
      - 10,036 and 12,142 placed
+   * - f2
+     - 7af8a45
+     - final drop with the R17 fix, GDS, whole sign-off in place, SIGNOFF PASS
+     - +80.3
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 12,193 placed

@@ -22,16 +22,16 @@ prq_final,bench_idle_start_ns,8575
 prq_final,bench_issue_latency_cycles,10
 prq_final,bench_requests_per_cycle,0.9989
 prq_final,bench_responses_per_cycle,0.5061
-prq_final,cell_area_um2,12142.5
+prq_final,cell_area_um2,12192.8
 prq_final,core_area_um2,32199.8
 prq_final,die_area_um2,32254
 prq_final,excepted_endpoints,1292
 prq_final,exceptions,14
-prq_final,hold_slack_ns,0.012589
+prq_final,hold_slack_ns,0.010568
 prq_final,max_delays_ns,1.111
 prq_final,period_ns,1.111
-prq_final,power_mw,131.288
-prq_final,setup_slack_ns,0.037505
-prq_final,synth_cells,56227
-prq_final,timed_endpoints,77224
-prq_final,wire_length_um,718365
+prq_final,power_mw,131.164
+prq_final,setup_slack_ns,0.080325
+prq_final,synth_cells,57141
+prq_final,timed_endpoints,77288
+prq_final,wire_length_um,673812
