@@ -50,3 +50,5 @@ f1, so the next layout of the final drop must watch it.
    * - Power on the workload (TT)
      - 131.3 mW
      - 131.2 mW
+
+The picture ``runs/prq_final_route.png`` is this run's routed layout.

@@ -51,4 +51,3 @@ neither revision is signed off in full yet.
      - 99.8%, 98.9%
      - 99.8%, 99.0%
 
-The picture ``runs/prq_final_route.png`` is the final drop's routed layout.
