@@ -97,3 +97,9 @@ min = 0.45
 [[goal]]
 figure = "bench_max_issue_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: 200.772 x 160.650 um, 1.25:1, both revisions
+[[goal]]
+figure = "die_area_um2"
+min = 32250
+max = 32260
