@@ -1,101 +1,461 @@
 Jablonec-PRQ integration notes
 ==============================
 
-Jablonec-PRQ is delivered as one hard block with its GDS, LEF, Liberty views
-at the slow, typical and fast corners, the netlist, SPEF and the SDC of each
-mode. This note lists what the quadrant has to provide around it.
+Jablonec-PRQ is the page-request queue router of the IOMMU, one per I/O
+quadrant. It is delivered as one flat ASAP7 hard block of 200.772 x 160.650 um
+with 30 SRAM macros inside, clocked by core_clk at 0.9 GHz and reg_clk at
+200 MHz. It comes in two revisions on the same outline and pin order, the
+base and the final drop, which adds per-guest quotas of open page groups.
+Either can stand in the same place of the quadrant.
 
-Revisions
----------
+Outline and pins
+----------------
 
-The block comes in two revisions on one outline and pin order: the base, and
-the final drop with per-guest quotas of open page groups. Either can be placed
-in the same slot of the quadrant. Software tells them apart by the ``ID``
-register (0x5052_5130 for the base, 0x5052_5131 for the final drop), and the
-final drop's additions are described in the Jablonec-PRQ interface document,
-Final drop. Each revision has its own set of views, built by ``make views``
-for the base and by ``make final-views`` for the final drop.
+The die and the core are the same rectangle, 200.772 um wide and 160.650 um
+tall. The south edge abuts the quadrant's PHY and has no signal pin. Every
+other interface keeps one edge, with its bits spread evenly in bus order.
 
-Placement and pins
-------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
 
-The block is 200.772 um wide and 160.650 um tall. Its south edge abuts the
-quadrant's PHY and carries no signal pin. The page-request and root-port links
-leave on the west edge toward the root complex, the fabric write port and the
-command-queue link on the east edge, and the register port, event link,
-clocks, resets and scan pins on the north edge. Pins are on M4 and M6 on the
-west and east edges and on M5 and M7 on the north edge. The block uses M1 to
-M7 for signals and M8 and M9 for its supply mesh, whose M9 straps are its
-VDD and VSS pins.
+   * - Edge
+     - Ports, in order
+     - Layers
+   * - West, above the map macros
+     - pr_valid, pr_ready, pr_data, rp_valid, rp_ready, rp_data
+     - M4, M6
+   * - East, beside the forward map
+     - cq_valid, cq_ready, cq_data
+     - M6
+   * - East, beside the staging macros and above them
+     - fw_valid, fw_ready, fw_addr, fw_data
+     - M6, and M4 above the staging macros
+   * - North
+     - scan_in, test_mode, scan_en, reg_req, reg_write, reg_addr, reg_wdata,
+       core_rst_n, core_clk, reg_clk, reg_rst_n, reg_ack, reg_rdata,
+       evt_valid, evt_ready, evt_data, scan_out
+     - M5, M7
+   * - South
+     - none
+     -
 
-Timing budgets
---------------
+Pins alternate between the two layers of their edge. Beside a macro that
+stands flush with the edge only the upper layer is used, because the macros
+block M1 to M4. Inside the block signals are routed on M2 to M7 and clocks on
+M4 to M7, and M8 and M9 carry the supply mesh.
 
-Every port is registered inside the block. The quadrant owns the rest of
-each path.
+Every input is captured by a flop and every output is driven by a flop, as
+the Jablonec-PRQ interface document (Ports) gives. test_mode and scan_en must
+be tied to 0 in functional use.
+
+Clocks
+------
+
+The two clocks are asynchronous to each other. Every crossing between them
+passes a two-stage synchronizer, a held word behind a synchronized toggle or
+the Gray-coded event FIFO, so the quadrant needs no relation between them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Uncertainty, setup and hold
+   * - core_clk
+     - 1.111 ns (0.9 GHz)
+     - 10 ns (100 MHz)
+     - 30 ps and 8 ps
+   * - reg_clk
+     - 5.0 ns (200 MHz)
+     - 10 ns (100 MHz)
+     - 30 ps and 8 ps
+
+Timing is derated by 5% on cells and wires (early 0.95, late 1.05) and by 10%
+on the macros. Paths between the clocks are bounded to 1.111 ns without
+clock latency and have no hold check, in both modes. Within core_clk the skew
+over all sinks, macro clock pins included, must stay within 80 ps at SS and
+at FF. Skew and slack are in the results table below.
+
+Resets
+------
+
+core_rst_n and reg_rst_n are active low and can be asserted at any time, alone
+or together, without regard to either clock. Each is synchronized into both
+domains by synchronizers that assert at once and release after two edges of
+their clock. Each must be held low for at least 4 reg_clk cycles (20 ns, 18
+core_clk cycles), which covers the synchronizers of both domains, the root
+clock gate enables and three reg_clk edges for the register side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - core_rst_n alone
+     - Clears every core pipeline, queue and counter, arms every event pair,
+       and clears the core side of both crossings. The register side waits,
+       so an access in progress is carried out once the core is out of reset
+       and its sweep has ended. After the release the block clears every map,
+       tracker and ring word in 256 core_clk cycles, counted from the release
+       of the synchronized reset, with ``pr_ready`` and ``cq_ready`` at 0. The
+       register file keeps its contents.
+   * - reg_rst_n alone
+     - Clears the register file, the register port and the register side of
+       both crossings. An access in progress is abandoned without an
+       acknowledge. Core tables, counters and traffic run on. Events raised
+       meanwhile are dropped and counted, and software must re-arm every
+       event pair afterwards.
+   * - both
+     - Both of the above.
+
+No port accepts a transfer while the logic behind it is in reset.
+``fw_valid`` and ``rp_valid`` are 0 from the fourth core_clk edge of a core
+reset, and ``evt_valid`` from the fourth reg_clk edge of either reset. While
+test_mode is 1 the synchronized resets are held inactive, so a reset pulse
+leaves the block alone, and raising test_mode during a reset releases the
+block at once.
+
+Port timing
+-----------
+
+Each port has a budget outside the block, which is the same for input and
+output. The budgets count from the clock edge as it arrives at the block's
+registers, not at the clock pin. Once the clock tree is built, each mode's
+constraints take as reference the register clock pin whose arrival lies
+closest to the mean of its domain's registers, with macros and clock gates
+left out. An input must therefore settle at its pin no later than its budget
+after that arrival, and an output reaches its pin early enough to leave the
+quadrant its budget before the next arrival. The minimum of every budget is
+0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 21 21
+
+   * - Ports
      - Clock
-     - Budget outside the block
-   * - pr\_, rp\_
+     - Functional mode
+     - Shift mode
+   * - pr_valid, pr_data, rp_ready in, pr_ready, rp_valid, rp_data out
      - core_clk
      - 450 ps
-   * - fw\_
+     - 4.0 ns
+   * - fw_ready in, fw_valid, fw_addr, fw_data out
      - core_clk
      - 600 ps
-   * - cq\_
+     - 4.0 ns
+   * - cq_valid, cq_data in, cq_ready out
      - core_clk
      - 500 ps
-   * - reg\_, evt\_
+     - 4.0 ns
+   * - reg_req, reg_write, reg_addr, reg_wdata, evt_ready in, reg_ack,
+       reg_rdata, evt_valid, evt_data out
      - reg_clk
      - 2.0 ns
-   * - scan_in, scan_out
-     - the clock of the chain
-     - 40% of the period
+     - 4.0 ns
+   * - scan_in[30:0], scan_out[30:0]
+     - core_clk
+     - 444 ps (40% of the period)
+     - 4.0 ns (40%)
+   * - scan_in[31], scan_out[31]
+     - reg_clk
+     - 2.0 ns (40%)
+     - 4.0 ns (40%)
+   * - core_rst_n, reg_rst_n
+     - none
+     - 1.111 ns from the pin, no hold or removal check
+     - as functional
+   * - scan_en, test_mode
+     - none
+     - held at 0, not timed
+     - held at 1, not timed
 
-Budgets count from the mean clock arrival at the block's port registers, so
-the quadrant's clock tree must deliver core_clk to the block with the latency
-that the block's Liberty view states. Port drivers are taken as
-BUFx4_ASAP7_75t_R and loads as 5 fF.
+Every input is taken as driven by a BUFx4_ASAP7_75t_R and every output as
+loaded with 5 fF, in both modes. The Liberty views are written without the
+driving cell, because the quadrant's own drivers take its place, and with the
+5 fF load. The clock insertion delay of the block, which the Liberty views
+carry in their arcs, is not in the run records.
 
-Clocks and resets
------------------
-
-core_clk (0.9 GHz) and reg_clk (200 MHz) are asynchronous to each other, and
-the block synchronizes everything that crosses between them. core_rst_n and
-reg_rst_n are active low and may be asserted at any time, alone or together,
-without regard to either clock. Each must be held low for at least 4 reg_clk
-cycles (20 ns). After the release of core_rst_n the block clears its tables
-for 256 core_clk cycles before it takes requests or responses. A reset of the
-register domain alone leaves traffic running, and software must then re-arm
-every event pair.
-
-Test
+Scan
 ----
 
-In scan shift, scan_en and test_mode are 1 and both clocks run at 100 MHz.
-There are 32 chains, 31 on core_clk and one on reg_clk, each of at most 600
-flops. Every chain inverts at each stage, so a pattern comes out inverted
-after an odd number of flops. While test_mode is 1 the block ignores both
-reset inputs.
+In shift mode scan_en and test_mode are 1 and both clocks run at 100 MHz.
+Chains 0 to 30 are on core_clk and chain 31 on reg_clk, so no chain mixes
+clocks and none needs a lockup latch. No chain may hold more than 600 flops.
+The scan flop has only an inverted output, so every flop stores the inverse
+of its scan input, and buffers or inverters can stand between two flops. The
+polarity of each chain must therefore be taken from the netlist of the
+revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Chains
+     - Flops in the chains
+     - Flops in one chain
+   * - Base
+     - 32
+     - 14,156 (r4)
+     - 416 to 444 (c1)
+   * - Final drop
+     - 32
+     - 16,823 (f2)
+     - not recorded
+
+The base's chain lengths are from the placement of run c1. The run records
+give no chain lengths for the base's signed-off layout or for the final drop.
 
 Power
 -----
 
-The block is signed off for a static IR drop of at most 3% on each rail, fed
-at its M9 pins, with an estimated macro power of 3 mW for each 256x128 memory
-and 1.5 mW for each 128x64 or 64x64 memory. The quadrant's grid adds its own
-drop to the block's, so the quadrant must share the limit out between the
-levels. When no traffic arrives, the root clock gates stop
-nearly all of the clock, and the idle standard-cell power must stay under 15%
-of full load for the platform idle budget.
+VDD and VSS are the M9 straps of the supply mesh. The grid is the same in
+both revisions.
 
-Software
---------
+.. list-table::
+   :header-rows: 1
 
-Software programs the maps and rings through the table commands of the
-register port, reads the counters there, and takes events on the event link.
-The Jablonec-PRQ interface document gives every register and field.
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - M1, M2
+     - VDD and VSS rails in every row (the row along the north edge is left
+       out)
+     -
+     - 0.27 um rows
+   * - M5
+     - Straps over the M4 supply pins of every macro
+     -
+     -
+   * - M7
+     - Straps, joined to the rails by via stacks
+     - 0.544 um
+     - 21.6 um
+   * - M8
+     - Mesh
+     - 1.6 um
+     - 10.8 um
+   * - M9
+     - Mesh, the block's VDD and VSS pins
+     - 1.6 um
+     - 21.6 um
+
+The sign-off's static IR drop analysis feeds the block at its M9 pin shapes
+with ideal supplies (run r2), so the quadrant's grid adds its own drop and
+must share the budget between the levels. The limit is 3% on each rail. The
+macros are taken at their estimated power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Power taken for the IR drop
+   * - fakeram_256x128 (reverse and forward map)
+     - 8
+     - 3.0 mW each
+   * - fakeregfile_128x64 (tracker banks, ring base and pointers)
+     - 18
+     - 1.5 mW each
+   * - fakeregfile_64x64 (descriptor staging)
+     - 4
+     - 1.5 mW each
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Base
+     - Final drop
+   * - Static drop on VDD
+     - 3%
+     - 2.46% (r5), 17.3 mV at staging macro 3 (r4)
+     - 2.47% (f2)
+   * - Static drop on VSS
+     - 3%
+     - 1.30% (r5)
+     - 1.55% (f2)
+   * - Power on the bench workload at TT
+     - none
+     - 130.0 mW (r5), 118.1 mW of it in the macros (r4)
+     - 131.2 mW (f2)
+   * - Idle standard-cell power, share of full load
+     - 15%
+     - 3.3% (r5)
+     - 3.4% (f2)
+
+When no traffic arrives the root clock gates stop nearly all of the clock,
+so the idle standard-cell power stays a small share of full load.
+
+Sign-off results
+----------------
+
+The base ended in SIGNOFF PASS in run r5, and the final drop with the fix of
+review finding R17 in run f2. Both were timed in both modes at every corner.
+Run r5 rebuilt the base's layout of run r4 unchanged, so the figures that
+only the record of r4 prints are those of r5 as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Base
+     - Final drop
+   * - core_clk setup slack at SS
+     - >= 0
+     - +52.6 ps (r5)
+     - +80.3 ps (f2)
+   * - Hold slack at FF
+     - >= 0
+     - +14.3 ps (r5)
+     - +10.6 ps (f2)
+   * - core_clk skew at SS and FF, macros included
+     - 80 ps
+     - 71.3 and 45.5 ps (r5)
+     - 80.0 and 45.6 ps (f2)
+   * - Ready after a core reset
+     - none
+     - 259 core cycles (r4)
+     - 259 core cycles (f2)
+   * - Synthesized cells
+     - none
+     - 45,279 (r5)
+     - 57,141 (f2)
+   * - Placed and routed cell area
+     - none
+     - 10,036.4 um2 (r5)
+     - 12,192.8 um2 (f2)
+   * - Judged DRC markers
+     - 0
+     - 0 (r5)
+     - 0 (f2)
+
+The worst setup path of both revisions runs from ``fw_ready`` into the
+writer's unread-word flag (r4, f2), and the base's worst hold path is a scan
+shift path (r4). The final drop's skew at SS is at its
+limit, so its next layout must be watched for it. The DRC deck ran on 72 of
+the die's 357 windows (r4).
+
+Revisions
+---------
+
+Software tells the revisions apart by the ``ID`` register. The final drop's
+additions (``CNT_QUOTA``, the quota write, the limit and count in a ring
+read, and event cause 5) are given in the Jablonec-PRQ interface document,
+Final drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Final drop
+   * - ``ID``
+     - 0x5052_5130
+     - 0x5052_5131
+   * - RTL
+     - frozen at commit 14cf75d
+     - the base with the patches in ``eco/``
+   * - Layout
+     - ``build/flow``
+     - ``build/final/flow``
+   * - Sign-off configuration
+     - ``signoff/prq.toml``
+     - ``signoff/prq_final.toml``
+   * - Views
+     - ``make views``, to ``build/views``
+     - ``make final-views``, to ``build/final/views``
+
+The final drop is laid out by the same floorplan, grid and flow scripts as the
+base. Its sign-off configuration holds it to the base's layout through its
+frozen table, which compares the ports, pins, pin order and outline of the
+final drop's layout with the base's final DEF. Run f2 passed that check
+(4 of 4 items), as run r5 did, so the two revisions share one outline, one
+set of ports and pins and one pin order. The check compares against whatever
+base layout stands in ``build/flow``, so a release must sign off the final
+drop against the base layout that it hands off.
+
+To swap one revision for the other, the quadrant replaces the block's whole
+set of views with the other revision's set. Its floorplan, its routing to the
+pins and the constraints stay as they are, because both revisions use the same
+two SDC files. The GDS, netlist, SPEF and Liberty views differ and must be
+swapped together.
+
+The final drop's RTL is not final yet. Findings R18 and R19 of the
+Jablonec-PRQ design review are open, so its layout and views will change
+once more, and that layout must pass the frozen check again.
+
+Hand-off views
+--------------
+
+``make views`` writes the base's views to ``build/views`` from its final
+layout in ``build/flow``, and ``make final-views`` writes the final drop's to
+``build/final/views`` from its own final layout in ``build/final/flow``. The
+file names are the same in both folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 22 53
+
+   * - View
+     - File
+     - Written
+   * - Layout
+     - ``prq.gds``
+     - A copy of the final GDS, merged by KLayout with the kit's cells. The
+       macros have no layout, so their cells are empty.
+   * - Abstract
+     - ``prq.lef``
+     - By the layout tool from the final layout, in the SS session.
+   * - Timing models
+     - ``prq_SS.lib``, ``prq_TT.lib``, ``prq_FF.lib``
+     - By the layout tool, each corner in a session of its own with only
+       that corner's libraries loaded. Each is written from the functional
+       constraints without the driving cells, with propagated clocks and
+       the final layout's SPEF.
+   * - Netlist
+     - ``prq.v``
+     - From the final layout, without tap and filler cells, in the SS session.
+   * - Parasitics
+     - ``prq.spef``
+     - A copy of the final layout's SPEF.
+   * - Constraints
+     - ``prq_func.sdc``, ``prq_shift.sdc``
+     - Copies of the block's constraints of both modes, driving cells included.
+
+One corner is loaded in each session because with several loaded the fast
+model takes the slow corner's clock-to-output delays, which would hide hold
+misses at the top level. The three sessions read the same SPEF, and the
+timing models cover the functional mode only. Both SDC files source the
+sign-off command's helper for the mean-arrival reference
+(``/opt/signoff/sdc.tcl``), so they can be read only where it is installed.
+The run records name no run of ``make views`` or ``make final-views``.
+
+Estimates
+---------
+
+The SRAM macros have one typical timing view and a LEF abstract with no
+layout. Sign-off uses the typical view at every corner with twice the cells'
+derate and takes the macros as their LEF pins. These figures are therefore
+estimates:
+
+- Setup and hold slack on paths into and out of the macros, at SS and FF.
+- The static IR drop, which takes the macros at the power in the table above.
+- The power on the workload and the idle share, whose macro part is only what
+  the typical view and those estimates give. The activity also comes from a
+  simulation without cell delays, so glitch power is left out.
+- DRC, which ran on a GDS without macro layout.
+
+Not in the records
+------------------
+
+The run records do not give the block's clock insertion delay, the chain
+lengths of the signed-off layouts, the final drop's worst IR drop location,
+the macros' share of the final drop's power, or any check of the hand-off
+views themselves. These are left out above.

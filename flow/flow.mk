@@ -90,10 +90,16 @@ VIEWS_DIR ?= build/views
 
 .PHONY: views
 
-views: $(VIEWS_DIR)/prq_SS.lib $(VIEWS_DIR)/prq_TT.lib $(VIEWS_DIR)/prq_FF.lib
+views: $(VIEWS_DIR)/prq_SS.lib $(VIEWS_DIR)/prq_TT.lib $(VIEWS_DIR)/prq_FF.lib $(VIEWS_DIR)/prq_func.sdc \
+	$(VIEWS_DIR)/prq_shift.sdc
 	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/prq.gds
-	cp constraints/prq_func.sdc constraints/prq_shift.sdc $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/prq_%.sdc: $(FLOW_DIR)/6_final.gds flow/view_constraints.tcl constraints/prq_%.sdc
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$* $(PINNED) $(PNR) flow/view_constraints.tcl > $(FLOW_DIR)/logs/7_views_$*_sdc.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/7_views_$*_sdc.log; rm -f $@; exit 1; }
+	$(call check_pnr_log,$(FLOW_DIR)/logs/7_views_$*_sdc.log,$@)
 
 $(VIEWS_DIR)/prq_SS.lib: $(FLOW_DIR)/6_final.gds flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
@@ -112,3 +118,14 @@ $(VIEWS_DIR)/prq_FF.lib: $(FLOW_DIR)/6_final.gds flow/views.tcl
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast $(PINNED) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/7_views_fast.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/7_views_fast.log; rm -f $@; exit 1; }
 	$(call check_pnr_log,$(FLOW_DIR)/logs/7_views_fast.log,$@)
+
+# Picture of the floorplan for the README: macros by unit, standard-cell rows and pin edges, drawn
+# by KLayout from the DEF. It keeps 32 colours, because with 8 or 16 the thin pin bars take
+# their neighbours' colours.
+.PHONY: floorplan-image
+
+floorplan-image: $(FLOW_DIR)/2_floorplan.def flow/floorplan_image.py
+	mkdir -p runs
+	$(PYTHON_EXE) flow/floorplan_image.py $< $(FLOW_DIR)/2_floorplan.png
+	command -v pngquant >/dev/null || { apt-get update -q && apt-get install -y -q pngquant; }
+	pngquant --force --speed 1 --output runs/prq_floorplan.png 32 -- $(FLOW_DIR)/2_floorplan.png
