@@ -7,8 +7,7 @@ the plan, how serious it is, the fix now in the specification, and the bench
 run or layout run that covers it. Findings R12 to R15 came from a second
 reading of the plan and were checked against the specification as it stands.
 Findings R17 to R19 came from a review of the final drop's RTL after run r5,
-with cases run on its bench. R17 is fixed in the final drop, and R18 and R19
-are not fixed yet.
+with cases run on its bench, and all three are fixed in the final drop.
 
 .. list-table::
    :header-rows: 1
@@ -199,16 +198,27 @@ are not fixed yet.
        but is still taken as refused because the mark has not run, and the
        mark then turns its entry to refused.
      - minor
-     - Open. An unmapped last request that frees a refused group's entry must
-       take the group off the list and turn its waiting marks into no-ops.
-     - Not yet in the bench.
+     - An unmapped last request that frees a listed group's entry takes the
+       group off the list in the cycle that its result reaches the response
+       pipeline. A mark sets state 3 only on an open entry that holds its
+       refused opener's issue number, which an open entry now keeps until its
+       last request, so the old group's marks leave the new group alone.
+     - Bench run ``quota``, step "unmapped last request that frees a listed
+       group": the unmapped request before the count falls and right ahead of
+       the new group, which must open and close normally. Before the fix the
+       new group was answered with reason 3.
    * - R19
      - Final drop. Ten marks of one guest wait for a flooded bank. Their issue
        numbers hold the oldest number in flight back, so another guest's
        response to a posted group is held as not yet posted and leaves 54
        cycles after its cq\_ handshake, against 28.
      - moderate
-     - Open. Marks protect no response, so the oldest number in flight should
-       be taken over ring-full and quota closes only, or marks should have a
-       queue of their own.
-     - Not yet in the bench.
+     - The oldest number in flight is taken over the writer and the ring-full
+       and quota closes only, through a window bit for each in the close
+       queue. A queue of their own for marks was not taken, because it is
+       larger and the one queue's order keeps a quota close from freeing an
+       entry whose group is still listed.
+     - Bench run ``quota``, step "marks waiting for a flooded bank", the
+       review's case with the response bounded at 28 cycles from its cq\_
+       handshake. Until ``rp_valid`` rose, the bench counted 53 cycles before
+       the fix and counts 11 after.

@@ -612,3 +612,15 @@ after that may or may not be included.
    * - A limit lowered below the count
      - Open groups are kept and close normally. Opening requests are refused
        until the count has fallen below the limit.
+   * - A request of a refused group with no reverse map entry
+     - Unmapped as any other (``CNT_UNMAPPED``, cause 2), and the group stays
+       refused. An unmapped last request frees the entry and gets the one
+       response, with reason 2. The count does not change.
+   * - A refused group whose stream is moved to another guest
+     - Still refused. Its requests count in ``CNT_QUOTA`` and raise cause 5 for
+       the guest that the stream maps to when they arrive, and its last request
+       gets the reason 3 response. Neither guest's count changes.
+   * - A new group on the entry that an unmapped last request freed from a
+       refused group
+     - Checked against its guest's count and limit alone, like any opening
+       request.

@@ -513,7 +513,9 @@ An increment and a decrement of one guest in one cycle are written as one.
 
 The tracker entry keeps the opening guest in bits 58:52, written when the
 group opens and kept while it is extended, so a group is counted down for
-that guest even if its stream moves. The limit is bits 45:34 of the pointer
+that guest even if its stream moves. While the group is open, bits 51:42 hold
+the issue number of its opening request, which the last request replaces with
+its own (see Refused groups). The limit is bits 45:34 of the pointer
 word. Quota writes use a bubble at the ring stage like head writes and only
 replace the limit, and a ring base write clears the whole word.
 
@@ -547,8 +549,9 @@ kinds of close, which run on the tracker bank in order:
        request. Response with reason 3, code 0.
    * - mark
      - Opening non-last request refused over quota
-     - Set to state 3 if it holds the group. No response, and the request's
-       root-port place is returned when the mark has run.
+     - Set to state 3 if it is open with the refused request's number. No
+       response, and the request's root-port place is returned when the mark
+       has run.
 
 While a mark waits in the close queue or is being pushed, or when the refused
 request is in the loop a cycle ahead, a later request of the same stream and
@@ -564,5 +567,71 @@ We use the close queue as the list of refused groups, rather than a few
 entries that age out, because a mark can wait any number of cycles behind
 other closes and requests to its bank. A mark keeps the root-port place of its
 request, so marks and closes together never exceed the 16 places and the close
-queue never overflows. An unmapped last request that frees an entry while its
-group is listed was never counted, so it does not lower the count.
+queue never overflows.
+
+An unmapped last request that frees the entry of a listed group ends that
+group, which was never counted, so it does not lower the count. It also takes
+the group off the list, in the cycle that its result reaches the response
+pipeline, so that a new group with the same stream and group index is checked
+against its quota alone. The marks of the old group still run, and they must
+not touch the new group. This is why a mark acts only on an open entry that
+holds its opener's issue number. A new group that opened the entry in the
+meantime has a number of its own, and an entry that is free again, or whose
+last request has arrived, is left alone. The last request of a listed group is
+refused at the ring stage and pushes a quota close behind the mark, so an entry
+in state 2 is freed by that close as before. A mark waits only for the at most
+15 closes ahead of it, each with a bounded wait for its bank, so a few hundred
+issue numbers at most are given out while it waits, far fewer than the 1,024
+after which its number could match a later opener's.
+
+Marks and the in-flight window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The oldest number in flight is taken over the writer and the ring-full and
+quota closes only. A mark answers nothing and protects no response, so its
+number must not hold the window back. Otherwise a guest response to a group
+that is already posted is held as if its descriptor were still on its way, and
+marks waiting for a flooded bank keep it past the 28 cycles that the response
+pipeline allows (Jablonec-PRQ design review, R19). The close queue keeps
+a window bit for each ring-full or quota close until its bank has run it. The
+queue is in issue order, so the oldest number is that of the first close with
+its bit set from the head on, found by a 16-bit find-first behind the head
+pointer.
+
+Marks could instead have had a queue of their own. We keep them in the one
+queue because its order already keeps a group's quota close from freeing the
+entry while the group's mark is still listed, which would refuse a new group
+on that entry, and because a second queue would need another 16
+entries of tags and slots and a rule between the two queues. The window bits
+cost 16 flops and the find-first.
+
+One-cycle loops
+~~~~~~~~~~~~~~~
+
+The final drop keeps the two one-cycle loops of the base and adds one of its
+own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Loop
+     - Path from its registers back to them
+   * - Tracker bank
+     - The count update of an entry, with the bypass of the bank's own results
+       for the same group (the one-hot mux, the state logic and the 8-bit
+       increment).
+   * - Ring
+     - The tail advance of a guest, with the ring-full check, to which the
+       final drop adds the registered quota refusal as one AND term.
+   * - Quota check
+     - The registered over-quota result of ``prq_quota`` decides whether the
+       request in the ring loop opens a group, and that increment enters the
+       12-bit add of the next request's count when both have the same guest.
+       The sum is compared with the limit and registered as the next result.
+
+The quota loop must close in one cycle, because an opener right behind an
+accepted opener of the same guest has to see the first one counted. Its other
+inputs (the count read, the guest compare and the limit mux) settle from
+registers of the cycle before, so the increment arrives late only as the
+carry into the add. Its slack has not been measured yet.

@@ -1,6 +1,6 @@
 diff -ruN a/tb/prq_tb.sv b/tb/prq_tb.sv
---- a/tb/prq_tb.sv	2026-12-25 07:38:16.092147281 +0000
-+++ b/tb/prq_tb.sv	2026-12-25 07:38:43.615637046 +0000
+--- a/tb/prq_tb.sv	2026-12-25 11:51:07.059461024 +0000
++++ b/tb/prq_tb.sv	2026-12-25 11:51:25.243969795 +0000
 @@ -807,6 +807,7 @@
    logic [63:0] a, b, c;
  
@@ -9,7 +9,16 @@ diff -ruN a/tb/prq_tb.sv b/tb/prq_tb.sv
  
    task automatic check_read(logic [31:0] data);
      int check, guest, p1, p2, expected_value;
-@@ -1010,6 +1011,15 @@
+@@ -826,6 +827,8 @@
+       CHK_EITHER:
+         if (data !== expected && data !== other)
+           fail($sformatf("read %h: expected %h or %h, seen %h", a[15:0], expected, other, data));
++        else if (expected !== other)
++          $display("read %h: %h, the %s allowed value", a[15:0], data, data === expected ? "first" : "other");
+       CHK_EVT_DIFF: begin
+         expected_value = p1 - (evt_handshakes - evt_mark);
+         $display("events kept %0d, dropped %0d of %0d", evt_handshakes - evt_mark, data, p1);
+@@ -1010,6 +1013,15 @@
            $display("FIGURE responses_per_cycle %0.4f",
                     real'(window_end_responses - window_start_responses) / real'(window_end_cycle - window_start_cycle));
          end

@@ -1620,9 +1620,10 @@ def case_quota():
     def send(context, group, page, last=False, trigger=(T_NONE, 0), gap=0):
         return case.request(PageRequest(context[0], context[1], page, group, last, 0b0011, True), trigger, gap)[1]
 
-    def answer(context, group, descriptor, code=0):
-        _, result = case.response(GuestResponse(context[2], context[3], context[4], group, code),
-                                  (T_FW, descriptor.number + 1))
+    def answer(context, group, descriptor, code=0, late=False):
+        # a late answer also waits for every control step so far, since its descriptor was taken long ago
+        trigger = (T_CTL, len(case.ctl)) if late else (T_FW, descriptor.number + 1)
+        _, result = case.response(GuestResponse(context[2], context[3], context[4], group, code), trigger)
         assert result == "sent"
         case.live[ref.tracker_slot(context[0], group)] = len(m.rp) - 1
         return len(m.rp) - 1
@@ -1813,6 +1814,172 @@ def case_quota():
     case.check_ring(6)
     case.check_counters(["quota", "unmapped", "auto"])
 
+    # marks waiting for a flooded bank
+    # Ten openers of guest 1 are refused at its limit, and their marks wait for bank 5 while a group of guest 2
+    # floods it. Guest 2's response to a posted group in bank 7 must keep its bound, since a mark holds back no
+    # response (review finding R19). The group indices are those of the review's case, which gave 54 cycles.
+    def chosen(context, group, bank):
+        slot = ref.tracker_slot(context[0], group)
+        assert slot % ref.TRACK_BANKS == bank and m.tracker[slot].state == ref.FREE
+        groups.recent.append(slot)
+        return group
+
+    assert m.open_groups[1] == m.open_groups[2] == 0
+    case.quota(1, 1)
+    held = chosen(c1, 0x073, 3)
+    held_last = send(c1, held, 0x520, last=True)
+    assert held_last.kind == "posted"
+    case.quiet()
+    marked = [chosen(c1, group, 5) for group in (0x185, 0x005, 0x095, 0x025, 0x0D5, 0x0B5, 0x0A5, 0x085, 0x145, 0x1E5)]
+    for n, group in enumerate(marked):
+        refused(send(c1, group, 0x530 + n), False)
+    flood = chosen(c2, 0x164, 5)
+    _, outcomes = case.burst(PageRequest(c2[0], c2[1], 0x4000, flood, False, 0b0011, True), 4)
+    posted_group = chosen(c2, 0x166, 7)
+    outcome = send(c2, posted_group, 0x540, last=True)
+    outcomes += case.burst(PageRequest(c2[0], c2[1], 0x4004, flood, False, 0b0011, True), 40)[1] + [outcome]
+    assert all(outcome.kind == "posted" for outcome in outcomes)
+    bounded = answer(c2, posted_group, outcome.descriptor)
+    case.rp_bound[bounded] = (m.rp[bounded].cq, BANK_BOUND)
+    case.quiet()
+    case.step(OP_BANK_REPORT)
+    for n, group in enumerate(marked):
+        refused(send(c1, group, 0x550 + n, last=True), True)
+    answer(c2, flood, send(c2, flood, 0x402C, last=True).descriptor)
+    case.quiet()
+    answer(c1, held, held_last.descriptor, late=True)
+    case.quiet()
+    case.check_ring(1)
+    case.quota(1, 0)
+
+    # unmapped last request that frees a listed group
+    # The mark of a refused opener waits behind six others for a flooded bank when an unmapped last request of
+    # its group frees the entry, either before the count falls or right ahead of the new group. Once the count
+    # has fallen, a new group with the same stream and group index must open, and the mark must leave it alone
+    # (review finding R18).
+    for late in (False, True):
+        held = groups.pick(c6[0], bank=3)
+        held_last = send(c6, held, 0x560, last=True)
+        assert held_last.kind == "posted"
+        case.quiet()
+        waiting = [groups.pick(c6[0], bank=5) for _ in range(6)]
+        for n, group in enumerate(waiting):
+            refused(send(c6, group, 0x570 + n), False)
+        freed = groups.pick(c6[0], bank=9)
+        refused(send(c6, freed, 0x578), False)
+        unmapped = PageRequest(c6[0], 0xABCDE, 0x579, freed, True, 0b0011, True)
+        if not late:
+            assert case.request(unmapped)[1].kind == "unmapped"
+        flood = groups.pick(c8[0], bank=5)
+        first = case.pr_count
+        _, outcomes = case.burst(PageRequest(c8[0], c8[1], 0x5000, flood, False, 0b0011, True), 30)
+        assert all(outcome.kind == "posted" for outcome in outcomes)
+        _, result = case.response(GuestResponse(c6[2], c6[3], c6[4], held, 0), (T_PR, first + 1))
+        assert result == "sent" and m.open_groups[6] == 0
+        trigger = (T_RP, len(m.rp) - 1)
+        if late:
+            assert case.request(unmapped, trigger)[1].kind == "unmapped"
+            trigger = (T_NONE, 0)
+        outcomes = [send(c6, freed, 0x57A, trigger=trigger), send(c6, freed, 0x57B, last=True, gap=10)]
+        assert all(outcome.kind == "posted" for outcome in outcomes)
+        answer(c6, freed, outcomes[-1].descriptor)
+        case.quiet()
+        case.check_ring(6)
+        for n, group in enumerate(waiting):
+            refused(send(c6, group, 0x580 + n, last=True), True)
+        answer(c8, flood, send(c8, flood, 0x5030, last=True).descriptor)
+        case.quiet()
+        case.check_ring(6)
+    case.check_counters(["quota", "unmapped", "auto", "refused", "unexpected"])
+
+    # refused groups with an unmapped request, and with their stream moved
+    # Each is sent right behind the opener, while the mark waits, and again after the mark has run. An unmapped
+    # request leaves the refused group alone. A request whose stream has moved to guest 7 is still refused, for
+    # guest 7, and guest 7's count does not move.
+    held = groups.pick(c6[0])
+    held_last = send(c6, held, 0x590, last=True)
+    assert held_last.kind == "posted"
+    case.quiet()
+    mapped_at = mapped_way(case, c6)
+    moved = (c6[0], c6[1], 7, 0x6BAD, 0x6CAB)
+    for settle in (False, True):
+        group = groups.pick(c6[0])
+        refused(send(c6, group, 0x591), False)
+        if settle:
+            case.quiet()
+        assert case.request(PageRequest(c6[0], 0xABCDE, 0x592, group, False, 0b0011, True))[1].kind == "unmapped"
+        refused(send(c6, group, 0x593), False)
+        refused(send(c6, group, 0x594, last=True), True)
+        case.quiet()
+        group = groups.pick(c6[0])
+        refused(send(c6, group, 0x595), False)
+        if settle:
+            case.quiet()
+        case.reverse_map(*moved, way=mapped_at)
+        case.rearm(ref.CAUSE_QUOTA, 7)
+        refused(send(moved, group, 0x596, trigger=(T_CTL, len(case.ctl))), False)
+        refused(send(moved, group, 0x597, last=True), True)
+        case.quiet()
+        case.reverse_map(*c6, way=mapped_at)
+        case.check_ring(7)
+    case.check_counters(["quota", "unmapped", "auto", "refused"])
+
+    # unmapped last request that frees a refused entry
+    # The mark has run, so the tracker holds the group as refused. The unmapped last request frees the entry and
+    # is answered with reason 2 alone, the count stays at the held group, and the group opens again once the
+    # held group has closed.
+    group = groups.pick(c6[0])
+    refused(send(c6, group, 0x5A0), False)
+    case.quiet()
+    assert case.request(PageRequest(c6[0], 0xABCDE, 0x5A1, group, True, 0b0011, True))[1].kind == "unmapped"
+    case.quiet()
+    case.check_ring(6)
+    answered = answer(c6, held, held_last.descriptor, late=True)
+    outcome = send(c6, group, 0x5A2, last=True, trigger=(T_RP, answered))
+    assert outcome.kind == "posted"
+    answer(c6, group, outcome.descriptor)
+    case.quiet()
+    case.check_ring(6)
+
+    # cause 5 dropped at a full event queue
+    # Cause 4 events of other guests fill the event queue while evt_ready is low, sixteen at once and two more
+    # once the first word has left the FIFO for the output register, so the quota refusal that follows finds
+    # the queue full. The dropped pair stays armed and the group's last request raises it again.
+    held = groups.pick(c6[0])
+    held_last = send(c6, held, 0x5B0, last=True)
+    assert held_last.kind == "posted"
+    case.quiet()
+    case.rearm(ref.CAUSE_QUOTA, 6)
+    fillers = list(range(40, 58))
+    case.ready(EVT, LOW)
+    case.mark(MARK_EVENTS)
+    for n, guest in enumerate(fillers):
+        trigger = (T_CTL, len(case.ctl)) if n == 0 else (T_CQ, 16) if n == 16 else (T_NONE, 0)
+        _, result = case.response(GuestResponse(guest, 0x7D00 + n, 0x35, 0x30 + n, 1), trigger,
+                                  gap=100 if n == 16 else 0)
+        assert result == "unmapped"
+    group = groups.pick(c6[0])
+    raised = len(m.events)
+    refused(send(c6, group, 0x5B1, trigger=(T_CQ, len(case.cq)), gap=40), False)
+    assert len(m.events) == raised + 1
+    case.nop(200, trigger=(T_PR, case.pr_count))
+    case.ready(EVT, HIGH)
+    case.nop(400)
+    case.read(ref.counter_address("evt_dropped"), check=CHK_EVT_DIFF, p1=len(fillers) + 1, p2=1)
+    case.write(ref.counter_address("evt_dropped"), 0)
+    raised = len(m.events)
+    for n, guest in enumerate(fillers):
+        case.response(GuestResponse(guest, 0x7D00 + n, 0x35, 0x30 + n, 1),
+                      trigger=(T_CTL, len(case.ctl)) if n == 0 else (T_NONE, 0), gap=12)
+    refused(send(c6, group, 0x5B2, last=True, trigger=(T_CQ, len(case.cq))), True)
+    assert len(m.events) == raised
+    case.quiet(200)
+    case.read(ref.counter_address("evt_dropped"), 0)
+    answer(c6, held, held_last.descriptor, late=True)
+    case.quiet()
+    case.check_ring(6)
+    case.check_counters(["quota", "unexpected", "unmapped_resp", "evt_dropped"])
+
     # stream moved to another guest
     case.quota(7, 1)
     case.quota(2, 1)
@@ -2002,8 +2169,98 @@ def case_quota():
     case.quiet()
     case.check_ring(9)
     case.check_counters()
+
+    # quota write under traffic, with outcomes that differ
+    # Guest 1 holds one group open when a limit of 1 is written under a full-rate group of guest 9. Guest 1's
+    # opener comes right behind the write and may fall on either side of it (Jablonec-PRQ interface, Final
+    # drop): under the old limit it is posted and counted, under the new one it is refused. Both are accepted,
+    # and the ring read and the counters show which one it took.
+    case.quota(1, 0)
+    kept = groups.pick(c1[0])
+    assert send(c1, kept, 0xC00).kind == "posted"
+    case.quiet()
+    case.check_counters(["quota", "posted", "auto"])
+    flood = (wide[1], groups.pick(wide[1][0]))
+    flood_request = PageRequest(flood[0][0], flood[0][1], 0xC100, flood[1], False, 0b0011, True)
+    start = case.pr_count
+    assert all(outcome.kind == "posted" for outcome in case.burst(flood_request, QUOTA_WRITE_LEAD)[1])
+    # the model takes the write after the opener
+    command = ref.table_command(ref.OP_QUOTA, guest=1)
+    case.table(command, 1, trigger=(T_PR, start + 1), model=False)
+    case.optional = True
+    either = groups.pick(c1[0])
+    index = case.pr_count
+    assert case.request(PageRequest(c1[0], c1[1], 0xC001, either, True, 0b0011, True))[1].kind == "posted"
+    case.optional = False
+    m.table(command)
+    response = ref.Response(len(m.rp), ref.rp_word(c1[0], c1[1], either, 0, True, ref.REASON_REFUSED), None,
+                            request=index)
+    m.rp.append(response)
+    case.rp_optional.add(response.number)
+    if m.armed.get((ref.CAUSE_QUOTA, 1), True):
+        case.evt_optional.add(len(m.events))
+        m.events.append(ref.Event(len(m.events), ref.event_word(ref.CAUSE_QUOTA, 1, c1[0], either)))
+    flood_request.page += QUOTA_WRITE_LEAD
+    assert all(outcome.kind == "posted" for outcome in case.burst(flood_request, 12)[1])
+    answer(flood[0], flood[1], send(flood[0], flood[1], 0xC200, last=True).descriptor)
+    case.nop(300, trigger=(T_PR, case.pr_count))
+    case.drop_optional()
+    case.quiet()
+
+    # posted first, refused second
+    ring = m.rings[1]
+    posted = (ring.tail | 1 << 17, ring.head | 2 << 17)
+    refused_words = ((ring.tail - 1) % (2 * ring.size) | 1 << 17, ring.head | 1 << 17)
+    case.table(ref.table_command(ref.OP_RING_READ, guest=1))
+    for n in range(4):
+        if n < 2:
+            case.read(ref.REG_RDATA + 4 * n)
+        else:
+            case.read(ref.REG_RDATA + 4 * n, posted[n - 2], check=CHK_EITHER, other=refused_words[n - 2])
+    for name, step in (("quota", 1), ("posted", -1), ("auto", 1)):
+        value = m.counters[name]
+        case.read(ref.counter_address(name), value, check=CHK_EITHER, other=value + step)
+
+    # a run of openers across a quota write
+    # Eight openers of guest 1 come back to back where the write lands. Those checked before it are posted and
+    # the rest refused, so the posted ones are a prefix of the run, which the descriptors show: each is optional,
+    # and an optional descriptor may only appear as part of an unbroken prefix. A ring base write first clears
+    # the limit and the tail, which the step before left in either state, and the counts are not read after.
+    case.ring(1, *rings[1])
+    start = case.pr_count
+    flood_request.page += 12
+    assert all(outcome.kind == "posted" for outcome in case.burst(flood_request, OPENER_RUN_LEAD)[1])
+    case.table(command, 1, trigger=(T_PR, start + 1), model=False)
+    case.optional = True
+    openers = []
+    for n in range(8):
+        group = groups.pick(c1[0])
+        openers.append((case.pr_count, group))
+        assert send(c1, group, 0xC010 + n, last=True).kind == "posted"
+    case.optional = False
+    m.table(command)
+    for index, group in openers:
+        response = ref.Response(len(m.rp), ref.rp_word(c1[0], c1[1], group, 0, True, ref.REASON_REFUSED), None,
+                                request=index)
+        m.rp.append(response)
+        case.rp_optional.add(response.number)
+    if m.armed.get((ref.CAUSE_QUOTA, 1), True):
+        case.evt_optional.add(len(m.events))
+        m.events.append(ref.Event(len(m.events), ref.event_word(ref.CAUSE_QUOTA, 1, c1[0], 0),
+                                  ref.MASK64 & ~(0x1FF << 27)))
+    flood_request.page += QUOTA_WRITE_LEAD
+    assert all(outcome.kind == "posted" for outcome in case.burst(flood_request, 12)[1])
+    case.nop(300, trigger=(T_PR, case.pr_count))
+    case.drop_optional()
     case.end()
     return case
+
+
+# Requests of guest 9 between the start of a quota write and guest 1's first opener in the quota run. At the
+# sign-off period the single opener is refused with 41 and posted with 40, and the run of eight openers is cut
+# after its third with 60 (after its seventh with 56, before its first with 63).
+QUOTA_WRITE_LEAD = 41
+OPENER_RUN_LEAD = 60
 
 
 def case_model():
