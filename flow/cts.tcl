@@ -91,6 +91,40 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off: [llength $macro_pins]"
 
+# Fine gates beside their registers
+# Synthesis gives each clock gate five or six registers, and placement leaves the gate by its
+# enable logic, up to 100 um from them. The tree builder then put a BUFx12 beside the registers
+# of 1,943 gates, because an ICGx1 there could not drive the wire at the leaves' slew. A gate
+# whose registers lie within leaf_reach goes to their middle, is sized up to drive them, and is
+# a leaf of the tree. The others keep their buffers.
+set leaf_reach 20
+set leaf_master ICGx4_ASAP7_75t_R
+set leaf_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_root_gate* [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} continue
+    set left [tcl::mathfunc::min {*}$xs]
+    set right [tcl::mathfunc::max {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top [tcl::mathfunc::max {*}$ys]
+    if {($right - $left + $top - $bottom) > $leaf_reach * $dbu} continue
+    $inst swapMaster [[ord::get_db] findMaster $leaf_master]
+    $inst setLocation [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]
+    $inst setPlacementStatus PLACED
+    lappend leaf_gates [$inst getName]
+}
+detailed_placement
+puts "leaf gates: [llength $leaf_gates]"
+
 # Tree
 # The tree builder's own limits on skew and slew stand with the tools' settings.
 source tools/clock_tree.tcl

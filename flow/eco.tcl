@@ -33,6 +33,31 @@ proc timing_line {label} {
     return $line
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc buffer_loads {net loads master name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set branch [odb::dbNet_create $block ${name}_clock]
+    $branch setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $branch
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $branch
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
 # Extracted wires, read for each corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/5_route.spef
@@ -50,12 +75,85 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+global_route -start_incremental
+
+# Clock sinks below the skew window
+# The tree is balanced on estimated wires, and routing spreads the core_clk sinks by another
+# 10 to 20 ps, mostly macros that came out further ahead of their registers than the 30 ps
+# aimed at. Every sink that arrives more than skew_window before the latest register gets
+# delay cells behind its driver, so the macros keep most of their lead.
+set skew_window 55
+set pad_master BUFx2_ASAP7_75t_L
+set pad_tolerance 3
+
+proc clock_sinks {port} {
+    set sinks {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[$master isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+unset_timing_derate
+set latest 0
+set earliest_by_net [dict create]
+foreach iterm [clock_sinks core_clk] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set net [$iterm getNet]
+    set macro [[[$iterm getInst] getMaster] isBlock]
+    if {!$macro} {
+        set latest [expr {max($latest, $arrival)}]
+    }
+    if {![dict exists $earliest_by_net $net] || $arrival < [lindex [dict get $earliest_by_net $net] 0]} {
+        dict set earliest_by_net $net [list $arrival $macro $pin]
+    }
+}
+set floor [expr {$latest - $skew_window}]
+set skew_pads 0
+dict for {net entry} $earliest_by_net {
+    lassign $entry arrival macro pin
+    set driver [driver_of $net]
+    lassign [[$driver getInst] getLocation] x y
+    while {$arrival < $floor - $pad_tolerance} {
+        if {$macro} {
+            # A macro's own driver stays beside its pins, and the pad goes in front of it.
+            set input [[$driver getInst] findITerm A]
+            buffer_loads [$input getNet] [list $input] $pad_master "skew_pad_$skew_pads" $x $y
+        } else {
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            set pad_inst [buffer_loads $net $loads $pad_master "skew_pad_$skew_pads" $x $y]
+            set net [[$pad_inst findITerm Y] getNet]
+        }
+        incr skew_pads
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+    }
+}
+set window_line [format "skew window: latest register %.1f ps, floor %.1f ps, %d pads" $latest $floor $skew_pads]
+puts $window_line
+read_constraints
+
 # Repairs
 # The routed tree spreads further than its estimate, so registers late in it miss hold from the
 # ports and their neighbours. Setup is repaired to a 50 ps margin, because the routed slack at
 # SS moved between +17 and +61 ps from one layout to the next, and here only the resized and
 # new cells move.
-global_route -start_incremental
 repair_timing -setup -setup_margin 50
 repair_timing -hold -hold_margin 10
 repair_limits
@@ -100,6 +198,7 @@ read_constraints
 set after [timing_line "after the ECO"]
 set file [open $reports/5_eco_summary.txt w]
 puts $file $before
+puts $file $window_line
 puts $file "ECO: $added cells added, $resized resized, [llength $locked] kept in place"
 puts $file $after
 close $file
