@@ -4,3 +4,7 @@
 # 80 ps. A limit of 30 ps kept it at 72. -max_sink_slew keeps the register clock pins within
 # sign-off's 60 ps at the typical corner.
 set clock_tree_limits {-max_skew 30 -max_sink_slew 60}
+
+# The fine gates that the clock tree stage moved beside their registers are leaves of the tree,
+# so the builder puts no buffer behind them.
+set_cts_config -leaf_gates $leaf_gates
