@@ -25,11 +25,12 @@ foreach macro $macros {
 }
 
 # Cells kept out
-# DFFHQx4 has no scan twin and the scan swap needs a DFFHQN for every flop. Inferred clock
-# gates are ICGx1 only, like the RTL's own.
+# DFFHQx4 has no scan twin and the scan swap needs a DFFHQN for every flop. The RTL's own gates
+# are ICGx1 and inferred gates ICGx4, in the regular threshold flavour.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL*
-    ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+    ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4DC* ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_SL
+    ICGx5* ICGx6* ICGx8*
 }
 
 # Sources
@@ -49,7 +50,10 @@ read_rtl -top $::env(DESIGN_TOP) {*}$parameters {*}$includes {*}$::env(DESIGN_FI
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# With ICGx1 alone, every enable was split into gates of five or six registers, 1,924 in all,
+# and the tree builder then put a buffer behind each. An ICGx4 drives twelve registers at the
+# leaves' slew, and the layout makes it a leaf of the tree where its registers lie close.
+set_clock_gating -cells ICGx4_ASAP7_75t_R -max_bits 12
 set_thread_count 4
 
 read_sdc -read_dir /opt/signoff constraints/prq_func.sdc
