@@ -92,11 +92,10 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off: [llength $macro_pins]"
 
 # Fine gates beside their registers
-# Synthesis gives each clock gate five or six registers, and placement leaves the gate by its
-# enable logic, up to 100 um from them. The tree builder then put a BUFx12 beside the registers
-# of 1,943 gates, because an ICGx1 there could not drive the wire at the leaves' slew. A gate
-# whose registers lie within leaf_reach goes to their middle, is sized up to drive them, and is
-# a leaf of the tree. The others keep their buffers.
+# Placement leaves a fine gate by its enable logic, up to 100 um from the registers that it
+# clocks, and the tree builder then put a BUFx12 beside the registers of nearly every gate. A
+# gate whose registers lie within leaf_reach goes to their middle instead, as an ICGx4 that
+# drives them at the leaves' slew, and is a leaf of the tree. The others keep their buffers.
 set leaf_reach 20
 set leaf_master ICGx4_ASAP7_75t_R
 set leaf_gates {}
