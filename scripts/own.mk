@@ -29,7 +29,7 @@ OWN_HOLD_PCT = 10
 OWN_SKEW_PS = 80
 OWN_IDLE_PCT = 15
 
-OWN_MODELS = models/ICGx1_ASAP7_75t_R.v models/fakeram_256x128.v models/fakeregfile_128x64.v \
+OWN_MODELS = models/ICGx1_ASAP7_75t_R.v models/ICGx4_ASAP7_75t_R.v models/fakeram_256x128.v models/fakeregfile_128x64.v \
 	models/fakeregfile_64x64.v
 OWN_CHECKS = utilization slvt gated hold clock scan reset power
 OWN_LANDING = utilization slvt gated scan
