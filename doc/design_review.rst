@@ -187,9 +187,13 @@ with cases run on its bench, and all three are fixed in the final drop.
        an entry is not counted when its stream and group match a flagged close
        or the close being queued, and the match clears that flag, since the
        entry may open again for a counted group.
-     - Bench run ``quota``, step "quota close overtaken by an unmapped last
-       request": the count is read after the refusal and the unmapped
-       request, after the held group closes, and after a new group opens.
+     - Bench run ``quota``, step "waiting quota close overtaken by an unmapped
+       last request": 1 to 6 idle cycles between the refused and the unmapped
+       request, so that the quota close still waits in the close queue at 1 to
+       4, with the count read after each overtake and after the held group
+       closes. It fails when the match with the waiting closes is tied to 0.
+       The step "quota close overtaken by an unmapped last request" before it
+       covers the close being queued in the same cycle.
    * - R18
      - Final drop. A refused group's mark waits behind six others for a
        flooded bank while an unmapped last request frees the group's entry and

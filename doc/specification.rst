@@ -584,6 +584,31 @@ in state 2 is freed by that close as before. A mark waits only for the at most
 issue numbers at most are given out while it waits, far fewer than the 1,024
 after which its number could match a later opener's.
 
+An unmapped last request can also free the entry of a group whose last request
+was refused over quota, before the group's quota close has run (Jablonec-PRQ
+design review, R17). That group was never counted either. The close queue
+keeps a quota bit for each quota close until its bank has run it, and an
+unmapped last request that frees an entry is not counted when its stream and
+group match a close with the bit set or the quota close being pushed in the
+same cycle. The match clears the bit, because the entry may open again for a
+group that is counted. The quota close still answers the refused request with
+reason 3, and frees nothing.
+
+The marks and the quota bits are searched with one array of 16 compares of
+stream and group (25 bits) against the request at the ring stage. The ring
+checks a request in stage 6 while the tracker loop updates its entry, and the
+tracker's result, automatic response included, reaches the response pipeline
+one cycle later. The marks use the compares at once. For the automatic
+response they are registered, so that the 16 results of one cycle are the
+matches of the next cycle's response, both for the quota bits and for taking a
+listed group off the list. The result for a close pushed in the checking cycle
+is taken from a compare with the pushed tag instead, and a close pushed in the
+cycle of the response has a compare of its own. The 16 result flops run on the
+free-running clock, because the response pipeline's root gate may still be
+shut in the cycle that the ring checks. A second array that compares every
+waiting close with the automatic response directly gives the same matches, and
+the register costs less than that array.
+
 Marks and the in-flight window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

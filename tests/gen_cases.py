@@ -1814,6 +1814,27 @@ def case_quota():
     case.check_ring(6)
     case.check_counters(["quota", "unmapped", "auto"])
 
+    # waiting quota close overtaken by an unmapped last request
+    # The same overtake with 1 to 6 idle cycles between the refused and the unmapped request. The quota close
+    # already waits in the close queue when the entry is freed, at 1 to 4, and has run at 5 and 6. A request of
+    # guest 8 follows the unmapped one with no idle cycle, so the ring stage holds another request a cycle later.
+    for gap in range(1, 7):
+        held = groups.pick(c6[0])
+        assert send(c6, held, 0x5C0 + 4 * gap).kind == "posted"
+        case.quiet()
+        group = groups.pick(c6[0])
+        refused(send(c6, group, 0x5C1 + 4 * gap, last=True), True)
+        unmapped = PageRequest(c6[0], 0xABCDE, 0x5C2 + 4 * gap, group, True, 0b0011, True)
+        assert case.request(unmapped, gap=gap)[1].kind == "unmapped"
+        follow = groups.pick(c8[0])
+        answer(c8, follow, send(c8, follow, 0x5E0 + gap, last=True).descriptor)
+        assert m.open_groups[6] == 1
+        case.quiet()
+        case.check_ring(6)
+        answer(c6, held, send(c6, held, 0x5C3 + 4 * gap, last=True).descriptor)
+        case.quiet()
+        case.check_ring(6)
+
     # marks waiting for a flooded bank
     # Ten openers of guest 1 are refused at its limit, and their marks wait for bank 5 while a group of guest 2
     # floods it. Guest 2's response to a posted group in bank 7 must keep its bound, since a mark holds back no
