@@ -7,7 +7,9 @@ the plan, how serious it is, the fix now in the specification, and the bench
 run or layout run that covers it. Findings R12 to R15 came from a second
 reading of the plan and were checked against the specification as it stands.
 Findings R17 to R19 came from a review of the final drop's RTL after run r5,
-with cases run on its bench, and all three are fixed in the final drop.
+with cases run on its bench, and all three are fixed in the final drop. R20
+came from a second reading of the final drop's RTL after the R17 to R19 fixes,
+again with its case run on the bench, and is fixed in the final drop as well.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +228,26 @@ with cases run on its bench, and all three are fixed in the final drop.
        review's case with the response bounded at 28 cycles from its cq\_
        handshake. Until ``rp_valid`` rose, the bench counted 53 cycles before
        the fix and counts 11 after.
+   * - R20
+     - Final drop. A quota close, or a ring-full close, of bank 11 is queued
+       right behind the ten marks of R19, which wait for a flooded bank. The
+       close queue issues strictly in order, so the close waits for every mark
+       although its bank is free, and its issue number stays the oldest in
+       flight. Another guest's response to a posted group leaves 41 cycles
+       after its cq\_ handshake, against 28, and the close's own automatic
+       response 56 cycles after its request, against 34.
+     - moderate
+     - The close queue is a pool of 16 entries with an age bit for each pair.
+       The oldest waiting close whose bank is free goes, so the closes of one
+       bank keep their order and any close may pass closes that wait for
+       another bank. Results free their entry by number, and the close wait
+       counter is cleared only when a close goes while none is blocked, so a
+       passing close cannot take the bubble of a blocked one. A queue or
+       pointer of their own for marks was not taken, because a mark of a free
+       bank behind them would still hold back its group's quota close.
+     - Bench run ``quota``, step "closes queued behind waiting marks": R19's
+       traffic with a quota close and then a ring-full close right behind the
+       marks, guest 2's response bounded at 28 cycles from its cq\_ handshake
+       and the close's response at 34 from its request. Before the fix the
+       step failed with 41 and 56 cycles, and the largest bounded wait is now
+       20.

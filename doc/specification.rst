@@ -531,7 +531,8 @@ Refused groups
 
 A request that the ring stage refuses over quota is counted in ``CNT_QUOTA``,
 raises cause 5 and returns its staging slot. The close queue carries three
-kinds of close, which run on the tracker bank in order:
+kinds of close, and the closes of one tracker bank run in the order they were
+queued (see Marks and the in-flight window):
 
 .. list-table::
    :header-rows: 1
@@ -579,10 +580,10 @@ holds its opener's issue number. A new group that opened the entry in the
 meantime has a number of its own, and an entry that is free again, or whose
 last request has arrived, is left alone. The last request of a listed group is
 refused at the ring stage and pushes a quota close behind the mark, so an entry
-in state 2 is freed by that close as before. A mark waits only for the at most
-15 closes ahead of it, each with a bounded wait for its bank, so a few hundred
-issue numbers at most are given out while it waits, far fewer than the 1,024
-after which its number could match a later opener's.
+in state 2 is freed by that close as before. A mark waits only for the older
+closes of its own bank, at most 15, each with a bounded wait for the bank, so a
+few hundred issue numbers at most are given out while it waits, far fewer than
+the 1,024 after which its number could match a later opener's.
 
 An unmapped last request can also free the entry of a group whose last request
 was refused over quota, before the group's quota close has run (Jablonec-PRQ
@@ -612,23 +613,73 @@ the register costs less than that array.
 Marks and the in-flight window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The close queue is a pool of 16 entries. A close takes a free entry when it is
+pushed and keeps it until its bank has run it. The bank operation carries the
+entry number, so its result frees that entry, together with its mark and quota
+bits, in whatever order the closes ran. For each pair of entries an age bit
+records which one was pushed first (120 flops), and every pick below takes the
+oldest entry of a set.
+
+In each cycle the oldest waiting close whose bank the request at the tracker
+read leaves free is offered to the side slot. A request blocks one bank, and it
+blocks every close of that bank alike, so the closes of one bank leave in the
+order they were pushed, while a close may pass older closes that wait for
+another bank. For example, ten marks of guest 1 wait for bank 5, which guest 2
+floods, and a quota close of bank 11 is pushed right behind them. The quota
+close goes in the next cycle in which the side slot is free, sends its
+automatic response and leaves the window at once, instead of waiting for all
+ten marks (Jablonec-PRQ design review, R20).
+
+Order within a bank is all that the tracker needs. A close acts only on its
+own entry and only while the entry holds its stream and group, and two closes
+of one stream and group index always meet in the same entry, so in the same
+bank. Two such pairs depend on their order:
+
+- The marks of a group run ahead of its quota close. The other way round, the
+  close would free the entry and answer while the mark is still listed, and a
+  new group that opens on the entry right after that answer would be refused.
+- The quota close of a group whose entry an unmapped last request has freed
+  runs ahead of the mark of a new group with the same index. The other way
+  round, the mark would set the new group's entry to state 3, the old close
+  would free it, and the rest of the new group would open a fresh entry
+  instead of being refused.
+
+No count, listing or automatic response depends on the order of closes in
+different banks. A count falls at the rp\_ handshake of the response that ends
+its group, and only a ring-full close that freed its entry sends a counted
+response. The mark and quota bits belong to an entry and are cleared by that
+entry's result, or by an unmapped last request of the same stream and group
+as before. Each automatic response is released by the result of its own close.
+Every entry still holds the root-port place of its request, so at most 16
+closes are queued, and a push always finds a free entry.
+
 The oldest number in flight is taken over the writer and the ring-full and
 quota closes only. A mark answers nothing and protects no response, so its
 number must not hold the window back. Otherwise a guest response to a group
 that is already posted is held as if its descriptor were still on its way, and
 marks waiting for a flooded bank keep it past the 28 cycles that the response
-pipeline allows (Jablonec-PRQ design review, R19). The close queue keeps
-a window bit for each ring-full or quota close until its bank has run it. The
-queue is in issue order, so the oldest number is that of the first close with
-its bit set from the head on, found by a 16-bit find-first behind the head
-pointer.
+pipeline allows (Jablonec-PRQ design review, R19). Closes are pushed in issue
+order, so the oldest queued ring-full or quota close holds the oldest number of
+the queue, and a second pick over the age bits finds it.
 
-Marks could instead have had a queue of their own. We keep them in the one
-queue because its order already keeps a group's quota close from freeing the
-entry while the group's mark is still listed, which would refuse a new group
-on that entry, and because a second queue would need another 16
-entries of tags and slots and a rule between the two queues. The window bits
-cost 16 flops and the find-first.
+The close wait counter runs while any close waits, and is cleared only when a
+close goes in a cycle in which the request blocks none of the waiting closes.
+The close that goes is then the oldest, so the count is never less than the
+wait of the oldest waiting close. A younger close that passes a blocked one
+therefore neither clears the count nor withdraws the request for a bubble, and
+the oldest close still asks for its bubble after 8 cycles and keeps the bound
+of 16 cycles that the base gives a client waiting for its bank. The count can
+run ahead of the oldest close's own wait, when the oldest goes while a younger
+one is blocked, which at most asks for a bubble a few cycles early.
+
+We considered giving the marks a queue or an issue pointer of their own. Marks
+would then still leave in order among themselves, so a mark of a free bank
+behind marks of a flooded bank would hold back its group's quota close just as
+before, and a second queue would need another 16 entries of tags and slots and
+a rule between the two queues. A second pointer into one ring cannot reuse
+entries that are freed out of order. The pool costs the age bits and the two
+picks, and drops the queue pointers and the separate window bits, since an
+entry is in the window when it is valid and is not a mark.
 
 One-cycle loops
 ~~~~~~~~~~~~~~~

@@ -1873,6 +1873,51 @@ def case_quota():
     case.check_ring(1)
     case.quota(1, 0)
 
+    # closes queued behind waiting marks
+    # The same traffic with one close pushed right behind the ten marks, in bank 11: a single-request group of
+    # guest 1 refused at its limit (quota close), then a last request of guest 4 dropped at its full ring of one
+    # (ring-full close). The close must pass the marks, so that guest 2's response keeps its bound and the
+    # close's own response leaves within the bound of a close (review finding R20). Its group is found without
+    # drawing from the case's generator, so the steps after this one keep their groups.
+    def spare(context, bank):
+        for group in range(512):
+            slot = ref.tracker_slot(context[0], group)
+            if slot % ref.TRACK_BANKS == bank and m.tracker[slot].state == ref.FREE and slot not in groups.recent:
+                return group
+        raise RuntimeError("no spare group index")
+
+    for kind, context in (("quota", c1), ("ring_full", c4)):
+        assert all(m.tracker[ref.tracker_slot(c1[0], group)].state == ref.FREE for group in marked + [held])
+        case.quota(1, 1)
+        held_last = send(c1, held, 0xD00, last=True)
+        assert held_last.kind == "posted"
+        case.quiet()
+        for n, group in enumerate(marked):
+            refused(send(c1, group, 0xD10 + n), False)
+        if kind == "ring_full":
+            assert m.rings[4].full() and m.open_groups[4] == 0
+        closed = send(context, spare(context, 11), 0xD1F, last=True)
+        assert closed.kind == kind, closed.kind
+        case.rp_bound[closed.response.number] = (FROM_REQUEST | (case.pr_count - 1), CLOSE_BOUND)
+        _, outcomes = case.burst(PageRequest(c2[0], c2[1], 0x6000, flood, False, 0b0011, True), 4)
+        outcome = send(c2, posted_group, 0xD20, last=True)
+        outcomes += case.burst(PageRequest(c2[0], c2[1], 0x6004, flood, False, 0b0011, True), 40)[1] + [outcome]
+        assert all(outcome.kind == "posted" for outcome in outcomes)
+        bounded = answer(c2, posted_group, outcome.descriptor)
+        case.rp_bound[bounded] = (m.rp[bounded].cq, BANK_BOUND)
+        case.quiet()
+        case.step(OP_BANK_REPORT)
+        for n, group in enumerate(marked):
+            refused(send(c1, group, 0xD30 + n, last=True), True)
+        answer(c2, flood, send(c2, flood, 0x602C, last=True).descriptor)
+        case.quiet()
+        answer(c1, held, held_last.descriptor, late=True)
+        case.quiet()
+        case.check_ring(1)
+        case.check_ring(4)
+        case.quota(1, 0)
+    case.check_counters(["quota", "ring_full", "auto", "responses"])
+
     # unmapped last request that frees a listed group
     # The mark of a refused opener waits behind six others for a flooded bank when an unmapped last request of
     # its group frees the entry, either before the count falls or right ahead of the new group. Once the count
