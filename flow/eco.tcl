@@ -80,8 +80,8 @@ global_route -start_incremental
 # Clock sinks below the skew window
 # The tree is balanced on estimated wires, and routing spreads the core_clk sinks by another
 # 10 to 20 ps, mostly macros that came out further ahead of their registers than the 30 ps
-# aimed at. Every sink that arrives more than skew_window before the latest register gets
-# delay cells behind its driver, so the macros keep most of their lead.
+# aimed at. Every sink that arrives more than skew_window before the latest one gets delay
+# cells behind its driver, so the macros keep most of their lead.
 set skew_window 55
 set pad_master BUFx2_ASAP7_75t_L
 set pad_tolerance 3
@@ -118,9 +118,7 @@ foreach iterm [clock_sinks core_clk] {
     set arrival [get_property [get_pins $pin] arrival_max_rise]
     set net [$iterm getNet]
     set macro [[[$iterm getInst] getMaster] isBlock]
-    if {!$macro} {
-        set latest [expr {max($latest, $arrival)}]
-    }
+    set latest [expr {max($latest, $arrival)}]
     if {![dict exists $earliest_by_net $net] || $arrival < [lindex [dict get $earliest_by_net $net] 0]} {
         dict set earliest_by_net $net [list $arrival $macro $pin]
     }
@@ -145,7 +143,7 @@ dict for {net entry} $earliest_by_net {
         set arrival [get_property [get_pins $pin] arrival_max_rise]
     }
 }
-set window_line [format "skew window: latest register %.1f ps, floor %.1f ps, %d pads" $latest $floor $skew_pads]
+set window_line [format "skew window: latest sink %.1f ps, floor %.1f ps, %d pads" $latest $floor $skew_pads]
 puts $window_line
 read_constraints
 
