@@ -10,6 +10,8 @@ Findings R17 to R19 came from a review of the final drop's RTL after run r5,
 with cases run on its bench, and all three are fixed in the final drop. R20
 came from a second reading of the final drop's RTL after the R17 to R19 fixes,
 again with its case run on the bench, and is fixed in the final drop as well.
+Findings C1 to C4 came from reading the layouts of runs r5 and f2, and
+runs k0 to k3 and r6 cover them.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +253,50 @@ again with its case run on the bench, and is fixed in the final drop as well.
        and the close's response at 34 from its request. Before the fix the
        step failed with 41 and 56 cycles, and the largest bounded wait is now
        20.
+   * - C1
+     - Layout of the final drop in run f2. The core_clk skew at SS is 80.0 ps,
+       exactly the limit, and the base's 71.3 ps. The macros, hung 30 ps ahead
+       of their branch's registers, land up to 20 ps further ahead once
+       routed, and a few fine-gate groups sit at each end of the registers'
+       53 ps, so the next layout can fail on noise alone.
+     - serious
+     - The ECO stage delays every sink that arrives more than 55 ps before
+       the latest one, with BUFx2 cells behind its driver until it is within
+       3 ps of that floor. The macros keep what the window leaves of their
+       lead, so their hold cost stays low.
+     - Runs k1 to k3 (58.3 and 35.2 ps at SS and FF in the base, 56.5 and
+       44.0 ps in the final drop) and the clean-checkout run r6.
+   * - C2
+     - Layout of the base in run r5. The clock tree builder put a BUFx12
+       behind each of the 1,924 fine gates (453 um2), and clock power was
+       13.5 of the 26.0 mW of standard-cell power on the workload. Synthesis
+       had only ICGx1, so it gave each gate five or six registers, and
+       placement left each gate by its enable logic, up to 95 um from its
+       registers, where an ICGx1 cannot meet the leaves' slew.
+     - moderate
+     - Synthesis infers ICGx4 for up to twelve registers (997 gates), and the
+       clock tree stage moves each gate whose registers lie within 20 um to
+       their middle as a leaf of the tree. Clock cells fell from 1,137.6 to
+       553.5 um2 and clock power to 8.9 mW.
+     - Runs k0 to k2, and run r6.
+   * - C3
+     - Utilization. The base's routed cells took 68.4% of the core less
+       macros against our own 65% bound, and the final drop's synthesized
+       cells 62.2% against about 54% and its routed cells 82.8%.
+     - moderate
+     - The base meets the bound with the fixes of C2 (64.5% in run k2). The
+       final drop's additions were measured by unit and the one smaller
+       structure found, a shared close-queue compare, is in the drop. Its
+       two figures (61.0% and 79.3% in run k3) stay listed misses, because
+       the per-guest counts in flops that the specification asks for take
+       most of the area.
+     - Our own utilization check in runs k2, k3 and r6.
+   * - C4
+     - Timing. The worst setup path of both revisions runs from ``fw_ready``
+       through twelve cells into the writer's unread-word flag, on a port
+       whose budget leaves about 480 ps inside the block.
+     - minor
+     - None. The path keeps 53 ps at SS after the clock work (run k2),
+       against 52.6 ps before it, and the ECO stage repairs setup to a 50 ps
+       margin, so the frozen RTL stays as it is.
+     - Sign-off's setup report in runs k2 and r6.

@@ -427,15 +427,16 @@ file names are the same in both folders.
      - A copy of the final layout's SPEF.
    * - Constraints
      - ``prq_func.sdc``, ``prq_shift.sdc``
-     - Copies of the block's constraints of both modes, driving cells included.
+     - Each mode's constraints as the layout tool reads them on the final
+       layout, driving cells included, written out with the port budgets
+       resolved to numbers.
 
 One corner is loaded in each session because with several loaded the fast
 model takes the slow corner's clock-to-output delays, which would hide hold
 misses at the top level. The three sessions read the same SPEF, and the
-timing models cover the functional mode only. Both SDC files source the
-sign-off command's helper for the mean-arrival reference
-(``/opt/signoff/sdc.tcl``), so they can be read only where it is installed.
-The run records name no run of ``make views`` or ``make final-views``.
+timing models cover the functional mode only. The block's own constraint files
+take their port references from a helper of the sign-off installation, so the
+views hold copies written out on the final layout, which any timer can read.
 
 Estimates
 ---------

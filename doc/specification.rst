@@ -407,16 +407,20 @@ of the stage before, because a gate near the root sees its clock early and
 leaves the enable little time. The synchronized reset and the sweep's busy bit
 are ORed into every enable. The pr\_ and cq\_ skid buffers, their ready flops
 and the enable flops stay on the free-running clock. Synthesis infers fine
-gates below the root gates. At least 90% of flops sit behind a gate, and the
-macros' clocks are gated too.
+gates below the root gates, each an ICGx4 for up to twelve registers. At least
+90% of flops sit behind a gate, and the macros' clocks are gated too.
 
 Every root-gated branch is built to one common insertion delay, with short
-branches padded after their gates, so that the skew across core_clk sinks,
-macros included, stays within 80 ps. Inside that budget the macros are clocked
-about 30 ps ahead of the registers that launch into them, because their 50 ps
-hold time would otherwise cost more hold buffers than the 10% of cell area
-allowed. The lead is what the budget leaves: the routed registers spread over
-46 ps at SS, and a lead of 40 ps took the skew to 84 ps.
+branches padded after their gates. A fine gate whose registers lie within
+20 um of each other is moved to their middle and drives them itself as a leaf
+of the tree. Gates whose registers spread wider keep a buffer tree of
+their own. The macros are hung on their branch's tree about 30 ps ahead of
+its registers, because their 50 ps hold time would otherwise cost many more
+hold buffers at their inputs. Routing then spreads the sinks by another 10 to
+20 ps, so the ECO stage on the routed database delays every core_clk sink that
+arrives more than 55 ps before the latest one. That bounds the skew across
+core_clk sinks, macros included, to about 58 ps against the 80 ps limit, and
+the macros keep what is left of their lead inside that window.
 
 Scan
 ----

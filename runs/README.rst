@@ -99,3 +99,39 @@ clock tree and from sign-off's own extraction once routed.
      - 0
      - 0
      - 12,193 placed
+   * - k0
+     - e4a2c96
+     - run r5's flow again on its placement, GDS in place, reference
+     - +47.7 (flow)
+     - 0
+     - +15.3 (FF, flow)
+     - 3 edges
+     - 0 (flow)
+     - 10,238 routed with taps
+   * - k1
+     - 72a6709
+     - base, fine gates as leaves and the skew window, GDS in place, timing checks
+     - +57.7
+     - 0
+     - +14.8 (FF)
+     - 1 edge
+     - 0 (flow)
+     - 9,923 routed with taps
+   * - k2
+     - 72a1210
+     - base, ICGx4 gates of up to twelve registers, whole sign-off in place
+     - +53.3
+     - 0
+     - +12.6 (FF)
+     - 1 edge
+     - 0
+     - 9,458 placed
+   * - k3
+     - 22938c8
+     - final drop with the R20 fix and k2's flow, GDS in place, flow timing
+     - +42.9 (flow)
+     - 0
+     - +14.0 (FF, flow)
+     - 15 edges
+     - 0 (flow)
+     - 11,866 routed with taps
