@@ -41,18 +41,19 @@ flush with the core edges.
 
 Rounding went up in both directions, so the outline was never tighter than
 50%. Leaving out the row along the north edge (see Power grid) took 54 um2
-from the rows and moved the base to 50.1%. The scan flops, the scan_en tree,
-repair buffers and taps come on top of the synthesized area. We expected them
-to bring the placed cells to 60% of the core less macros and the routed cells
-to 65% at most. Routed, the cells take 68.4% (run r4): the scan flops add
-about 1,000 um2, the clock tree 625 um2, the hold cells 440 um2 and the taps
-201 um2. The layout routes without overflow or violations at that density,
-but the miss against our own 65% bound stays listed.
+from the rows and moved the base to 50.1% with the first synthesis, and to
+48.8% once synthesis inferred ICGx4 clock gates of up to twelve registers
+(run r6). The scan flops, the scan_en tree, repair buffers and taps come on
+top of the synthesized area. We expected them to bring the placed cells to
+60% of the core less macros and the routed cells to 65% at most. Routed, the
+cells took 68.4% in run r4, with a BUFx12 behind each of 1,924 fine gates.
+With fewer, stronger gates that drive their registers themselves they take
+64.5% (run r6), and the layout routes without overflow or violations.
 
-The final drop keeps this outline. Its logic came out 24% larger than the
+The final drop keeps this outline. Its logic came out 26% larger than the
 base instead of 8%, mostly in the 128 flop counts of its quotas, so its
-synthesized cells take 61.8% of the core less macros and its routed cells
-82.4% (run f1). The same floorplan, grid and flow still route it with no
+synthesized cells take 61.0% of the core less macros and its routed cells
+79.3% (run r6). The same floorplan, grid and flow still route it with no
 overflow or violation and meet timing, and both figures stand as listed
 misses.
 
@@ -180,7 +181,10 @@ to the M8 mesh by via stacks of seven cuts a layer. A stack as tall as the M8
 strap would leave an M6 pad of 1.6 um, and M6 may be at most 0.64 um wide
 across its direction, so the seven cuts keep the pads at 0.53 um. Four cuts
 were tried first and raised the drop at the staging macros from 2.0% to 2.9%
-of VDD (run r3). The M6 to M7 cuts are spread to 0.078 um and 0.34 um, and the
+of VDD (run r3). With seven, the drop in run r6 is 2.47% on VDD and 1.73% on
+VSS in the base, and 2.46% and 1.22% in the final drop, each at the macro
+power that the specification estimates. The M6 to M7 cuts are spread to
+0.078 um and 0.34 um, and the
 M8 to M9 cuts to 0.114 um, to keep the via spacing rules. Tap cells
 (TAPCELL_ASAP7_75t_R) stand at both ends of every row piece and every 25 um.
 Signals are routed on M2 to M7, clocks on M4 to M7.
@@ -195,7 +199,9 @@ After the first global placement the chains are stitched by location: each
 domain's flops are ordered along a serpentine of 5.4 um bands and cut into
 equal chains, so every chain covers one region of the core. The core_clk
 domain holds about 13,700 scan flops, so it takes chains 0 to 30 and reg_clk
-takes chain 31, which keeps every chain at 600 flops or fewer.
+takes chain 31, which keeps every chain at 600 flops or fewer. In run r6 the
+base's chains hold 416 to 444 flops and the final drop's 420 to 535, and the
+shift simulation of our own checks passes through all 32 in both.
 
 .. list-table::
    :header-rows: 1

@@ -176,8 +176,37 @@ quadrant its budget before the next arrival. The minimum of every budget is
 Every input is taken as driven by a BUFx4_ASAP7_75t_R and every output as
 loaded with 5 fF, in both modes. The Liberty views are written without the
 driving cell, because the quadrant's own drivers take its place, and with the
-5 fF load. The clock insertion delay of the block, which the Liberty views
-carry in their arcs, is not in the run records.
+5 fF load. The Liberty views carry the block's clock insertion delay in their
+arcs. In run r6 the mean clock arrival at the registers was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Revision
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - Base
+     - 357.2 ps
+     - 261.0 ps
+     - 206.5 ps
+   * - core_clk
+     - Final drop
+     - 340.8 ps
+     - 248.4 ps
+     - 196.1 ps
+   * - reg_clk
+     - Base
+     - 251.2 ps
+     - 186.3 ps
+     - 149.4 ps
+   * - reg_clk
+     - Final drop
+     - 237.3 ps
+     - 174.2 ps
+     - 138.1 ps
 
 Scan
 ----
@@ -199,15 +228,15 @@ revision.
      - Flops in one chain
    * - Base
      - 32
-     - 14,156 (r4)
-     - 416 to 444 (c1)
+     - 14,156 (r6)
+     - 416 to 444 (r6)
    * - Final drop
      - 32
-     - 16,823 (f2)
-     - not recorded
+     - 16,988 (r6)
+     - 420 to 535 (r6)
 
-The base's chain lengths are from the placement of run c1. The run records
-give no chain lengths for the base's signed-off layout or for the final drop.
+Our own shift simulation of run r6 passed through all 32 chains of each
+revision's final netlist.
 
 Power
 -----
@@ -274,20 +303,20 @@ macros are taken at their estimated power:
      - Final drop
    * - Static drop on VDD
      - 3%
-     - 2.46% (r5), 17.3 mV at staging macro 3 (r4)
-     - 2.47% (f2)
+     - 2.47% (r6), 17.3 mV at staging macro 3
+     - 2.46% (r6), 17.2 mV at staging macro 3
    * - Static drop on VSS
      - 3%
-     - 1.30% (r5)
-     - 1.55% (f2)
+     - 1.73% (r6)
+     - 1.22% (r6)
    * - Power on the bench workload at TT
      - none
-     - 130.0 mW (r5), 118.1 mW of it in the macros (r4)
-     - 131.2 mW (f2)
+     - 127.9 mW (r6), 118.1 mW of it in the macros
+     - 128.8 mW (r6), 117.9 mW of it in the macros
    * - Idle standard-cell power, share of full load
      - 15%
-     - 3.3% (r5)
-     - 3.4% (f2)
+     - 3.9% (r6)
+     - 3.2% (r6)
 
 When no traffic arrives the root clock gates stop nearly all of the clock,
 so the idle standard-cell power stays a small share of full load.
@@ -295,10 +324,9 @@ so the idle standard-cell power stays a small share of full load.
 Sign-off results
 ----------------
 
-The base ended in SIGNOFF PASS in run r5, and the final drop with the fix of
-review finding R17 in run f2. Both were timed in both modes at every corner.
-Run r5 rebuilt the base's layout of run r4 unchanged, so the figures that
-only the record of r4 prints are those of r5 as well.
+Both revisions ended in SIGNOFF PASS in run r6, which built them from a clean
+checkout, and both were timed in both modes at every corner. The release runs
+judged the same build (Release 1.0 in the README).
 
 .. list-table::
    :header-rows: 1
@@ -309,38 +337,38 @@ only the record of r4 prints are those of r5 as well.
      - Final drop
    * - core_clk setup slack at SS
      - >= 0
-     - +52.6 ps (r5)
-     - +80.3 ps (f2)
+     - +53.3 ps (r6)
+     - +52.9 ps (r6)
    * - Hold slack at FF
      - >= 0
-     - +14.3 ps (r5)
-     - +10.6 ps (f2)
+     - +12.6 ps (r6)
+     - +12.4 ps (r6)
    * - core_clk skew at SS and FF, macros included
      - 80 ps
-     - 71.3 and 45.5 ps (r5)
-     - 80.0 and 45.6 ps (f2)
+     - 58.3 and 35.2 ps (r6)
+     - 57.6 and 47.4 ps (r6)
    * - Ready after a core reset
      - none
-     - 259 core cycles (r4)
-     - 259 core cycles (f2)
+     - 259 core cycles (r6)
+     - 259 core cycles (r6)
    * - Synthesized cells
      - none
-     - 45,279 (r5)
-     - 57,141 (f2)
+     - 44,479 (r6)
+     - 55,924 (r6)
    * - Placed and routed cell area
      - none
-     - 10,036.4 um2 (r5)
-     - 12,192.8 um2 (f2)
+     - 9,457.9 um2 (r6)
+     - 11,665.0 um2 (r6)
    * - Judged DRC markers
      - 0
-     - 0 (r5)
-     - 0 (f2)
+     - 0 (r6)
+     - 0 (r6)
 
 The worst setup path of both revisions runs from ``fw_ready`` into the
-writer's unread-word flag (r4, f2), and the base's worst hold path is a scan
-shift path (r4). The final drop's skew at SS is at its
-limit, so its next layout must be watched for it. The DRC deck ran on 72 of
-the die's 357 windows (r4).
+writer's unread-word flag (r6). The base's worst hold path is a scan shift
+path between two ingest registers, and the final drop's a ring register into
+the ring base macro (r6). The DRC deck ran on 72 of the die's 357 windows
+(r6).
 
 Revisions
 ---------
@@ -375,8 +403,8 @@ Final drop.
 The final drop is laid out by the same floorplan, grid and flow scripts as the
 base. Its sign-off configuration holds it to the base's layout through its
 frozen table, which compares the ports, pins, pin order and outline of the
-final drop's layout with the base's final DEF. Run f2 passed that check
-(4 of 4 items), as run r5 did, so the two revisions share one outline, one
+final drop's layout with the base's final DEF. Run r6 passed that check
+(4 of 4 items), as runs r5 and f2 did, so the two revisions share one outline, one
 set of ports and pins and one pin order. The check compares against whatever
 base layout stands in ``build/flow``, so a release must sign off the final
 drop against the base layout that it hands off.
@@ -387,9 +415,8 @@ pins and the constraints stay as they are, because both revisions use the same
 two SDC files. The GDS, netlist, SPEF and Liberty views differ and must be
 swapped together.
 
-The final drop's RTL is not final yet. Findings R18 and R19 of the
-Jablonec-PRQ design review are open, so its layout and views will change
-once more, and that layout must pass the frozen check again.
+Findings R17 to R20 of the Jablonec-PRQ design review are fixed in the
+final drop of run r6.
 
 Hand-off views
 --------------
@@ -428,8 +455,8 @@ file names are the same in both folders.
    * - Constraints
      - ``prq_func.sdc``, ``prq_shift.sdc``
      - Each mode's constraints as the layout tool reads them on the final
-       layout, driving cells included, written out with the port budgets
-       resolved to numbers.
+       layout, driving cells included, written out with the reference
+       register of every port budget named.
 
 One corner is loaded in each session because with several loaded the fast
 model takes the slow corner's clock-to-output delays, which would hide hold
@@ -453,10 +480,9 @@ estimates:
   simulation without cell delays, so glitch power is left out.
 - DRC, which ran on a GDS without macro layout.
 
-Not in the records
-------------------
+Not checked
+-----------
 
-The run records do not give the block's clock insertion delay, the chain
-lengths of the signed-off layouts, the final drop's worst IR drop location,
-the macros' share of the final drop's power, or any check of the hand-off
-views themselves. These are left out above.
+Nothing checks the hand-off views themselves beyond the sign-off of the
+layout that they are written from, and the timing models were not read back
+into a top level.

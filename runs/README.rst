@@ -135,3 +135,12 @@ clock tree and from sign-off's own extraction once routed.
      - 15 edges
      - 0 (flow)
      - 11,866 routed with taps
+   * - r6
+     - 6f92bb1, recorded in 92f28ec
+     - both revisions, GDS, whole sign-offs from a clean checkout, SIGNOFF PASS for each, release runs
+     - +53.3, +52.9 (final drop)
+     - 0
+     - +12.6, +12.4 (FF)
+     - 1 and 15 edges
+     - 0
+     - 9,458 and 11,665 placed
