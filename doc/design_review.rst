@@ -268,7 +268,8 @@ runs k0 to k3 and r6 cover them.
        44.0 ps in the final drop) and the clean-checkout run r6.
    * - C2
      - Layout of the base in run r5. The clock tree builder put a BUFx12
-       behind each of the 1,924 fine gates (453 um2), and clock power was
+       behind 1,916 of the 1,924 fine gates (about 450 um2), and
+       clock power was
        13.5 of the 26.0 mW of standard-cell power on the workload. Synthesis
        had only ICGx1, so it gave each gate five or six registers, and
        placement left each gate by its enable logic, up to 95 um from its

@@ -46,7 +46,8 @@ from the rows and moved the base to 50.1% with the first synthesis, and to
 (run r6). The scan flops, the scan_en tree, repair buffers and taps come on
 top of the synthesized area. We expected them to bring the placed cells to
 60% of the core less macros and the routed cells to 65% at most. Routed, the
-cells took 68.4% in run r4, with a BUFx12 behind each of 1,924 fine gates.
+cells took 68.4% in run r4, with a BUFx12 behind 1,916 of its 1,924 fine
+gates.
 With fewer, stronger gates that drive their registers themselves they take
 64.5% (run r6), and the layout routes without overflow or violations.
 

@@ -4,7 +4,7 @@ Runs k0 to k3: clock structure, skew window and utilization
 Runs r5 and f2 passed sign-off, but with little margin where it matters for
 integration. The final drop's core_clk skew at SS was 80.0 ps in run f2,
 exactly the limit, and the base's was 71.3 ps. The clock tree builder put a
-BUFx12 behind each of the 1,924 fine clock gates, and the base's routed cells
+BUFx12 behind 1,916 of the 1,924 fine clock gates, and the base's routed cells
 took 68.4% of the core less macros against our own 65% bound. These runs look
 for the causes. All were made in place on eight pinned threads, from the same
 placement unless a synthesis setting changed, and timed on the flow's own
