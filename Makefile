@@ -16,7 +16,7 @@ include eco/final.mk
 .PHONY: test function early cases signoff
 
 # Landing checks
-test: function place check-floorplan own-landing equivalence early final-function
+test: function place check-floorplan own-landing equivalence early final-function final-unit
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -6,7 +6,7 @@ FINAL_PATCHES = $(sort $(wildcard eco/*.patch))
 FINAL_DESIGN = $(FINAL_DIR)/design.json
 FINAL_VARS = DESIGN_JSON=$(FINAL_DESIGN) SYNTH_DIR=$(FINAL_DIR)/synth FLOW_DIR=$(FINAL_DIR)/flow
 
-.PHONY: final-sources final-function final-synth final-layout final-route-image final-views final-signoff
+.PHONY: final-sources final-function final-unit final-synth final-layout final-route-image final-views final-signoff
 
 # Sources
 # rtl/ and tb/ are copied and patched, so that the base stays as it was frozen.
@@ -23,6 +23,11 @@ $(FINAL_DESIGN): design.json eco/final_design.py $(FINAL_PATCHES) $(wildcard rtl
 final-function: $(FINAL_DESIGN)
 	signoff run signoff/prq_final.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out build/signoff/final_function
+
+# Unit benches of the final drop's sources
+# The patched run.sh goes to the copy's folder, so it is given the models and a build folder here.
+final-unit: $(FINAL_DESIGN)
+	UNIT_MODELS=$(CURDIR)/models UNIT_BUILD=$(CURDIR)/$(FINAL_DIR)/unit bash $(FINAL_DIR)/tb/unit/run.sh
 
 final-synth: $(FINAL_DESIGN)
 	$(MAKE) --no-print-directory $(FINAL_VARS) synth
