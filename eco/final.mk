@@ -12,7 +12,7 @@ FINAL_VARS = DESIGN_JSON=$(FINAL_DESIGN) SYNTH_DIR=$(FINAL_DIR)/synth FLOW_DIR=$
 # rtl/ and tb/ are copied and patched, so that the base stays as it was frozen.
 final-sources: $(FINAL_DESIGN)
 
-$(FINAL_DESIGN): design.json eco/final_design.py $(FINAL_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/cases_final/*)
+$(FINAL_DESIGN): design.json eco/final_design.py $(FINAL_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/unit/* tests/cases_final/*)
 	rm -rf $(FINAL_DIR)/rtl $(FINAL_DIR)/tb
 	mkdir -p $(FINAL_DIR)
 	cp -r rtl tb $(FINAL_DIR)/
