@@ -16,7 +16,11 @@ hand-off views of both from the same build.
     SIGNOFF PASS prq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS prq_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The whole run took 51 minutes on 15 cores.
+The whole run took 51 minutes on 15 cores. The record kept no exit status,
+but the final drop's two utilization checks below fail after its sign-off,
+and ``make signoff`` exits non-zero whenever one of our own checks fails.
+These two lines are the final drop's listed misses. Every other line of our
+own checks passed, and both sign-off runs printed SIGNOFF PASS.
 
 Our own checks on the base::
 
