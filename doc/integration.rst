@@ -465,6 +465,91 @@ timing models cover the functional mode only. The block's own constraint files
 take their port references from a helper of the sign-off installation, so the
 views hold copies written out on the final layout, which any timer can read.
 
+Read-back of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` and ``make final-views`` end by reading the SS and FF models
+back at a top level. The top is a generated netlist that holds the block as
+its one instance, with every port wired to a top port of the same name. Each
+corner has a session of its own, which reads ``prq.lef`` and that corner's
+Liberty view, and beside it a flat session times the final layout with the
+SPEF that the views were written from. Both read the block's functional
+constraints, so the budgets, the BUFx4 drivers on every input (the clocks
+too), the 5 fF loads and the derates are the same on both sides. The
+comparison writes ``prq_readback.txt`` into the views folder. It fails the
+target where a port that the block times has no arc in the model, or the
+other way round, and where the worst slack of a port group differs by more
+than its tolerance. The groups are those of the table in Port timing, with
+inputs and outputs apart, and each is compared for setup at SS and hold at FF.
+
+The models start every arc at the block's clock pin and carry the clock tree
+inside, while the budgets count from the reference register. At the top each
+budget therefore counts from a virtual clock whose source latency is the
+reference register's arrival in the flat layout, early and late. An input's
+``-max`` delay then counts from the late arrival and its ``-min`` delay from
+the early one, and an output's the other way round, as in the block. These
+arrivals lie half the spread between early and late on either side of the
+mean in the table above (26 and 28 ps at SS on core_clk, r6), so a quadrant
+that counts its budgets from the mean has that much more slack than the
+read-back shows.
+
+The block times its outputs against the reference register, whose clock path
+shares the trunk of the tree with the launching register's, and takes the
+shared part off once (clock reconvergence pessimism removal). The top has no
+such common path. The comparison therefore takes the flat slack without that
+credit, which was worth up to 41 ps on one output at SS (r6), and the report
+gives both figures.
+
+Each group may differ by 2 ps either way, for the interpolation of the
+model's tables at the top's slews and load and for their rounding to
+0.01 ps. The rest of the tolerance follows what the model cannot represent:
+
+- Input wires. The top's BUFx4 drives the pin's whole capacitance at once,
+  while in the flat block the port wire's resistance hides part of it, so an
+  input arrives later at the top, by at most the driver's delay there. The
+  read-back measures that delay for every input and widens the group's
+  tolerance by the largest, on the side that a late input moves (setup slack
+  down, hold slack up). On the longest input wires (scan inputs and
+  ``reg_req``, over 20 fF of pin) it reaches 47 ps at SS and 18 ps at FF,
+  and those ports read up to 15.5 ps low for setup and 7.1 ps high for
+  hold (r6).
+- Pessimism. The model may read up to 1% of the group's clock period below
+  the block (11 ps on core_clk, 50 ps on reg_clk), which costs the quadrant
+  margin but hides no miss. The base's ``pr_valid``, for example, has a
+  rising setup arc 20 ps above the flat path, which takes 5.3 ps off the
+  west inputs (r6).
+- Resets. The reset arcs hold the clock arrival of the synchronizer that
+  captures them, and the top can only take the reference register's off the
+  bound. The reset row therefore also allows the spread of the registers'
+  early arrivals around the reference, 31 ps at SS in the base (r6).
+
+A model that reads more than 2 ps optimistic fails, except that input hold
+may also take the driver's delay. Run r6's layouts gave these differences
+(model less flat without the credit, the largest over the groups):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final drop
+   * - Outputs, setup at SS and hold at FF
+     - -0.6 and -0.3 ps (r6)
+     - -0.5 and -1.1 ps (r6)
+   * - Inputs, setup at SS and hold at FF
+     - -9.2 and +5.8 ps (r6)
+     - -14.9 and +5.9 ps (r6)
+   * - Resets, setup at SS
+     - +3.2 ps (r6)
+     - -2.8 ps (r6)
+   * - Timed ports without an arc in the model
+     - 0 of 575 (r6)
+     - 0 of 575 (r6)
+
+The flat sessions use the SPEF of the layout, so their slack differs from the
+sign-off's, which extracts afresh, by up to 10 ps (r6). The read-back takes
+about 7 s on four cores, and the whole of ``make views`` about 30 s.
+
 Estimates
 ---------
 
@@ -483,6 +568,9 @@ estimates:
 Not checked
 -----------
 
-Nothing checks the hand-off views themselves beyond the sign-off of the
-layout that they are written from, and the timing models were not read back
-into a top level.
+The read-back covers the SS and FF timing models in the functional mode. It
+compares the worst slack of each port group, so an arc that is off but not the
+worst of its group goes unseen, unless the port loses its arc altogether. The
+TT model is not read back. The abstract's pin shapes, the netlist, the
+parasitics and the written constraints are checked only through the sign-off
+of the layout that they are written from.

@@ -85,13 +85,13 @@ route-image: $(FLOW_DIR)/6_final.def
 	pngquant --force --speed 1 --output $(ROUTE_IMAGE) 8 -- $(FLOW_DIR)/6_final.png
 
 # Hand-off views: GDS, abstract, timing models at SS, TT and FF, netlist, parasitics and the
-# constraints of both modes
+# constraints of both modes, with the timing models read back at a top level
 VIEWS_DIR ?= build/views
 
 .PHONY: views
 
 views: $(VIEWS_DIR)/prq_SS.lib $(VIEWS_DIR)/prq_TT.lib $(VIEWS_DIR)/prq_FF.lib $(VIEWS_DIR)/prq_func.sdc \
-	$(VIEWS_DIR)/prq_shift.sdc
+	$(VIEWS_DIR)/prq_shift.sdc $(VIEWS_DIR)/prq_readback.txt
 	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/prq.gds
 	ls -l $(VIEWS_DIR)
 
@@ -118,6 +118,29 @@ $(VIEWS_DIR)/prq_FF.lib: $(FLOW_DIR)/6_final.gds flow/views.tcl
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast $(PINNED) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/7_views_fast.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/7_views_fast.log; rm -f $@; exit 1; }
 	$(call check_pnr_log,$(FLOW_DIR)/logs/7_views_fast.log,$@)
+
+# Read-back of the timing models: port slack of the flat block and of a top that holds the SS or
+# FF model as its one instance, compared by port group (setup at SS, hold at FF)
+readback_corner = $(subst SS,slow,$(subst TT,typical,$(subst FF,fast,$(1))))
+
+$(REPORTS_DIR)/7_readback_block_%.txt: $(FLOW_DIR)/6_final.gds flow/readback.tcl constraints/prq_func.sdc
+	mkdir -p $(REPORTS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(call readback_corner,$*) READBACK_SIDE=block $(PINNED) $(PNR) flow/readback.tcl \
+		> $(FLOW_DIR)/logs/7_readback_block_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/7_readback_block_$*.log; rm -f $@; exit 1; }
+	$(call check_pnr_log,$(FLOW_DIR)/logs/7_readback_block_$*.log,$@)
+
+$(REPORTS_DIR)/7_readback_model_%.txt: $(REPORTS_DIR)/7_readback_block_%.txt $(VIEWS_DIR)/prq_%.lib $(VIEWS_DIR)/prq_SS.lib
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(call readback_corner,$*) READBACK_SIDE=model $(PINNED) $(PNR) flow/readback.tcl \
+		> $(FLOW_DIR)/logs/7_readback_model_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/7_readback_model_$*.log; rm -f $@; exit 1; }
+	$(call check_pnr_log,$(FLOW_DIR)/logs/7_readback_model_$*.log,$@)
+
+READBACK_SLACK = $(foreach corner,SS FF,$(REPORTS_DIR)/7_readback_block_$(corner).txt $(REPORTS_DIR)/7_readback_model_$(corner).txt)
+
+$(VIEWS_DIR)/prq_readback.txt: $(READBACK_SLACK) scripts/readback.py
+	python3 scripts/readback.py --title "Read-back of $(VIEWS_DIR) against the layout in $(FLOW_DIR)" \
+		--setup $(REPORTS_DIR)/7_readback_block_SS.txt $(REPORTS_DIR)/7_readback_model_SS.txt \
+		--hold $(REPORTS_DIR)/7_readback_block_FF.txt $(REPORTS_DIR)/7_readback_model_FF.txt --out $@ \
+		|| { rm -f $@; exit 1; }
 
 # Picture of the floorplan for the README: macros by unit, standard-cell rows and pin edges, drawn
 # by KLayout from the DEF. It keeps 32 colours, because with 8 or 16 the thin pin bars take
