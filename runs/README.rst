@@ -144,3 +144,12 @@ clock tree and from sign-off's own extraction once routed.
      - 1 and 15 edges
      - 0
      - 9,458 and 11,665 placed
+   * - v1
+     - 347b663
+     - timing models of both revisions read back at a one-instance top against the flat layouts of r6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
