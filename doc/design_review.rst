@@ -11,7 +11,8 @@ with cases run on its bench, and all three are fixed in the final drop. R20
 came from a second reading of the final drop's RTL after the R17 to R19 fixes,
 again with its case run on the bench, and is fixed in the final drop as well.
 Findings C1 to C4 came from reading the layouts of runs r5 and f2, and
-runs k0 to k3 and r6 cover them.
+runs k0 to k3 and r6 cover them. Findings H1 to H5 came from reading release
+1.0 and a clean-checkout run of it.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +302,48 @@ runs k0 to k3 and r6 cover them.
        against 52.6 ps before it, and the ECO stage repairs setup to a 50 ps
        margin, so the frozen RTL stays as it is.
      - Sign-off's setup report in runs k2 and r6.
+   * - H1
+     - Bench of the final drop. Mutants 27 and 28 survived because no run
+       queued more than ten closes, so entries 10 to 15 of the close pool
+       were never used, although legal traffic reaches them.
+     - serious
+     - A ``quota`` step fills the pool four times with refused openers into
+       a busy bank, ring-full, quota and mark closes among them, and bounds
+       the responses at the ports. Working out the bound showed that
+       requests hold at most 15 of the 16 root-port places, because ingest
+       counts them a cycle late, so at most 15 closes are queued and entry 15
+       is never used. The specification now gives that bound, and corrects
+       its sentence on ``pr_ready``, which follows the skid buffer's room.
+       A pool of 15 entries would do. It keeps 16, since no RTL changes
+       after release 1.0, so mutant 28 in entry 15 could never be seen.
+     - Bench run ``quota`` (entries 0 to 14 used, at most 17 requests taken
+       with ``rp_ready`` low), failing on mutant 27 and on mutant 28 in each
+       of entries 0 to 14.
+   * - H3
+     - Hand-off. The timing models were never read back into a top level, so
+       nothing showed that integration sees the block's ports as sign-off
+       does.
+     - moderate
+     - ``make views`` and ``make final-views`` read the SS and FF models back
+       at a one-instance top with the port budgets of the integration notes,
+       and fail on a timed port without an arc or a group whose worst slack
+       differs from the flat layout's by more than the tolerance that the
+       integration notes derive.
+     - Run v1 (largest differences -14.9 ps for input setup, within the
+       input wires' allowance, and -1.1 ps on outputs), failing on a model
+       without ``fw_ready``'s arcs.
+   * - H4
+     - Documents. Neither the README nor run r6's record said that
+       ``make signoff`` ends with a non-zero status while the final drop's
+       utilization misses stand.
+     - minor
+     - The README says which two lines fail, that this is expected while
+       they are listed, and how a real failure looks. Run r6's record gives
+       its run time and what it kept of the status.
+     - README, Building and testing.
+   * - H5
+     - Build. ``make final-sources`` did not depend on ``tb/unit/``, so a
+       change to a unit bench was missed by a build in place.
+     - minor
+     - The final drop's sources now depend on every file in ``tb/unit/``.
+     - Touching ``tb/unit/run.sh`` makes the built sources out of date.

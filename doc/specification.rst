@@ -76,13 +76,22 @@ Admission
 
 Ingest admits a request only when it can reserve, for every request in
 flight, a slot in the staging buffer and a place in the root-port queue, so
-that nothing behind the ingest register ever waits. ``pr_ready`` is a flop
-that is 1 when at least two such reservations are free, and the two-entry skid
+that nothing behind the ingest register ever waits. It reserves when it takes
+a request from the two-entry skid buffer. ``pr_ready`` is a flop that is 1
+while the skid buffer will have room for another beat at the next edge, so the
 buffer takes the beat that arrives in the cycle ``pr_ready`` falls. A staging
 reservation is returned when the request leaves the ring stage without a
 descriptor, or when its descriptor completes the fw\_ handshake. A root-port
 reservation is returned at the ring stage unless the request needs an
 automatic response, in which case it is used for that response.
+
+The root-port places are counted a cycle late. Ingest takes a request only
+while at most 12 places are counted, and that count does not yet hold the
+requests taken in the two cycles before, so requests hold at most 15 of the 16
+places. With ``rp_ready`` at 0 and every request answered automatically, the
+block takes 17 requests, 15 that hold places and two in the skid buffer, and
+then keeps ``pr_ready`` at 0 until a response leaves. A guest response
+reserves a place only while at most 13 are counted.
 
 Ingest also holds back one request, which leaves an empty cycle (a bubble)
 that travels down the pipeline, for three kinds of client:
@@ -571,8 +580,8 @@ collision, and a guest response finds no closed group there and is dropped.
 We use the close queue as the list of refused groups, rather than a few
 entries that age out, because a mark can wait any number of cycles behind
 other closes and requests to its bank. A mark keeps the root-port place of its
-request, so marks and closes together never exceed the 16 places and the close
-queue never overflows.
+request, so marks and closes together never exceed the 15 places that
+requests can hold, and the close queue never overflows.
 
 An unmapped last request that frees the entry of a listed group ends that
 group, which was never counted, so it does not lower the count. It also takes
@@ -654,8 +663,15 @@ its group, and only a ring-full close that freed its entry sends a counted
 response. The mark and quota bits belong to an entry and are cleared by that
 entry's result, or by an unmapped last request of the same stream and group
 as before. Each automatic response is released by the result of its own close.
-Every entry still holds the root-port place of its request, so at most 16
-closes are queued, and a push always finds a free entry.
+Every entry still holds the root-port place of its request, and requests hold
+at most 15 places (see Admission), so at most 15 closes are queued and a push
+always finds a free entry. A close takes the lowest free entry, so it is
+pushed into entry 15 only when entries 0 to 14 hold closes, which would make
+16 with its own. Entry 15 is therefore never used, and 15 entries would do.
+The pool keeps 16, since the RTL is not changed after release 1.0
+(Jablonec-PRQ design review, H1). The ``quota`` run of the bench fills entries
+0 to 14, and it checks the bound at the ports: with ``rp_ready`` at 0 the
+block may take no more than 17 requests.
 
 The oldest number in flight is taken over the writer and the ring-full and
 quota closes only. A mark answers nothing and protects no response, so its

@@ -1,6 +1,6 @@
 diff -ruN a/tb/prq_tb.sv b/tb/prq_tb.sv
---- a/tb/prq_tb.sv	2026-12-25 11:51:07.059461024 +0000
-+++ b/tb/prq_tb.sv	2026-12-25 11:51:25.243969795 +0000
+--- a/tb/prq_tb.sv	2026-12-25 17:23:14.701300300 +0000
++++ b/tb/prq_tb.sv	2026-12-25 17:23:18.214505959 +0000
 @@ -807,6 +807,7 @@
    logic [63:0] a, b, c;
  
@@ -18,7 +18,7 @@ diff -ruN a/tb/prq_tb.sv b/tb/prq_tb.sv
        CHK_EVT_DIFF: begin
          expected_value = p1 - (evt_handshakes - evt_mark);
          $display("events kept %0d, dropped %0d of %0d", evt_handshakes - evt_mark, data, p1);
-@@ -1010,6 +1013,15 @@
+@@ -1010,6 +1013,20 @@
            $display("FIGURE responses_per_cycle %0.4f",
                     real'(window_end_responses - window_start_responses) / real'(window_end_cycle - window_start_cycle));
          end
@@ -31,21 +31,27 @@ diff -ruN a/tb/prq_tb.sv b/tb/prq_tb.sv
 +          if (rate < real'(a) / 1000.0)
 +            fail($sformatf("%0.4f requests a cycle in the window, below %0.3f", rate, real'(a) / 1000.0));
 +        end
++        OP_TAKEN: begin
++          $display("%0d requests taken, at most %0d allowed", pr_done, a);
++          if (pr_done > int'(a))
++            fail($sformatf("%0d requests taken, more than %0d", pr_done, a));
++        end
          OP_LATENCY: $display("FIGURE issue_latency_cycles %0d", max_latency);
          OP_BANK_REPORT: $display("largest bounded wait for rp_: %0d cycles", max_bank_wait);
          OP_FULL_RATE: begin
 diff -ruN a/tb/prq_tb_pkg.sv b/tb/prq_tb_pkg.sv
---- a/tb/prq_tb_pkg.sv	2026-12-25 07:38:16.092044939 +0000
-+++ b/tb/prq_tb_pkg.sv	2026-12-25 07:38:16.253474420 +0000
-@@ -49,6 +49,7 @@
+--- a/tb/prq_tb_pkg.sv	2026-12-25 17:23:14.701353259 +0000
++++ b/tb/prq_tb_pkg.sv	2026-12-25 17:23:18.213979704 +0000
+@@ -49,6 +49,8 @@
    localparam int OP_END = 13;
    localparam int OP_FULL_RATE = 14;
    localparam int OP_TEST_MODE = 15;
 +  localparam int OP_RATE = 16;
++  localparam int OP_TAKEN = 17;
  
    // Read checks
    localparam int CHK_EXACT = 0;
-@@ -85,7 +86,7 @@
+@@ -85,7 +87,7 @@
    function automatic bit core_register(logic [15:0] address);
      logic [15:0] a;
      a = address & 16'hFFFC;
@@ -55,8 +61,8 @@ diff -ruN a/tb/prq_tb_pkg.sv b/tb/prq_tb_pkg.sv
  
    function automatic logic [31:0] xorshift(logic [31:0] state);
 diff -ruN a/tb/unit/run.sh b/tb/unit/run.sh
---- a/tb/unit/run.sh	2026-12-25 11:38:37.740596012 +0000
-+++ b/tb/unit/run.sh	2026-12-25 14:46:09.464074030 +0000
+--- a/tb/unit/run.sh	2026-12-25 17:23:14.701434952 +0000
++++ b/tb/unit/run.sh	2026-12-25 17:23:14.708388517 +0000
 @@ -3,15 +3,16 @@
  set -u
  cd "$(dirname "$0")/../.."
@@ -89,8 +95,8 @@ diff -ruN a/tb/unit/run.sh b/tb/unit/run.sh
  lint prq_sync rtl/prq_sync.sv
  lint prq_reset_sync rtl/prq_reset_sync.sv
 diff -ruN a/tb/unit/tb_csr.sv b/tb/unit/tb_csr.sv
---- a/tb/unit/tb_csr.sv	2026-12-25 11:38:37.740975743 +0000
-+++ b/tb/unit/tb_csr.sv	2026-12-25 14:49:03.662896544 +0000
+--- a/tb/unit/tb_csr.sv	2026-12-25 17:23:14.701606443 +0000
++++ b/tb/unit/tb_csr.sv	2026-12-25 17:23:14.708551402 +0000
 @@ -13,6 +13,10 @@
    always #0.5555 core_clk = ~core_clk;
    always #2.5 reg_clk = ~reg_clk;

@@ -20,7 +20,7 @@ T_NONE, T_PR, T_FW, T_RP, T_CQ, T_CTL, T_EVT, T_RPN = range(8)
 
 # Control operations
 (OP_WRITE, OP_READ, OP_WAIT_ACCESS, OP_NOP, OP_QUIET, OP_READY, OP_RESET, OP_DROP_OPTIONAL,
- OP_MARK, OP_FIGURES, OP_LATENCY, OP_BANK_REPORT, OP_END, OP_FULL_RATE, OP_TEST_MODE, OP_RATE) = range(1, 17)
+ OP_MARK, OP_FIGURES, OP_LATENCY, OP_BANK_REPORT, OP_END, OP_FULL_RATE, OP_TEST_MODE, OP_RATE, OP_TAKEN) = range(1, 18)
 
 # Read checks
 CHK_EXACT, CHK_EITHER, CHK_EVT_DIFF, CHK_TAIL, CHK_ACK_DEP, CHK_ACK_DEP_EITHER = range(6)
@@ -41,6 +41,9 @@ FULL_MASK = (1 << 64) - 1
 BANK_BOUND = 16 + 12
 # An automatic close counted from its request: ring stage, 16 cycles of waiting, tracker, queue and port
 CLOSE_BOUND = 7 + 16 + 11
+# Root-port places that requests can hold. Ingest takes a request only while at most 12 places are counted, and
+# the count does not yet hold the requests taken in the two cycles before.
+REQUEST_PLACES = 12 + 3
 # Bound references of a response: its guest response, a request, or the last bound mark
 FROM_REQUEST = 2 << 22
 FROM_MARK = 3 << 22
@@ -1917,6 +1920,97 @@ def case_quota():
         case.check_ring(4)
         case.quota(1, 0)
     case.check_counters(["quota", "ring_full", "auto", "responses"])
+
+    # close pool filled
+    # Openers of guest 1 refused at its limit are sent back to back into bank 5, so each mark waits for the bank read
+    # of the next request, and the pool fills until the requests hold every root-port place that ingest gives them.
+    # The first fill mixes the kinds: a ring-full close of guest 4 first, bounded from its request, then marks, a
+    # quota close of guest 1 and a second ring-full close. Guest 2 answers a group posted before the fill while the
+    # pool fills, and no close is older than that group. The fills of 14, 18 and 22 marks are followed by guest 2's
+    # posted group and flood as in the R19 step, so the youngest marks, which sit in other entries each time, still
+    # wait when the bounded response arrives. The groups are found without drawing from the case's generator.
+    def free_in_bank(context, taken):
+        found = []
+        for group in range(512):
+            slot = ref.tracker_slot(context[0], group)
+            if slot % ref.TRACK_BANKS == 5 and m.tracker[slot].state == ref.FREE and slot not in taken:
+                found.append(group)
+                taken.add(slot)
+        return found
+
+    fills = [(["ring_full"] + ["mark"] * 9 + ["quota", "mark", "ring_full", "mark", "mark"], True)]
+    fills += [(["mark"] * count, False) for count in (14, 18, 22)]
+    case.quota(1, 1)
+    # Guest 4's limit is lifted, because its second ring-full opener would otherwise depend on the rp_ handshake of
+    # the first one's close.
+    case.quota(4, 0)
+    for kinds, early in fills:
+        case.head(2, m.rings[2].tail)
+        held_last = send(c1, held, 0xE00, last=True)
+        assert held_last.kind == "posted"
+        case.quiet()
+        if early:
+            posted = send(c2, posted_group, 0xE01, last=True)
+            assert posted.kind == "posted"
+            case.quiet()
+        taken = {ref.tracker_slot(c2[0], flood), ref.tracker_slot(c2[0], posted_group)}
+        openers = [(context, group) for context in (c1, c1b) for group in free_in_bank(context, taken)]
+        dropped = free_in_bank(c4, taken)
+        first = case.pr_count
+        marks = []
+        for n, kind in enumerate(kinds):
+            if kind == "ring_full":
+                closed = send(c4, dropped.pop(0), 0xE10 + n, last=True)
+                assert closed.kind == "ring_full"
+                if n == 0:
+                    case.rp_bound[closed.response.number] = (FROM_REQUEST | first, CLOSE_BOUND)
+                continue
+            context, group = openers.pop(0)
+            refused(send(context, group, 0xE10 + n, last=kind == "quota"), kind == "quota")
+            if kind == "mark":
+                marks.append((context, group))
+        outcomes = []
+        if not early:
+            posted = send(c2, posted_group, 0xE01, last=True)
+            outcomes.append(posted)
+        outcomes += case.burst(PageRequest(c2[0], c2[1], 0x7000, flood, False, 0b0011, True), 44)[1]
+        assert all(outcome.kind == "posted" for outcome in outcomes)
+        if early:
+            # answered 4 cycles after the request of the thirteenth close
+            _, result = case.response(GuestResponse(c2[2], c2[3], c2[4], posted_group, 0), (T_PR, first + 13), 4)
+            assert result == "sent"
+            bounded = len(m.rp) - 1
+            case.live[ref.tracker_slot(c2[0], posted_group)] = bounded
+        else:
+            bounded = answer(c2, posted_group, posted.descriptor)
+        case.rp_bound[bounded] = (m.rp[bounded].cq, BANK_BOUND)
+        case.quiet()
+        case.step(OP_BANK_REPORT)
+        for n, (context, group) in enumerate(marks):
+            refused(send(context, group, 0xE30 + n, last=True), True)
+        answer(c2, flood, send(c2, flood, 0x702C, last=True).descriptor)
+        case.quiet()
+        answer(c1, held, held_last.descriptor, late=True)
+        case.quiet()
+        case.check_ring(1)
+        case.check_ring(4)
+    case.quota(1, 0)
+    case.quota(4, 1)
+
+    # root-port places of requests
+    # With rp_ready low, unmapped last requests keep their places for their automatic responses, so ingest stops
+    # once the requests hold all the places it gives them, and two more wait in the skid buffer.
+    step = case.ready(RP, LOW)
+    start = case.pr_count
+    for n in range(20):
+        outcome = case.request(PageRequest(0x7777, 1, 0x8000 + n, 0x100 + n, True, 0b0011, True),
+                               (T_CTL, step + 1) if n == 0 else (T_NONE, 0))[1]
+        assert outcome.kind == "unmapped"
+    case.nop(100, trigger=(T_PR, start + 1))
+    case.step(OP_TAKEN, start + REQUEST_PLACES + 2)
+    case.ready(RP, HIGH)
+    case.quiet()
+    case.check_counters(["quota", "ring_full", "auto", "responses", "unmapped"])
 
     # unmapped last request that frees a listed group
     # The mark of a refused opener waits behind six others for a flooded bank when an unmapped last request of
