@@ -319,6 +319,22 @@ runs k0 to k3 and r6 cover them. Findings H1 to H5 came from reading release
      - Bench run ``quota`` (entries 0 to 14 used, at most 17 requests taken
        with ``rp_ready`` low), failing on mutant 27 and on mutant 28 in each
        of entries 0 to 14.
+   * - H2
+     - Bench. Mutants 5 (base) and 8 (final drop) keep the root clock gates
+       of ingest, the tracker, its banks and the ring open at all times. No
+       port shows it, but the specification's clock gating and the idle power
+       target rest on those gates closing.
+     - moderate
+     - A second bench wraps the main one and reads every root gate's enable
+       through a probe bound into the gate cells. Once the block has been idle for 12 core_clk and then 4
+       reg_clk cycles every enable must be 0 and stay 0 until the next
+       activity. Sign-off's design check keeps the main bench out of the
+       design, and the main bench also runs on netlists, so the check cannot
+       live there. Sign-off counts such a bench for coverage and mutants but
+       not at a release, where both mutants remain survivors.
+     - Runs ``workload`` and ``regs`` of ``prq_gates_tb``, which caught both
+       mutants in ``make function`` and ``make final-function`` and fail on a
+       settle time without its reg_clk part.
    * - H3
      - Hand-off. The timing models were never read back into a top level, so
        nothing showed that integration sees the block's ports as sign-off

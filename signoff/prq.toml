@@ -113,3 +113,9 @@ names = [
     "cq_data[95]", "reg_addr[0]", "reg_addr[1]",
 ]
 reason = "reserved bits of the page request and the guest response are ignored, and register addresses are byte addresses of 32-bit registers whose bits 1:0 are ignored (Jablonec-PRQ interface)"
+
+# Root clock gates, read by hierarchy around the main testbench
+[[extra_bench]]
+top = "prq_gates_tb"
+files = ["tb/prq_tb_pkg.sv", "tb/prq_tb.sv", "tb/prq_gates_tb.sv"]
+plusargs = ["+test=workload", "+test=regs"]
