@@ -497,7 +497,7 @@ The block times its outputs against the reference register, whose clock path
 shares the trunk of the tree with the launching register's, and takes the
 shared part off once (clock reconvergence pessimism removal). The top has no
 such common path. The comparison therefore takes the flat slack without that
-credit, which was worth up to 41 ps on one output at SS (r6), and the report
+credit, which was worth up to 41 ps on one output at SS (r7), and the report
 gives both figures.
 
 Each group may differ by 2 ps either way, for the interpolation of the
@@ -512,20 +512,21 @@ model's tables at the top's slews and load and for their rounding to
   down, hold slack up). On the longest input wires (scan inputs and
   ``reg_req``, over 20 fF of pin) it reaches 47 ps at SS and 18 ps at FF,
   and those ports read up to 15.5 ps low for setup and 7.1 ps high for
-  hold (r6).
+  hold (r7).
 - Pessimism. The model may read up to 1% of the group's clock period below
   the block (11 ps on core_clk, 50 ps on reg_clk), which costs the quadrant
   margin but hides no miss. The base's ``pr_valid``, for example, has a
   rising setup arc 20 ps above the flat path, which takes 5.3 ps off the
-  west inputs (r6).
+  west inputs (r7).
 - Resets. The reset arcs hold the clock arrival of the synchronizer that
   captures them, and the top can only take the reference register's off the
   bound. The reset row therefore also allows the spread of the registers'
-  early arrivals around the reference, 31 ps at SS in the base (r6).
+  early arrivals around the reference, 31 ps at SS in the base (r7).
 
 A model that reads more than 2 ps optimistic fails, except that input hold
-may also take the driver's delay. Run r6's layouts gave these differences
-(model less flat without the credit, the largest over the groups):
+may also take the driver's delay. The read-back of run r7, on layouts equal
+to run r6's, gave these differences (model less flat without the credit,
+the largest over the groups):
 
 .. list-table::
    :header-rows: 1
@@ -534,21 +535,22 @@ may also take the driver's delay. Run r6's layouts gave these differences
      - Base
      - Final drop
    * - Outputs, setup at SS and hold at FF
-     - -0.6 and -0.3 ps (r6)
-     - -0.5 and -1.1 ps (r6)
+     - -0.6 and -0.3 ps (r7)
+     - -0.5 and -1.1 ps (r7)
    * - Inputs, setup at SS and hold at FF
-     - -9.2 and +5.8 ps (r6)
-     - -14.9 and +5.9 ps (r6)
+     - -9.2 and +5.8 ps (r7)
+     - -14.9 and +5.9 ps (r7)
    * - Resets, setup at SS
-     - +3.2 ps (r6)
-     - -2.8 ps (r6)
+     - +3.2 ps (r7)
+     - -2.8 ps (r7)
    * - Timed ports without an arc in the model
-     - 0 of 575 (r6)
-     - 0 of 575 (r6)
+     - 0 of 575 (r7)
+     - 0 of 575 (r7)
 
 The flat sessions use the SPEF of the layout, so their slack differs from the
-sign-off's, which extracts afresh, by up to 10 ps (r6). The read-back takes
-about 7 s on four cores, and the whole of ``make views`` about 30 s.
+sign-off's, which extracts afresh, by up to 10 ps (r7). In run v1 the
+read-back took about 7 s on four cores, and the whole of ``make views`` about
+30 s.
 
 Estimates
 ---------

@@ -153,3 +153,12 @@ clock tree and from sign-off's own extraction once routed.
      - n/a
      - n/a
      - n/a
+   * - r7
+     - c92c633
+     - release 1.0.1: both revisions from a clean checkout, whole sign-offs, views with read-back, release runs
+     - +53.3, +52.9 (final drop)
+     - 0
+     - +12.6, +12.4 (FF)
+     - 1 and 15 edges
+     - 0
+     - 9,458 and 11,665 placed
