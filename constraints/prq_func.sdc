@@ -7,6 +7,8 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Clock edges are held to the slew that the specification derives (Clocking), at every corner.
+set_max_transition -clock_path 60 [get_clocks {core_clk reg_clk}]
 
 # Test controls
 # scan_en and test_mode are tied low in functional use. Shift is timed in its own mode,
