@@ -423,13 +423,51 @@ Every root-gated branch is built to one common insertion delay, with short
 branches padded after their gates. A fine gate whose registers lie within
 20 um of each other is moved to their middle and drives them itself as a leaf
 of the tree. Gates whose registers spread wider keep a buffer tree of
-their own. The macros are hung on their branch's tree about 30 ps ahead of
-its registers, because their 50 ps hold time would otherwise cost many more
-hold buffers at their inputs. Routing then spreads the sinks by another 10 to
-20 ps, so the ECO stage on the routed database delays every core_clk sink that
-arrives more than 55 ps before the latest one. That bounds the skew across
-core_clk sinks, macros included, to about 58 ps against the 80 ps limit, and
-the macros keep what is left of their lead inside that window.
+their own.
+
+The macros are taken off the tree before it is built and hung on their
+branch's tree afterwards, each through a BUFx16f of its own beside its clock
+pins. A register file's two clock pins load 50 fF, which a BUFx12 drove at
+63 to 65 ps at SS. The aim is 5 ps before the mean arrival of the branch's
+registers. At SS a branch's registers reach from about 15 ps before their mean
+to 30 ps after it, so a macro that lands within its aim's error stays inside
+the registers' spread and the registers set the skew. The small lead still
+eases the macros' 50 ps hold time at their inputs. The buffer taps the tree net
+whose arrival, as measured after each trial, brings the macro nearest its aim,
+with an early macro counting twice, and a BUFx2, BUFx4 or HB1xp67 before the
+buffer trims it. A source more than 40 um away drives the wire through a BUFx12
+beside its own driver, so the long wire neither slows the tapped branch nor
+the buffer's input edge. Routing then spreads the sinks by a few picoseconds
+more, so the ECO stage on the routed database delays every core_clk sink that
+arrives more than 55 ps before the latest one, with a pad before the sink's
+driver so that the driver's edge is kept.
+
+Hold is repaired against the constraints' 8 ps uncertainty with no margin of
+its own after the clock tree is built, not at all on the global routes, whose
+estimated wires called for about 3,000 buffers that the extracted wires did
+not need, and with a 3 ps margin at the ECO stage on the extracted wires. The
+ECO stage's extraction is the sign-off command's, within a picosecond of hold
+slack at FF.
+
+Clock slew
+~~~~~~~~~~
+
+Both modes' constraints limit the slew on clock paths to 60 ps, which the tree
+must meet at SS and so at every corner, at every pin of both trees: the inputs
+and outputs of buffers, inverters and gates and the clock pins of flops and
+macros. The limit is set by what a slow edge costs. The flops' clock pins are
+characterized from 5 to 320 ps (SDFHx1, RVT), so the library's limit does not
+bind. From 40 to 80 ps of clock slew the clock-to-output delay grows 10.6 ps at
+SS and 4.9 ps at FF, while setup falls 5.4 ps at SS and 0.8 ps at FF, so a
+register-to-register path loses 5 ps at SS for every 40 ps of clock slew. The
+larger cost is skew. The slew-dependent part of clock-to-output differs by a
+factor of two between SS and FF, so two registers whose clock edges differ by
+40 ps of slew are 5.7 ps further apart at one corner than at the other, and no
+tree balances both. Between the 20 ps of a leaf driving a few registers and
+the 60 ps limit, that term stays near 6 ps, on a tree whose hold margins are
+counted in single picoseconds. The macros' timing does not depend on their
+clock slew. With 60 ps at SS the typical corner reads about 45 ps, inside the
+sign-off command's 60 ps there.
 
 Scan
 ----
@@ -438,7 +476,13 @@ In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100
 MHz. There are 32 chains, 31 on core_clk and one on reg_clk, so no chain mixes
 clocks and no lockup latch is needed. Flops are replaced by scan flops after
 the floorplan and stitched by location after the first global placement, with
-no chain over 600 flops. Synchronizer stages stay out of the chains, and no
+no chain over 600 flops. Once the clock tree stands, each chain keeps its flops
+and ports, and its flops are regrouped by clock leaf. A shift path between two
+flops of one leaf meets hold with no buffer, while a third of the paths
+between leaves needed buffers, because past their last shared net the two
+clock paths take the early and the late derate. The next leaf in a chain is the
+one with the least distance plus a price on the hold that the path is foretold
+to need. Synchronizer stages stay out of the chains, and no
 chain ends on a synchronizer's first stage. ASAP7's scan flop has only an
 inverted output, so a chain inverts at every other stage. The scan ports stand
 in the RTL with the outputs tied to 0 until stitching. While ``test_mode`` is 1

@@ -261,14 +261,15 @@ estimate_parasitics -placement
 set branch_means [report_branches $root_gates $gate_clocks "padded"]
 
 # Macro clocks hung on their branch's tree
-# A macro's clock pin loads as much as 50 register pins, so each macro gets a strong buffer of
-# its own beside its pins. The buffer takes the tree net near it whose driver comes that buffer's
-# delay ahead of the aim, 30 ps before the branch's registers, and a few rounds correct the
-# choice by the measured delay. The macros' 50 ps of hold then costs fewer hold cells.
-# The routed registers spread over 46 ps at SS, so a lead of 40 ps took the skew to 84 ps,
-# past the 80 ps limit.
-set macro_lead 30
-set macro_driver BUFx12_ASAP7_75t_L
+# A register file's two clock pins load as much as 100 register pins (50 fF), and a BUFx12
+# drove them at 63 to 65 ps at SS, over the clock slew limit. Each macro gets a BUFx16f of its
+# own beside its pins instead, which drives them at about 48 ps.
+# The macros are clocked a little ahead of their registers, which eases the macros' 50 ps of
+# hold, but they must stay inside the registers' spread, so that registers set the skew. At SS
+# a branch's registers reach from about 15 ps before its mean to 30 ps after it, so the aim is
+# macro_lead before the mean.
+set macro_lead 5
+set macro_driver BUFx16f_ASAP7_75t_L
 set macro_reach 90
 set macros [dict create]
 foreach entry $macro_pins {
@@ -311,97 +312,182 @@ dict for {name pins} $macros {
     $driver setPlacementStatus PLACED
     set target [expr {[dict get $branch_means [$gate getName]] - $macro_lead}]
     lappend hung [dict create name $name pins $pins gate $gate target $target driver $driver \
-        candidates $candidates delay 25]
+        candidates $candidates delay 45 measured [dict create]]
     incr index
 }
 detailed_placement
 
 # Rounds of choosing each buffer's source
 # A source's arrival at the macro is foretold from its own arrival, the buffer and the wire to
-# it, and each round corrects the foretelling by what the last choice measured.
+# it, until a round has measured it there. The foretelling ran 10 to 30 ps short on far taps,
+# which load their net and have more wire, so each round corrects it by what the last choice
+# measured, and the buffer keeps the source that came nearest its aim.
+# A source more than tap_reach away drives the wire through a tap buffer beside its own driver.
+# Without one, taps 90 to 120 um away took the macro buffer's input to 77 ps at SS and slowed
+# the tapped branch by up to 25 ps. A BUFx4 there still gave 63 ps over 86 um.
 set wire_delay 0.25
-for {set round 0} {$round < 6} {incr round} {
-    set changed 0
-    foreach entry $hung {
-        set input [[dict get $entry driver] findITerm A]
-        set best ""
-        set best_error 1e9
-        foreach candidate [dict get $entry candidates] {
-            lassign $candidate net arrival distance
-            set foretold [expr {$arrival + [dict get $entry delay] + $wire_delay * $distance / $dbu}]
-            set error [expr {abs($foretold - [dict get $entry target])}]
-            if {$error < $best_error} {
-                set best $net
-                set best_error $error
-            }
-        }
-        if {[$input getNet] ne $best} {
-            $input disconnect
-            $input connect $best
-            incr changed
+set tap_reach 40
+set tap_master BUFx12_ASAP7_75t_L
+set tap_delay 25
+proc foretold {entry candidate} {
+    lassign $candidate net arrival distance
+    if {[dict exists [dict get $entry measured] $net]} {
+        return [dict get [dict get $entry measured] $net]
+    }
+    set microns [expr {$distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    expr {$arrival + [dict get $entry delay] + $::wire_delay * $microns + ($microns > $::tap_reach ? $::tap_delay : 0)}
+}
+# An early macro counts twice, since the registers spread less before their mean than after it.
+proc macro_error {error} {
+    expr {$error < 0 ? -2 * $error : $error}
+}
+proc nearest_source {entry} {
+    set best ""
+    set best_error 1e9
+    foreach candidate [dict get $entry candidates] {
+        set error [macro_error [expr {[foretold $entry $candidate] - [dict get $entry target]}]]
+        if {$error < $best_error} {
+            set best $candidate
+            set best_error $error
         }
     }
+    return $best
+}
+
+# Hangs a macro's buffer on a source, straight or through its tap buffer
+proc hang_macro {entry candidate} {
+    lassign $candidate net arrival distance
+    set input [[dict get $entry driver] findITerm A]
+    set tap [dict get $entry tap]
+    set tap_input [$tap findITerm A]
+    set tap_output [$tap findITerm Y]
+    if {$distance > $::tap_reach * [[ord::get_db_block] getDbUnitsPerMicron]} {
+        if {[$tap_input getNet] ne $net} {
+            if {[$tap_input getNet] ne "NULL"} {
+                $tap_input disconnect
+            }
+            $tap_input connect $net
+            lassign [[[driver_of $net] getInst] getLocation] x y
+            $tap setLocation $x [expr {$y + 270}]
+            $tap setPlacementStatus PLACED
+        }
+        if {[$input getNet] ne [$tap_output getNet]} {
+            $input disconnect
+            $input connect [$tap_output getNet]
+        }
+    } else {
+        if {[$tap_input getNet] ne "NULL"} {
+            $tap_input disconnect
+        }
+        if {[$input getNet] ne $net} {
+            $input disconnect
+            $input connect $net
+        }
+    }
+}
+set updated {}
+foreach entry $hung {
+    set index [string range [[dict get $entry driver] getName] 12 end]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] "macro_tap_$index"]
+    set tap_net [odb::dbNet_create $block "macro_tap_${index}_net"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    lassign [[dict get $entry driver] getLocation] x y
+    $tap setLocation $x [expr {$y + 270}]
+    $tap setPlacementStatus PLACED
+    dict set entry tap $tap
+    dict set entry chosen ""
+    lappend updated $entry
+}
+set hung $updated
+
+for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    set updated {}
+    foreach entry $hung {
+        set best [nearest_source $entry]
+        if {$best ne [dict get $entry chosen]} {
+            hang_macro $entry $best
+            dict set entry chosen $best
+            incr changed
+        }
+        lappend updated $entry
+    }
+    set hung $updated
     if {!$changed} break
+    detailed_placement
     estimate_parasitics -placement
     set updated {}
     foreach entry $hung {
-        set input [[dict get $entry driver] findITerm A]
+        lassign [dict get $entry chosen] net source distance
         set clock [dict get $gate_clocks [[dict get $entry gate] getName]]
         set arrival [clock_arrival [iterm_name [lindex [dict get $entry pins] 0]] $clock slow]
-        set error [expr {abs($arrival - [dict get $entry target])}]
-        if {![dict exists $entry best_error] || $error < [dict get $entry best_error]} {
-            dict set entry best [$input getNet]
-            dict set entry best_error $error
-        }
-        foreach candidate [dict get $entry candidates] {
-            lassign $candidate net source distance
-            if {$net eq [$input getNet]} {
-                set foretold [expr {$source + [dict get $entry delay] + $wire_delay * $distance / $dbu}]
-                dict set entry delay [expr {[dict get $entry delay] + $arrival - $foretold}]
-            }
-        }
+        set microns [expr {$distance / double($dbu)}]
+        dict set entry delay [expr {$arrival - $source - $wire_delay * $microns - ($microns > $tap_reach ? $tap_delay : 0)}]
+        dict set entry measured $net $arrival
         lappend updated $entry
     }
     set hung $updated
 }
 
-# Each buffer keeps the source that came nearest its aim in any round.
-foreach entry $hung {
-    set input [[dict get $entry driver] findITerm A]
-    if {[$input getNet] ne [dict get $entry best]} {
-        $input disconnect
-        $input connect [dict get $entry best]
-    }
-}
-estimate_parasitics -placement
-
-# Pads in front of the macros that still come early
+# Pads in front of the macros
+# Sources lie up to 25 ps apart near a macro, so the last step picks a measured source and a pad
+# together. A pad goes between the source and the macro's buffer, and takes about 26 ps at SS
+# as a BUFx2, 32 as a BUFx4 and 38 as an HB1xp67 (Liberty, into the buffer's 2.3 fF).
+set pad_choices {{"" 0} {BUFx2_ASAP7_75t_L 26} {BUFx4_ASAP7_75t_L 32} {HB1xp67_ASAP7_75t_L 38}}
 set macro_pads 0
-for {set round 0} {$round < 3} {incr round} {
-    set added 0
-    foreach entry $hung {
-        set pins [dict get $entry pins]
-        set clock [dict get $gate_clocks [[dict get $entry gate] getName]]
-        set shortfall [expr {[dict get $entry target] - [clock_arrival [iterm_name [lindex $pins 0]] $clock slow]}]
-        if {$shortfall < $pad_delay / 2} continue
-        set master [expr {$shortfall > 1.5 * $pad_delay ? $pad_master : "HB1xp67_ASAP7_75t_L"}]
-        set driver [dict get $entry driver]
-        set input [$driver findITerm A]
-        lassign [$driver getLocation] x y
-        buffer_loads [$input getNet] [list $input] $master "macro_pad_${macro_pads}" $x [expr {$y + 270}]
-        incr macro_pads
-        incr added
+foreach entry $hung {
+    set best ""
+    set best_pad ""
+    set best_error 1e9
+    dict for {net arrival} [dict get $entry measured] {
+        foreach choice $pad_choices {
+            lassign $choice master delay
+            set error [macro_error [expr {$arrival + $delay - [dict get $entry target]}]]
+            if {$error < $best_error} {
+                set best $net
+                set best_pad $master
+                set best_error $error
+            }
+        }
     }
-    if {!$added} break
-    detailed_placement
-    estimate_parasitics -placement
+    foreach candidate [dict get $entry candidates] {
+        if {[lindex $candidate 0] eq $best} {
+            hang_macro $entry $candidate
+        }
+    }
+    set driver [dict get $entry driver]
+    set input [$driver findITerm A]
+    if {$best_pad ne ""} {
+        lassign [$driver getLocation] x y
+        buffer_loads [$input getNet] [list $input] $best_pad "macro_pad_${macro_pads}" $x [expr {$y + 270}]
+        incr macro_pads
+    }
 }
+
+# Tap buffers that no macro kept
+set taps 0
+foreach entry $hung {
+    set tap [dict get $entry tap]
+    if {[[$tap findITerm A] getNet] eq "NULL"} {
+        set tap_net [[$tap findITerm Y] getNet]
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $tap_net
+    } else {
+        incr taps
+    }
+}
+puts "macro taps: $taps"
+detailed_placement
+estimate_parasitics -placement
 puts "macro pads: $macro_pads"
 foreach entry $hung {
     set clock [dict get $gate_clocks [[dict get $entry gate] getName]]
     set arrival [clock_arrival [iterm_name [lindex [dict get $entry pins] 0]] $clock slow]
     puts [format "macro %-50s arrival %6.1f ps, aim %6.1f ps" [dict get $entry name] $arrival [dict get $entry target]]
 }
+
+source flow/scan_restitch.tcl
 
 # Constraints again, with port budgets from the built tree
 set ::clock_tree_built 1
@@ -420,7 +506,9 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 set cells_setup [llength [$block getInsts]]
 set area_setup [expr {[rsz::design_area] * 1e12}]
-repair_timing -hold -hold_margin 15
+# Hold is met against the constraints' 8 ps uncertainty alone here. Routed wires mostly add
+# delay, and the ECO stage repairs what is left on the extracted wires.
+repair_timing -hold -hold_margin 0
 
 # Input buffers
 # Sign-off wants a buffer or inverter between every switching input and its logic, and the

@@ -130,15 +130,11 @@ dict for {net entry} $earliest_by_net {
     set driver [driver_of $net]
     lassign [[$driver getInst] getLocation] x y
     while {$arrival < $floor - $pad_tolerance} {
-        if {$macro} {
-            # A macro's own driver stays beside its pins, and the pad goes in front of it.
-            set input [[$driver getInst] findITerm A]
-            buffer_loads [$input getNet] [list $input] $pad_master "skew_pad_$skew_pads" $x $y
-        } else {
-            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-            set pad_inst [buffer_loads $net $loads $pad_master "skew_pad_$skew_pads" $x $y]
-            set net [[$pad_inst findITerm Y] getNet]
-        }
+        # The pad goes in front of the sink's driver, which keeps driving its loads at the slew
+        # that the tree gave them. A BUFx2 driving a whole leaf took its registers to 110 ps.
+        set source [$driver getInst]
+        set input [$source findITerm [expr {[string match ICG* [[$source getMaster] getName]] ? "CLK" : "A"}]]
+        buffer_loads [$input getNet] [list $input] $pad_master "skew_pad_$skew_pads" $x $y
         incr skew_pads
         set arrival [get_property [get_pins $pin] arrival_max_rise]
     }
@@ -153,7 +149,8 @@ read_constraints
 # SS moved between +17 and +61 ps from one layout to the next, and here only the resized and
 # new cells move.
 repair_timing -setup -setup_margin 50
-repair_timing -hold -hold_margin 10
+# This extraction reads hold at FF within a picosecond of sign-off's, so a 3 ps margin serves.
+repair_timing -hold -hold_margin 3
 repair_limits
 
 # Only new and resized cells move: every other placed cell is locked while they are legalized.

@@ -43,8 +43,8 @@ PINNED = taskset -c 0-7
 
 cts: $(FLOW_DIR)/4_cts.odb
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.def flow/cts.tcl flow/corners.tcl flow/settings.tcl tools/clock_tree.tcl \
-	constraints/prq_func.sdc
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.def flow/cts.tcl flow/scan_restitch.tcl flow/corners.tcl flow/settings.tcl \
+	tools/clock_tree.tcl constraints/prq_func.sdc
 	$(PINNED) $(PNR) flow/cts.tcl > $(FLOW_DIR)/logs/4_cts.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/4_cts.log; rm -f $@; exit 1; }
 	$(call check_pnr_log,$(FLOW_DIR)/logs/4_cts.log,$@)
 	@cat $(REPORTS_DIR)/4_cts_timing.txt

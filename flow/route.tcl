@@ -42,9 +42,8 @@ report_worst_slack -min -digits 1 >> $reports/5_global_route_timing.txt
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
-# Hold cells on long wires break the slew limit, so the limits are repaired once more.
-repair_limits
+# Hold is not repaired on the global routes. Their estimated wires called for about 3,000 hold
+# buffers, most of which the extracted wires did not need, so the ECO stage repairs hold.
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
