@@ -1,4 +1,4 @@
-# Clock arrival at every core_clk sink and slew along both clock trees, one corner a session
+# Clock arrival at every core_clk sink and slew along both clock trees, one mode and corner a session
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL: clock tree: $name is not set"
@@ -49,7 +49,7 @@ foreach vt {RVT LVT SLVT} {
         read_liberty $path
     }
 }
-# The macros have one view, which serves both corners.
+# The macros have one view, which serves every corner.
 foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
     read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
@@ -84,12 +84,15 @@ proc is_repeater {master} {
 
 set sinks {}
 set tree_pins {}
+set net_drivers [dict create]
 foreach clock {core_clk reg_clk} {
     set port [$block findBTerm $clock]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         puts "FAIL: clock tree: no net on port $clock"
         exit 1
     }
+    lappend tree_pins [list $clock $clock [[$port getNet] getName] port]
+    dict set net_drivers [[$port getNet] getName] $clock
     set nets [list [$port getNet]]
     set seen [dict create]
     while {[llength $nets]} {
@@ -103,20 +106,23 @@ foreach clock {core_clk reg_clk} {
                 set master [[$inst getMaster] getName]
                 set pin [$iterm getMTerm]
                 set name "[$inst getName]/[$pin getName]"
+                set net_name [$net getName]
                 if {[is_repeater $master] && [$pin getName] in {A CLK}} {
-                    lappend tree_pins [list $clock $name]
+                    lappend tree_pins [list $clock $name $net_name pin]
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend tree_pins [list $clock "[$inst getName]/[[$output getMTerm] getName]"]
+                            set driver "[$inst getName]/[[$output getMTerm] getName]"
+                            lappend tree_pins [list $clock $driver [[$output getNet] getName] pin]
+                            dict set net_drivers [[$output getNet] getName] $driver
                             lappend next [$output getNet]
                         }
                     }
                 } elseif {[[$inst getMaster] isBlock] && [$pin getName] in {clk rclk wclk}} {
                     lappend sinks [list $clock $name macro]
-                    lappend tree_pins [list $clock $name]
+                    lappend tree_pins [list $clock $name $net_name pin]
                 } elseif {[$pin getName] eq "CLK"} {
                     lappend sinks [list $clock $name flop]
-                    lappend tree_pins [list $clock $name]
+                    lappend tree_pins [list $clock $name $net_name pin]
                 } else {
                     puts "FAIL: clock tree: $clock reaches $name ($master), which is neither a tree cell nor a sink"
                     exit 1
@@ -134,6 +140,7 @@ set earliest {}
 set latest {}
 set counts [dict create flop 0 macro 0]
 set macro_arrivals {}
+set unclocked 0
 foreach sink $sinks {
     lassign $sink clock name kind
     if {$clock ne "core_clk"} continue
@@ -143,8 +150,15 @@ foreach sink $sinks {
         puts "FAIL: clock tree: no arrival at $name"
         exit 1
     }
-    puts $arrivals [format "%s\t%s\t%.1f" $name $kind $arrival]
     dict incr counts $kind
+
+    # A sink that the clock does not reach in this mode reads as -INF, and is counted apart.
+    if {$arrival < -1e30 || $arrival > 1e30} {
+        puts $arrivals "$name\t$kind\tnone"
+        incr unclocked
+        continue
+    }
+    puts $arrivals [format "%s\t%s\t%.1f" $name $kind $arrival]
     if {$kind eq "macro"} {
         lappend macro_arrivals $arrival
     }
@@ -161,35 +175,95 @@ if {[dict get $counts flop] == 0 || [dict get $counts macro] == 0} {
     exit 1
 }
 
+# Tree nets that the SPEF leaves out
+# The STA lists the drivers of nets that have no parasitics, or parasitics that miss some of
+# their pins. It times those nets without their wire, so a slew read there is too small.
+set missing [dict create]
+if {$spef ne ""} {
+    set listing $out/unannotated_${mode}_$corner.txt
+    report_parasitic_annotation -report_unannotated > $listing
+    set headers 0
+    set handle [open $listing]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^Found [0-9]+ .*drivers} $line]} {
+            incr headers
+        } elseif {[string trim $line] ne ""} {
+            dict set missing [string map {\\ {}} [string trim $line]] 1
+        }
+    }
+    close $handle
+    if {$headers != 2} {
+        puts "FAIL: clock tree: the parasitics annotation report in $listing does not read"
+        exit 1
+    }
+}
+set unannotated_nets {}
+dict for {net_name driver} $net_drivers {
+    if {[dict exists $missing [string map {\\ {}} $driver]]} {
+        lappend unannotated_nets $net_name
+    }
+}
+
 # Slew at every pin of both trees
 set slews [open $out/slew_${mode}_$corner.tsv w]
-puts $slews "clock\tpin\tslew_ps"
+puts $slews "clock\tpin\tslew_ps\tparasitics"
 set worst_slew {0 none}
-foreach tree_pin [lsort -unique $tree_pins] {
-    lassign $tree_pin clock name
-    set slew [get_property [get_pins $name] slew_max]
-    if {![string is double -strict $slew]} {
+set unannotated_pins 0
+set tree_pins [lsort -unique $tree_pins]
+foreach tree_pin $tree_pins {
+    lassign $tree_pin clock name net_name kind
+    if {$kind eq "port"} {
+        set slew [get_property [get_ports $name] slew_max]
+    } else {
+        set slew [get_property [get_pins $name] slew_max]
+    }
+    if {![string is double -strict $slew] || $slew <= 0} {
         puts "FAIL: clock tree: no slew at $name"
         exit 1
     }
-    puts $slews [format "%s\t%s\t%.1f" $clock $name $slew]
+    if {$spef eq ""} {
+        set source estimated
+    } elseif {$net_name in $unannotated_nets} {
+        set source missing
+        incr unannotated_pins
+    } else {
+        set source extracted
+    }
+    puts $slews [format "%s\t%s\t%.1f\t%s" $clock $name $slew $source]
     if {$slew > [lindex $worst_slew 0]} {
         set worst_slew [list $slew $name]
     }
 }
 close $slews
 
-set summary [open $out/clock_tree_${mode}_$corner.txt w]
+# The summary is written under a temporary name, so a session that dies part way leaves none.
+set summary_path $out/clock_tree_${mode}_$corner.txt
+set summary [open $summary_path.part w]
 puts $summary "corner $corner"
 puts $summary "mode $mode"
 puts $summary "parasitics $parasitics"
 puts $summary "core_clk_flops [dict get $counts flop]"
 puts $summary "core_clk_macro_pins [dict get $counts macro]"
-puts $summary [format "earliest_ps %.1f %s" {*}$earliest]
-puts $summary [format "latest_ps %.1f %s" {*}$latest]
-puts $summary [format "macro_arrival_ps %.1f %.1f" [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
-puts $summary [format "skew_ps %.1f" [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
-puts $summary "tree_pins [llength [lsort -unique $tree_pins]]"
+puts $summary "core_clk_unclocked_sinks $unclocked"
+if {$earliest eq ""} {
+    puts $summary "earliest_ps none"
+    puts $summary "latest_ps none"
+    puts $summary "skew_ps none"
+} else {
+    puts $summary [format "earliest_ps %.1f %s" {*}$earliest]
+    puts $summary [format "latest_ps %.1f %s" {*}$latest]
+    puts $summary [format "skew_ps %.1f" [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+}
+if {[llength $macro_arrivals]} {
+    puts $summary [format "macro_arrival_ps %.1f %.1f" [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+} else {
+    puts $summary "macro_arrival_ps none none"
+}
+puts $summary "tree_pins [llength $tree_pins]"
+puts $summary "tree_nets [dict size $net_drivers]"
+puts $summary "unannotated_nets [llength $unannotated_nets] $unannotated_nets"
+puts $summary "unannotated_pins $unannotated_pins"
 puts $summary [format "worst_slew_ps %.1f %s" {*}$worst_slew]
 close $summary
+file rename -force $summary_path.part $summary_path
 puts "clock tree $mode $corner: done"
