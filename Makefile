@@ -32,4 +32,5 @@ cases:
 signoff: $(FLOW_DIR)/6_final.gds
 	status=0; $(SIGNOFF) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory hold-breakdown || status=1; \
 	$(MAKE) --no-print-directory final-signoff || status=1; exit $$status

@@ -6,7 +6,8 @@ FINAL_PATCHES = $(sort $(wildcard eco/*.patch))
 FINAL_DESIGN = $(FINAL_DIR)/design.json
 FINAL_VARS = DESIGN_JSON=$(FINAL_DESIGN) SYNTH_DIR=$(FINAL_DIR)/synth FLOW_DIR=$(FINAL_DIR)/flow
 
-.PHONY: final-sources final-function final-unit final-synth final-layout final-route-image final-views final-signoff
+.PHONY: final-sources final-function final-unit final-synth final-layout final-route-image final-views final-signoff \
+	final-hold-breakdown
 
 # Sources
 # rtl/ and tb/ are copied and patched, so that the base stays as it was frozen.
@@ -47,4 +48,8 @@ final-route-image: $(FINAL_DESIGN)
 final-signoff: $(FLOW_DIR)/6_final.def final-layout
 	status=0; signoff run signoff/prq_final.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/final || status=1; \
 	$(MAKE) --no-print-directory $(FINAL_VARS) OWN_DIR=build/own_final OWN_SIGNOFF_DIR=build/signoff/final \
-		OWN_FLOORPLAN_UTILIZATION="--low 52 --high 56" OWN_CASES=tests/cases_final/ own-checks || status=1; exit $$status
+		OWN_FLOORPLAN_UTILIZATION="--low 52 --high 56" OWN_CASES=tests/cases_final/ own-checks || status=1; \
+	$(MAKE) --no-print-directory final-hold-breakdown || status=1; exit $$status
+
+final-hold-breakdown: $(FINAL_DESIGN)
+	$(MAKE) --no-print-directory $(FINAL_VARS) OWN_DIR=build/own_final OWN_SIGNOFF_DIR=build/signoff/final hold-breakdown

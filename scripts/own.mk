@@ -90,6 +90,13 @@ own-clock:
 		--func-sdc constraints/prq_func.sdc --shift-sdc constraints/prq_shift.sdc --skew-limit $(OWN_SKEW_PS) \
 		--stage $(OWN_STAGE) --out $(OWN_OUT)/clock,clock)
 
+# Hold buffers by the stage that added them, the mode and corner that need them and their path
+# class, on the final layout with sign-off's extraction. A measurement, not one of the checks.
+.PHONY: hold-breakdown
+hold-breakdown:
+	python3 scripts/hold_breakdown.py $(FLOW_DIR) $(if $(OWN_SPEF),--spef '$(OWN_SPEF)') --cores 0-7 --threads 8 \
+		--out $(OWN_DIR)/hold_breakdown
+
 # Cell models for the netlist simulations
 own-cells:
 	mkdir -p $(OWN_OUT)
