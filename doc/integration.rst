@@ -552,6 +552,129 @@ sign-off's, which extracts afresh, by up to 10 ps (r7). In run v1 the
 read-back took about 7 s on four cores, and the whole of ``make views`` about
 30 s.
 
+The setup of pr_valid and the load on pr_ready
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In run v1 the base's west inputs read 5.3 ps low for setup at SS (220.4 ps in
+the model against 225.7 ps in the flat block), and all of it comes from the
+rising setup arc of ``pr_valid``. The cause is the load on ``pr_ready``. The
+net that drives the ``pr_ready`` pin also feeds three gates inside the block,
+and one of them, the NAND2 ``_064527_``, joins ``pr_ready`` with ``pr_valid``
+on the path into ``u_ingest.skid_count_q[1]``. The timer keeps one falling
+slew at that gate's output, the worse of its two inputs, so the rising edge of
+``pr_ready`` sets the slew that a rising ``pr_valid`` carries on. With the
+constraints' 5 fF on ``pr_ready`` that slew is 74 ps, where ``pr_valid`` alone
+would give 44 ps. The more the quadrant loads ``pr_ready``, the earlier
+``pr_valid`` must therefore settle.
+
+A Liberty constraint table cannot depend on the load of another pin, so the
+model writer has to choose one. It writes the setup arcs of ``pr_valid`` with
+``pr_ready`` at the model's capacitance limit for that pin, 46.08 fF in all or
+41.6 fF beyond the pin's own 4.47 fF, and the hold arcs with no load beyond the
+pin. The constraints' 5 fF is not used there. We rebuilt every point of the
+four SS tables of ``pr_valid`` within 0.03 ps by timing the writer's own
+session with those loads. The arcs of the other 243 timed inputs,
+``rp_ready`` and ``pr_data`` among them, agree with the same session at 5 fF
+within 0.01 ps. The related pin (``core_clk``, rising), the clock tree delays
+inside the arcs and the slew indices are therefore as they should be. The
+indices run from 0 to 320 ps on both the clock and the data pin, because the
+model is written without driving cells.
+
+.. list-table:: Setup slack of pr_valid at SS, base of run v1 (ps)
+   :header-rows: 1
+
+   * - Case
+     - Rising
+     - Falling
+     - Port
+   * - Flat block, 5 fF on ``pr_ready`` (the constraints)
+     - 240.3
+     - 225.7
+     - 225.7
+   * - Flat block, 41.6 fF on ``pr_ready`` (the model's limit)
+     - 220.2
+     - 226.1
+     - 220.2
+   * - Model at the top, 5 fF on ``pr_ready``
+     - 220.4
+     - 226.3
+     - 220.4
+
+The model is the flat block with ``pr_ready`` loaded to its limit, 0.2 ps
+apart, which is within the 2 ps allowed for the tables. At the constraints'
+load the rising arc is 19.9 ps pessimistic. The falling arc barely moves with
+the load (0.4 ps shorter at the limit than at 5 fF) and reads 0.6 ps
+optimistic at the top. A quadrant times the port, which takes the worse edge,
+and there the model is 5.3 ps pessimistic. The heavier the quadrant's load on
+``pr_ready``, the smaller the pessimism, until it is gone at the limit. Hold
+is not affected, because the hold tables of ``pr_valid`` agree with the
+writer's session at any load on ``pr_ready`` within 0.06 ps at SS and 0.01 ps
+at FF.
+
+.. list-table:: Model less flat without the credit, by edge, run v1 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at FF
+     - Setup at FF
+     - Hold at SS
+   * - ``pr_valid``, port
+     - -5.3
+     - -0.2
+     - -5.5
+     - -0.3
+   * - ``pr_valid``, rising
+     - -19.9
+     - -0.2
+     - -5.5
+     - -0.3
+   * - ``pr_valid``, falling
+     - +0.6
+     - -0.2
+     - +0.8
+     - -0.3
+   * - Other west inputs
+     - -1.4 to +0.2
+     - -0.2 to +0.9
+     - -1.2 to +0.1
+     - -0.3 to +1.1
+
+Neither the model writer nor our call of it is wrong. The model holds for
+every load up to the limit that it states and is exact at that limit. The
+writer takes no notice of ``set_load`` or ``set_max_capacitance`` on the port.
+Only a limit on the whole design moves it (with 11.52 fF the rising arc at
+zero slews fell from 31.4 to 12.5 ps), and that limit would then become the
+``max_capacitance`` of every output in the hand-off, which nothing in the
+quadrant asks for. We therefore keep the views as they are, and the 5.3 ps
+stays within the 1% of pessimism allowed above. Only the layout can remove
+the gap. If the three gates behind ``pr_ready`` were fed ahead of the pin, for
+example through a buffer on the pin, the quadrant's load would no longer reach
+the path of ``pr_valid``.
+
+Eleven other outputs also feed logic inside the block from their pin net
+(``fw_valid``, ``rp_valid`` and ``fw_data[41]`` to ``fw_data[49]``). Those
+paths stay inside the block, so no model arc carries them and the top cannot
+see them. From 0 to 41 fF on these pins they keep at least 246 ps of setup
+slack at SS and 20.8 ps of hold slack at FF in the flat block.
+
+The figures were taken on a copy of the final files of ``build/flow``. The
+views rebuilt there came out the same as run v1's, byte for byte, with the
+same read-back::
+
+    make -o build/readback/flow/6_final.gds FLOW_DIR=build/readback/flow \
+        VIEWS_DIR=build/readback/views views
+
+    setup  west       in     105     220.4     225.7     225.7       -5.3   -30.0    +2.0
+    READBACK PASS: 25 group rows, 0 problems
+
+The flat rows of the first table come from the block session of the read-back
+at SS, followed by ``set_load 41.6 [get_ports pr_ready]`` and
+``report_checks -rise_from [get_ports pr_valid]`` (and ``-fall_from``). The
+writer's session is the SS session of the views up to ``write_timing_model``,
+with ``set_input_delay 0`` on the port and ``set_input_transition`` on the port
+and on ``core_clk`` at each index of the table.
+
 Estimates
 ---------
 
