@@ -12,7 +12,8 @@ came from a second reading of the final drop's RTL after the R17 to R19 fixes,
 again with its case run on the bench, and is fixed in the final drop as well.
 Findings C1 to C4 came from reading the layouts of runs r5 and f2, and
 runs k0 to k3 and r6 cover them. Findings H1 to H5 came from reading release
-1.0 and a clean-checkout run of it.
+1.0 and a clean-checkout run of it, and J1 to J4 from reading release 1.0.1
+and its run r7.
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +364,58 @@ runs k0 to k3 and r6 cover them. Findings H1 to H5 came from reading release
      - minor
      - The final drop's sources now depend on every file in ``tb/unit/``.
      - Touching ``tb/unit/run.sh`` makes the built sources out of date.
+   * - J1
+     - Clock tree. Neither mode's constraints limited the slew on clock paths,
+       so the tree was held only to the library's data-path limit, and the
+       worst clock pin read 82.3 ps at SS in the base and 103.4 ps in the final
+       drop (run r6), on a tree whose skew and hold margins are single
+       picoseconds.
+     - serious
+     - The specification derives a 60 ps limit at SS (Clock slew), and both
+       modes' constraints set it for core_clk and reg_clk. The tree builder
+       takes it as its aim, the macros get a BUFx16f each and far taps a
+       BUFx12, and skew pads no longer drive a leaf. Our own clock check reads
+       every pin of both trees at SS, TT and FF in both modes, fails on a
+       missing limit and names every pin over it.
+     - Runs t1 to t10 (in place) and r8. The check failed on run r7's base
+       (60 pins over, worst 82.3 ps) and on the new base with the limit
+       lowered to 50 ps (35 pins over).
+   * - J2
+     - Clock tree. At the clock tree stage the macros missed their aim by -10
+       to +60 ps in the final drop and -9 to +30 ps in the base (run r6), and
+       two macros set both ends of the final drop's skew.
+     - moderate
+     - Three causes in the hang, all fixed in the clock tree stage. Its
+       foretelling of a far tap's arrival ran 10 to 30 ps short, so each trial
+       is now measured and the nearest measured source kept. Its pads, an
+       HB1xp67 of about 38 ps for any shortfall over 10 ps, overshot, so a
+       source and a pad are now picked together. Taps up to 90 um away loaded
+       the tapped branch, so those go through a tap buffer. The aim itself,
+       30 ps before the branch's mean, lay outside the registers' spread, and
+       is now 5 ps before it.
+     - Runs t10 and r8: macro arrival against aim at the clock tree stage and
+       after routing, for both revisions.
+   * - J3
+     - Area and power. Hold repair added 7,834 buffers to the base and 7,636
+       to the final drop (run r6), and nothing said which paths needed them.
+     - serious
+     - ``make hold-breakdown`` splits them by stage, need and path class. On
+       run r7's layouts scan shift paths took 4,516 and 4,743 of them, and
+       by its estimate only a third were needed at FF without the flow's
+       margins. The scan
+       chains are now regrouped by clock leaf after the tree, hold is
+       repaired with no margin of its own after the tree, not on global
+       routes, and with 3 ps at the ECO stage.
+     - Runs t1 to t10 and r8, the breakdown before and after in both
+       revisions.
+   * - J4
+     - Hand-off. The base's ``pr_valid`` had a rising setup arc 20 ps above the
+       flat path in run v1's read-back, with no cause traced.
+     - minor
+     - The model writer times that arc with ``pr_ready``, which shares a gate
+       with ``pr_valid`` inside the block, at its capacitance limit. The model
+       is exact at that load and 5.3 ps pessimistic at the port with the
+       constraints' 5 fF. The views are kept as they are (integration notes,
+       The setup of pr_valid and the load on pr_ready).
+     - Run v1's views, rebuilt with the arcs' tables recomputed within
+       0.03 ps.

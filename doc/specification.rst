@@ -446,8 +446,8 @@ Hold is repaired against the constraints' 8 ps uncertainty with no margin of
 its own after the clock tree is built, not at all on the global routes, whose
 estimated wires called for about 3,000 buffers that the extracted wires did
 not need, and with a 3 ps margin at the ECO stage on the extracted wires. The
-ECO stage's extraction is the sign-off command's, within a picosecond of hold
-slack at FF.
+ECO stage's extraction reads hold at FF within about a picosecond of the
+sign-off command's.
 
 Clock slew
 ~~~~~~~~~~

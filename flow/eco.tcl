@@ -149,7 +149,7 @@ read_constraints
 # SS moved between +17 and +61 ps from one layout to the next, and here only the resized and
 # new cells move.
 repair_timing -setup -setup_margin 50
-# This extraction reads hold at FF within a picosecond of sign-off's, so a 3 ps margin serves.
+# This extraction reads hold at FF within about a picosecond of sign-off's, so 3 ps serve.
 repair_timing -hold -hold_margin 3
 repair_limits
 
