@@ -18,8 +18,8 @@ SKEW_CORNERS = ("SS", "FF")
 CLOCKS = ("core_clk", "reg_clk")
 NUMBER = re.compile(r"[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?")
 SUMMARY_KEYS = ("skew_ps", "worst_slew_ps", "earliest_ps", "latest_ps", "core_clk_flops", "core_clk_macro_pins",
-                "core_clk_unclocked_sinks", "macro_arrival_ps", "parasitics", "tree_pins", "unannotated_nets",
-                "unannotated_pins")
+                "core_clk_unclocked_sinks", "macro_arrival_ps", "parasitics", "tree_pins", "tree_nets",
+                "unannotated_nets", "unannotated_pins")
 LISTED_PINS = 10
 
 
@@ -336,7 +336,8 @@ def main():
 
     sdcs = {"func": args.func_sdc, "shift": args.shift_sdc}
     try:
-        for path in [args.layout] + ([args.spef.replace("{corner}", corner) for corner in CORNERS] if args.spef else []):
+        spefs = [args.spef.replace("{corner}", corner) for corner in CORNERS] if args.spef else []
+        for path in [args.layout] + spefs:
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 raise InputError("%s is missing or empty" % path)
         for path in sdcs.values():
@@ -411,8 +412,9 @@ def main():
             report["sessions"]["%s %s" % (mode, corner)] = entry
             notes = []
             if unannotated:
-                notes.append("%d pins on %s tree nets without parasitics"
-                             % (unannotated, result["summary"]["unannotated_nets"][0]))
+                summary = result["summary"]
+                notes.append("%d pins on %s of %s tree nets without parasitics"
+                             % (unannotated, summary["unannotated_nets"][0], summary["tree_nets"][0]))
             if mode not in limits:
                 highest = max(pins, key=lambda pin: pin["slew_ps"])
                 verdicts.append("FAIL")
@@ -463,6 +465,9 @@ def main():
     else:
         margin, pin, limit, mode, corner = worst
         notes = ["no limit in %s" % mode for mode in MODES if mode in limit_errors]
+        unannotated = [key for key, entry in report["sessions"].items() if entry["unannotated_pins"]]
+        if unannotated:
+            notes.append("tree nets without parasitics in %d sessions" % len(unannotated))
         print("clock pin slew %s %7.1f ps  limit %g ps  %s  (worst at %s, %s %s; %d pins over%s)"
               % (args.stage, pin["slew_ps"], limit, overall, pin["pin"], mode, corner, len(over_pins),
                  "".join("; " + note for note in notes)))

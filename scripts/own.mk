@@ -84,7 +84,7 @@ own-hold:
 	@$(call own_record, python3 scripts/hold_buffers.py $(OWN_NETLIST) --limit $(OWN_HOLD_PCT) \
 		--stage $(OWN_STAGE) --out $(OWN_OUT)/hold,hold)
 
-# 5 and 6. Skew across core_clk sinks, and clock-pin slew where the SDCs limit it
+# 5 and 6. Skew across core_clk sinks, and slew at every clock-tree pin against each mode's limit
 own-clock:
 	@$(call own_record, python3 scripts/clock_tree.py $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
 		--func-sdc constraints/prq_func.sdc --shift-sdc constraints/prq_shift.sdc --skew-limit $(OWN_SKEW_PS) \
