@@ -342,7 +342,7 @@ def main():
             fail("extraction %s does not match the layout's nets: %s" % (path, check))
         spef = {corner: path for corner in CORNERS}
         parasitics.setdefault("used", "extracted here")
-    unwired = sum(1 for driven, terms in layout_nets.values() if driven and len(terms) < 2)
+    wired_pins = set(term for driven, terms in layout_nets.values() if len(terms) >= 2 for term in terms)
 
     # Hold paths, one session a mode and corner
     results = {}
@@ -365,10 +365,12 @@ def main():
                 continue
             if kind == "unannotated":
                 unannotated = int(words_of(line, 2, label)[1])
-                # Only drivers whose net has no load may lack parasitics.
-                if unannotated > unwired:
-                    fail("%s: %d drivers without parasitics, the layout has %d nets without a load"
-                         % (label, unannotated, unwired))
+            elif kind == "unannotated_pin":
+                # Only a driver whose net has no load, or that has no net, may lack parasitics.
+                pin = unescape(words_of(line, 2, label)[1])
+                if pin in wired_pins:
+                    fail("%s: %s drives a net with loads but has no parasitics (%d drivers without)"
+                         % (label, pin, unannotated))
             elif kind == "worst":
                 worst[label] = number(words_of(line, 2, label)[1], label)
             elif kind == "nopath":

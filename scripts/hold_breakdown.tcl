@@ -178,11 +178,26 @@ switch $job {
 
         # Parasitics and constraints
         read_spef $spef
-        with_output_to_variable annotation {report_parasitic_annotation}
+        with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
         if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
             stop "report_parasitic_annotation: no count of unannotated drivers"
         }
         puts $result "unannotated\t$unannotated"
+        set listed 0
+        set listing 0
+        foreach line [split $annotation "\n"] {
+            if {[regexp {^Found [0-9]+ unannotated drivers} $line]} {
+                set listing 1
+            } elseif {[regexp {^Found } $line]} {
+                set listing 0
+            } elseif {$listing && [string trim $line] ne ""} {
+                puts $result "unannotated_pin\t[string trim $line]"
+                incr listed
+            }
+        }
+        if {$listed != $unannotated} {
+            stop "report_parasitic_annotation: $unannotated unannotated drivers counted, $listed listed"
+        }
         # The port budgets count from the built tree's mean arrival, as in the flow's own timing.
         set ::clock_tree_built 1
         if {[catch {read_sdc $sdc} message]} {
