@@ -31,24 +31,6 @@ proc scan_successor {net} {
     return $found
 }
 
-# The pin or port on a chain's last net that leads to its scan_out port
-proc scan_exit {net port} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $port} {
-            return [list bterm $bterm]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
-        if {[llength [scan_exit [[$inst findITerm Y] getNet] $port]]} {
-            return [list iterm $iterm]
-        }
-    }
-    return {}
-}
-
 # Clock nets above a leaf, from the leaf up, with the arrival at each net's driver
 proc clock_ancestors {net} {
     set chain {}
@@ -105,11 +87,7 @@ foreach {domain chains} $scan_chains {
         if {[llength $next] > 1} {
             error "scan restitch: chain $chain forks after [llength $flops] flops"
         }
-        set port "scan_out\[$chain\]"
-        set exit [scan_exit [[[lindex $flops end] findITerm QN] getNet] $port]
-        if {![llength $exit]} {
-            error "scan restitch: chain $chain does not end on $port"
-        }
+        set port [$block findBTerm "scan_out\[$chain\]"]
 
         # Leaves of the chain, with their clock arrival, middle and the tree above them
         set leaf_flops [dict create]
@@ -196,10 +174,11 @@ foreach {domain chains} $scan_chains {
             }
             set net [[$inst findITerm QN] getNet]
         }
-        lassign $exit kind term
-        if {[$term getNet] ne $net} {
-            $term disconnect
-            $term connect $net
+        # The port itself moves to the new last flop. A buffer on the way to it may also drive
+        # logic, so moving that buffer's input would change what the logic reads.
+        if {[$port getNet] ne $net} {
+            $port disconnect
+            $port connect $net
         }
         puts "scan restitch: chain $chain, [llength $ordered] flops on [llength $order] leaves"
     }
