@@ -377,7 +377,7 @@ and its run r7.
        BUFx12, and skew pads no longer drive a leaf. Our own clock check reads
        every pin of both trees at SS, TT and FF in both modes, fails on a
        missing limit and names every pin over it.
-     - Runs t1 to t10 (in place) and r8. The check failed on run r7's base
+     - Runs t1 to t11 (in place) and r9. The check failed on run r7's base
        (60 pins over, worst 82.3 ps) and on the new base with the limit
        lowered to 50 ps (35 pins over).
    * - J2
@@ -393,7 +393,7 @@ and its run r7.
        the tapped branch, so those go through a tap buffer. The aim itself,
        30 ps before the branch's mean, lay outside the registers' spread, and
        is now 5 ps before it.
-     - Runs t10 and r8: macro arrival against aim at the clock tree stage and
+     - Run r9: macro arrival against aim at the clock tree stage and
        after routing, for both revisions.
    * - J3
      - Area and power. Hold repair added 7,834 buffers to the base and 7,636
@@ -402,11 +402,11 @@ and its run r7.
      - ``make hold-breakdown`` splits them by stage, need and path class. On
        run r7's layouts scan shift paths took 4,516 and 4,743 of them, and
        by its estimate only a third were needed at FF without the flow's
-       margins. The scan
-       chains are now regrouped by clock leaf after the tree, hold is
-       repaired with no margin of its own after the tree, not on global
-       routes, and with 3 ps at the ECO stage.
-     - Runs t1 to t10 and r8, the breakdown before and after in both
+       margins. The scan chains are now regrouped by clock leaf after the
+       tree, and hold is repaired with no margin of its own after the tree,
+       not on global routes, and with 3 ps at the ECO stage: 2,690 and 2,502
+       buffers in run r9. The classes left are explained in its record.
+     - Runs t1 to t11 and r9, the breakdown before and after in both
        revisions.
    * - J4
      - Hand-off. The base's ``pr_valid`` had a rising setup arc 20 ps above the

@@ -658,6 +658,12 @@ paths stay inside the block, so no model arc carries them and the top cannot
 see them. From 0 to 41 fF on these pins they keep at least 246 ps of setup
 slack at SS and 20.8 ps of hold slack at FF in the flat block.
 
+On run r9's layouts of release 1.1 the read-back passed in both revisions,
+with the base's west inputs 12.8 ps low for setup at SS (143.4 ps in the model
+against 156.1 ps flat) and the final drop's within 0.3 ps there. The larger
+gap in the base was not traced again, so whether ``pr_ready``'s load alone
+makes it is not known.
+
 The figures were taken on a copy of the final files of ``build/flow``. The
 views rebuilt there came out the same as run v1's, byte for byte, with the
 same read-back::

@@ -444,8 +444,9 @@ driver so that the driver's edge is kept.
 
 Hold is repaired against the constraints' 8 ps uncertainty with no margin of
 its own after the clock tree is built, not at all on the global routes, whose
-estimated wires called for about 3,000 buffers that the extracted wires did
-not need, and with a 3 ps margin at the ECO stage on the extracted wires. The
+estimated wires called for about 3,000 buffers, most of which the extracted
+wires did not need, and with a 3 ps margin at the ECO stage on the extracted
+wires. The
 ECO stage's extraction reads hold at FF within about a picosecond of the
 sign-off command's.
 
@@ -466,7 +467,7 @@ factor of two between SS and FF, so two registers whose clock edges differ by
 tree balances both. Between the 20 ps of a leaf driving a few registers and
 the 60 ps limit, that term stays near 6 ps, on a tree whose hold margins are
 counted in single picoseconds. The macros' timing does not depend on their
-clock slew. With 60 ps at SS the typical corner reads about 45 ps, inside the
+clock slew. With 60 ps at SS the typical corner reads under 48 ps (run r9), inside the
 sign-off command's 60 ps there.
 
 Scan

@@ -162,3 +162,30 @@ clock tree and from sign-off's own extraction once routed.
      - 1 and 15 edges
      - 0
      - 9,458 and 11,665 placed
+   * - t1 to t11
+     - in place, on the scripts between 694938a and 7961ee4
+     - clock slew limit, macros' hang, scan chains by leaf, hold margins; base, final drop from t5
+     - +50.2 to +72.4 (flow); t10 +56.1, +57.0 (final drop)
+     - 0
+     - t10 +10.9, +7.1 (FF)
+     - not read
+     - 0
+     - not read
+   * - r8
+     - 9057453
+     - clean checkout, stopped: base failed equivalence after the scan regrouping
+     - +56.1
+     - 0
+     - +10.9 (FF)
+     - not read
+     - 0
+     - 9,155 placed
+   * - r9
+     - 7961ee4, recorded in ae29563
+     - release 1.1: both revisions from a clean checkout, whole sign-offs, hold breakdown, release runs
+     - +58.8, +45.1 (final drop)
+     - 0
+     - +8.3, +9.7 (FF)
+     - 1 and 22 edges
+     - 0
+     - 9,175 and 11,412 placed
