@@ -144,6 +144,17 @@ then showed up as the worst pins, 77 ps at a macro buffer's input over 118 um
 A tap buffer beside the source's driver (t7, a BUFx12 from t9) and pads put
 before the sink's driver (t7) cleared both.
 
+Our clock check fails where a pin is over the limit. Besides run r7's layouts
+above, it was run on run t10's base with both SDCs' limit lowered to 50 ps, in
+copies under ``build/slew_bad``, and exited with 1::
+
+    clock pin slew func SS final    56.0 ps  limit 50 ps  FAIL  (worst at macro_clock_10/Y, core_clk; 35 of 18894 pins over)
+    clock pin slew final    56.0 ps  limit 50 ps  FAIL  (worst at macro_clock_10/Y, func SS; 35 pins over)
+
+It also fails with the limit line taken out of an SDC ("sets no
+set_max_transition -clock_path"), with a limit it cannot read, with a SPEF
+that does not match the layout and with a session that times out.
+
 The macros missed their aim for three reasons in the hang. Its foretelling of
 a far tap ran 10 to 30 ps short, it kept the first source that it foretold
 nearest rather than one it had measured, and its pads (an HB1xp67 of about
