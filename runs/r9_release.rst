@@ -20,8 +20,8 @@ checks passed in both revisions.
 
 Run r8, the first clean-checkout run of the scripts of run t10, failed the
 base's equivalence, RTL, gate-level simulation, power and IR checks, because
-the scan regrouping had moved a buffer that also drove logic (run t1 to t11's
-record). It was stopped in the final drop's layout, and commit 7961ee4 fixed
+the scan regrouping had moved a buffer that also drove logic (the record of
+runs t1 to t11). It was stopped in the final drop's layout, and commit 7961ee4 fixed
 the cause.
 
 Our own checks on the base::

@@ -5,7 +5,7 @@ Runs t1 to t10 rebuilt the base (and from t5 the final drop) in place from
 the placed database, each with one or more changes to the clock tree stage,
 the routing stage or the ECO stage, on 8 pinned threads. Each took about 2 to
 3 minutes a revision. The figures are the flow's own (its extraction at the
-ECO stage), except where sign-off is named. Run r8 then built the kept
+ECO stage), except where sign-off is named. Run r9 then built the kept
 scripts from a clean checkout.
 
 What release 1.0.1 had
@@ -200,7 +200,7 @@ Twenty cells named as hold buffers first appear in the final drop's
 global-route database, where no hold repair runs any more. Which repair there
 made them was not traced.
 
-Run r8's record has the breakdown of the kept scripts built from a clean
+Run r9's record has the breakdown of the kept scripts built from a clean
 checkout, for both revisions.
 
 Not checked
