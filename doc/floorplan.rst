@@ -223,3 +223,85 @@ shift simulation of our own checks passes through all 32 in both.
 scan_en reaches every SE pin through a buffer tree that placement builds by
 location. The stitch step adds tiles of buffers where the port still drives
 more than 32 pins.
+
+Spare cells
+-----------
+
+The base ships first, so a change that comes after its base layers are frozen
+must be made in metal. Every revision therefore carries clusters of spare cells,
+placed and fixed before global placement by ``flow/spares.tcl``, with every input
+on a tie cell of its cluster and every output open. A cluster is sized for the
+late changes this block is likely to need, and one change may draw on several
+clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - For
+   * - DFFHQNx1
+     - 2
+     - Bits of a small control register
+   * - AOI22xp5
+     - 2
+     - Load-or-hold term of each register bit
+   * - AND2x2
+     - 2
+     - Synchronous reset term of each bit, or a gating term in a handshake or
+       an event path
+   * - AO22x1
+     - 2
+     - Read-back select into an existing read register, or a small mux
+   * - NAND2xp5, NOR2xp33
+     - 2 each
+     - Address decode
+   * - NOR3xp33
+     - 1
+     - Address decode
+   * - INVx2
+     - 2
+     - Polarity, and the fan-out of a select to a few bits
+   * - BUFx2
+     - 1
+     - Slew on a changed path
+   * - HB1xp67
+     - 1
+     - Hold on a changed path
+   * - TIELOx1
+     - 2
+     - Ties of the inputs
+
+The spread follows from the wire a change can spend at SS. A cell of the
+AND2x2, INVx2 or BUFx2 class adds about 3.3 ps per fF at SS, and the routed
+wire is about 0.18 fF per um, so it spends about 0.6 ps per um of wire (the
+AO22x1 about 1.2 ps and the small decode gates about 3.4 ps, so those drive one
+near load). A gating term put into the tightest register-to-register path of
+the base costs the gate (about 35 ps) and a detour to the spare and back, and
+it should still fit in that path's 58.8 ps of setup slack at SS (run r9). That
+allows 20 um from the net to the spare, so every placed standard cell must lie
+within 20 um (Manhattan, centre to centre) of a spare of every kind.
+
+Cluster centres lie on a 16 um grid over the core, kept where the grid point
+falls on free row area. The macros leave long channels of about 12 um, so the
+script then samples the free row area every 2 um and adds a cluster at the
+sample farthest from every centre until none is farther than 15 um, which
+leaves room for a cell to sit a few um from its cluster's centre. Free row
+area is found by query: the rows less every macro with its 0.54 um halo,
+every placement blockage and every placed cell (the taps). This gives 103
+clusters, 48 of them on the grid, with 1,751 cells and about 190 um2, close to
+2% of the standard-cell area. The spare check of our own checks holds the
+spare area to 1.5% to 2.5% of the standard-cell area and the farthest cell to
+20 um from a spare of each kind.
+
+Spare flops are not clocked until a change uses them. Their clock and data
+pins sit on the tie net, so they cost no clock power, skew or hold while
+unused. A change hooks a used flop to the nearest leaf of the free-running
+core_clk tree, which adds one sink and a short wire to that leaf. Such a leaf
+can arrive later than the gated leaves of the registers that feed the new
+flop, so a change should expect to put the cluster's HB1xp67 in each new
+flop's data path. Spare flops have no reset pin, and a change builds a
+synchronous reset from the core reset tree with the cluster's AND2x2. They
+are plain flops, not scan flops, and stay out of the scan chains. A used
+spare flop is therefore a functional register that the scan test neither
+loads nor observes.

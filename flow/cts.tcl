@@ -546,10 +546,12 @@ foreach bterm [$block getBTerms] {
 puts "input buffers: $input_buffers"
 
 # Output buffers
-# Sign-off also wants a buffer or inverter at every output that switches. An output driven
-# straight from a register or a gate (the last flop of a scan chain, for one) gets a buffer
-# beside its pin that drives the port alone; the register's other loads stay where they are.
-# Tie cells drive the reserved bits, which never switch.
+# Every output port must be the only load of its net, so that no path inside the block
+# depends on the load outside it and the timing model holds every output arc. An output
+# whose net has other loads, or whose driver is not a buffer or inverter (sign-off wants
+# one at every output that switches), gets a buffer beside its pin that drives the port
+# alone; the driver's other loads stay where they are. Tie cells that drive a reserved bit
+# alone are left, since those bits never switch.
 set output_buffers 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
@@ -557,7 +559,8 @@ foreach bterm [$block getBTerms] {
     set source [driver_of $net]
     if {$source eq ""} continue
     set master [[$source getInst] getMaster]
-    if {[regexp {^(BUF|INV|HB|TIE)} [$master getName]]} continue
+    set shared [expr {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 1}]
+    if {!$shared && [regexp {^(BUF|INV|HB|TIE)} [$master getName]]} continue
     set name "output_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
     # The port's net keeps the port's name, and the driver's net takes a new one.

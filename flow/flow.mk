@@ -20,7 +20,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(SYNTH_DIR)/prq.v $(FLOORPLAN_SCRIPTS)
 
 place: $(FLOW_DIR)/3_place.def
 
-$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/settings.tcl
 	$(PNR) flow/place.tcl > $(FLOW_DIR)/logs/3_place.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/3_place.log; rm -f $@; exit 1; }
 	$(call check_pnr_log,$(FLOW_DIR)/logs/3_place.log,$@)
 	@cat $(REPORTS_DIR)/3_place_timing.txt

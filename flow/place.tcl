@@ -10,6 +10,9 @@ read_sdc constraints/prq_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Spare cells, fixed before the other cells are placed
+source flow/spares.tcl
+
 # Global placement
 global_placement -timing_driven -density $place_density
 

@@ -37,3 +37,25 @@ set scan_chain_limit 600
 set scan_band_height 5.4
 set scan_enable_tile 10.8
 set scan_enable_fanout 32
+
+# Spare cells
+# A cluster holds two register bits with their load-or-hold and reset terms, a decode and
+# read-back stage, polarity and delay cells, and two tie cells, each tying the inputs of the
+# cells listed after it.
+set spare_pitch 16.0
+set spare_cover 15.0
+set spare_sample 2.0
+set spare_cluster {
+    TIELOx1_ASAP7_75t_R 1
+    DFFHQNx1_ASAP7_75t_R 2
+    AOI22xp5_ASAP7_75t_R 2
+    AND2x2_ASAP7_75t_R 2
+    TIELOx1_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R 2
+    NAND2xp5_ASAP7_75t_R 2
+    NOR2xp33_ASAP7_75t_R 2
+    NOR3xp33_ASAP7_75t_R 1
+    INVx2_ASAP7_75t_R 2
+    BUFx2_ASAP7_75t_R 1
+    HB1xp67_ASAP7_75t_R 1
+}
