@@ -28,11 +28,18 @@ OWN_GATED_PCT = 90
 OWN_HOLD_PCT = 10
 OWN_SKEW_PS = 80
 OWN_IDLE_PCT = 15
+# Spare area against the standard cells' and the farthest any cell may be from a free spare of each
+# kind, from the Jablonec-PRQ floorplan (Spare cells)
+OWN_SPARE_AREA = --area-low 1.5 --area-high 2.5
+OWN_SPARE_DISTANCE = --max-distance 20
+OWN_SPARE_KINDS = DFFHQNx1,AOI22xp5,AND2x2,AO22x1,NAND2xp5,NOR2xp33,NOR3xp33,INVx2,BUFx2,HB1xp67
 
 OWN_MODELS = models/ICGx1_ASAP7_75t_R.v models/ICGx4_ASAP7_75t_R.v models/fakeram_256x128.v models/fakeregfile_128x64.v \
 	models/fakeregfile_64x64.v
-OWN_CHECKS = utilization slvt gated hold clock scan reset power
-OWN_LANDING = utilization slvt gated scan
+OWN_CHECKS = utilization slvt gated hold clock scan reset power spares outputs
+OWN_LANDING = utilization slvt gated scan spares
+
+comma := ,
 
 # A check's lines go to its own file and to the screen, and its exit status is kept.
 own_record = set -o pipefail; mkdir -p $(OWN_LINES); { $(1); } 2>&1 | tee $(OWN_LINES)/$(2).txt
@@ -140,3 +147,16 @@ own-power: own-cells
 		done && \
 		python3 scripts/power.py measure $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --sdc constraints/prq_func.sdc \
 			--limit $(OWN_IDLE_PCT) --stage $(OWN_STAGE) --out $(OWN_OUT)/power,power)
+
+# 10. Spare cells: count, area and reach of each kind, fixed and tied off while free
+# Global placement leaves cells off their rows, so the reach is judged on the layout only.
+own-spares:
+	@$(call own_record, mkdir -p $(OWN_OUT) && \
+		python3 scripts/spares.py $(OWN_DEF) --stage $(OWN_STAGE) $(OWN_SPARE_AREA) \
+			$(if $(filter placed,$(OWN_STAGE)),,$(OWN_SPARE_DISTANCE)) --kinds $(subst $(comma),_ASAP7_75t_R$(comma),$(OWN_SPARE_KINDS))_ASAP7_75t_R \
+			--out $(OWN_OUT)/spares.json,spares)
+
+# 11. Every output port the only load of its net, once the clock tree stage has buffered them
+own-outputs:
+	@$(call own_record, mkdir -p $(OWN_OUT) && \
+		python3 scripts/output_ports.py $(OWN_DEF) --out $(OWN_OUT)/outputs.json,outputs)
