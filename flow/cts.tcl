@@ -44,10 +44,17 @@ proc iterm_name {iterm} {
 
 # Root gates
 # Placement spreads the root gates over their units. Each goes to the clock root instead, in
-# two rows just under the north edge, so that every gate sees the same early clock.
+# two rows just under the north edge, so that every gate sees the same early clock. Those rows
+# are crowded, and a gate's first buffer lands 5 to 18 um away, where an ICGx1 drove it at 60
+# to 63 ps at SS. Each root gate is therefore an ICGx4.
 set root_gates {}
+set root_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach inst [$block getInsts] {
     if {[string match *u_root_gate* [$inst getName]]} {
+        set keep [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $root_master
+        $inst setDoNotTouch $keep
         lappend root_gates $inst
     }
 }
@@ -55,7 +62,7 @@ set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
 set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set root_x [microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
 set row_height 0.27
-set gate_pitch 1.08
+set gate_pitch 1.188
 set gates_per_row 14
 set top_row [expr {floor([microns [[$block getCoreArea] yMax]] / $row_height) - 2}]
 set index 0
@@ -210,7 +217,6 @@ proc report_branches {root_gates gate_clocks label} {
     }
     return $means
 }
-set branch_means [report_branches $root_gates $gate_clocks "tree"]
 
 # New buffer between a driver's net and some of its loads, placed at a point
 proc buffer_loads {net loads master name x y} {
@@ -228,6 +234,32 @@ proc buffer_loads {net loads master name x y} {
     $inst setPlacementStatus PLACED
     return $inst
 }
+
+# Root buffers beside their gates
+# The tree builder can also put a branch's first buffer at the middle of its registers, 60 um
+# from the gate, and even an ICGx4 drove that wire at 60 ps at SS. A gate whose first loads lie
+# farther than root_reach drives them through a BUFx12 beside it.
+set root_reach 30
+set root_buffers 0
+foreach gate $root_gates {
+    set net [[$gate findITerm GCLK] getNet]
+    lassign [$gate getLocation] x y
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set far 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $root_reach * $dbu} {
+            set far 1
+        }
+    }
+    if {!$far} continue
+    buffer_loads $net $loads BUFx12_ASAP7_75t_L "root_buffer_$root_buffers" $x [expr {$y - 270}]
+    incr root_buffers
+}
+puts "root buffers: $root_buffers"
+detailed_placement
+estimate_parasitics -placement
+set branch_means [report_branches $root_gates $gate_clocks "tree"]
 
 # Short branches padded after their gates
 # The tree builder balances the gated branches only to its skew limit. A branch that comes

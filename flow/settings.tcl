@@ -45,6 +45,8 @@ set scan_enable_fanout 32
 set spare_pitch 16.0
 set spare_cover 15.0
 set spare_sample 2.0
+set spare_clock_reach 25.0
+set spare_clock_depth 6.0
 set spare_cluster {
     TIELOx1_ASAP7_75t_R 1
     DFFHQNx1_ASAP7_75t_R 2

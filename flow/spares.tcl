@@ -27,6 +27,20 @@ proc blocked_boxes {block halo} {
     return $boxes
 }
 
+# The clock tree stage puts the root gates and the first clock buffers in the top rows under
+# each clock port. A cluster there pushed a root gate's first BUFx12 18 um away, where the
+# ICGx1 drove it at 63 ps, so that band takes no spares.
+proc clock_root_boxes {block reach depth} {
+    set boxes {}
+    set core [$block getCoreArea]
+    foreach name {core_clk reg_clk} {
+        set pin [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        lappend boxes [list [expr {$x - $reach}] [expr {[$core yMax] - $depth}] [expr {$x + $reach}] [$core yMax]]
+    }
+    return $boxes
+}
+
 proc cut_interval {intervals x0 x1} {
     set kept {}
     foreach interval $intervals {
@@ -46,22 +60,34 @@ proc cut_interval {intervals x0 x1} {
 }
 
 set rows {}
-set free [dict create]
-set boxes [blocked_boxes $block [expr {round($macro_halo * $dbu)}]]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
-    set intervals [list [list [$box xMin] [$box xMax]]]
-    foreach blocked $boxes {
-        lassign $blocked bx0 by0 bx1 by1
-        if {$by1 <= $y0 || $by0 >= $y1} continue
-        set intervals [cut_interval $intervals $bx0 $bx1]
-    }
-    set index [llength $rows]
-    lappend rows [list $row $y0 [$row getOrient] [[$row getSite] getWidth] [$box xMin]]
-    dict set free $index $intervals
+    lappend rows [list $row [$box yMin] [$row getOrient] [[$row getSite] getWidth] [$box xMin]]
 }
+
+proc row_intervals {boxes} {
+    global rows
+    set intervals [dict create]
+    foreach entry $rows {
+        set box [[lindex $entry 0] getBBox]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        set row_free [list [list [$box xMin] [$box xMax]]]
+        foreach blocked $boxes {
+            lassign $blocked bx0 by0 bx1 by1
+            if {$by1 <= $y0 || $by0 >= $y1} continue
+            set row_free [cut_interval $row_free $bx0 $bx1]
+        }
+        dict set intervals [dict size $intervals] $row_free
+    }
+    return $intervals
+}
+
+# Row area holds the cells that the spares must reach, and free holds the sites left to them.
+set boxes [blocked_boxes $block [expr {round($macro_halo * $dbu)}]]
+set row_area [row_intervals $boxes]
+set free [row_intervals [concat $boxes \
+    [clock_root_boxes $block [expr {round($spare_clock_reach * $dbu)}] [expr {round($spare_clock_depth * $dbu)}]]]]
 set site_width [lindex $rows 0 3]
 set row_height [expr {[lindex $rows 1 1] - [lindex $rows 0 1]}]
 
@@ -185,13 +211,13 @@ set grid_clusters $cluster
 
 # Cover
 # Row area is sampled every $spare_sample; the sample farthest from every centre gets a
-# cluster of its own until none is farther than $spare_cover.
+# cluster on the free sites nearest it until none is farther than $spare_cover.
 set samples {}
 set step [expr {round($spare_sample * $dbu)}]
-foreach index [lsort -integer [dict keys $free]] {
+foreach index [lsort -integer [dict keys $row_area]] {
     if {$index % 5} continue
     set y [expr {[lindex $rows $index 1] + $row_height / 2}]
-    foreach interval [dict get $free $index] {
+    foreach interval [dict get $row_area $index] {
         lassign $interval a b
         for {set x [expr {$a + $step / 2}]} {$x < $b} {incr x $step} {
             lappend samples [list $x $y]
