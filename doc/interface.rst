@@ -259,12 +259,12 @@ Events are coalesced. Each cause and guest pair has an armed bit, which reset
 sets. An event is sent only while its pair is armed, and sending it clears the
 bit, so software sees the first occurrence and re-arms the pair with
 ``EVT_REARM`` once it has handled it. An event that finds the event queue full
-is dropped and counted in ``EVT_DROPPED``, and its pair stays armed. A re-arm
-and an event of the same pair in one cycle leave the pair armed and send the
-event. Events still queued when either reset is asserted are lost uncounted
-and their pairs stay disarmed, so software re-arms every pair (bit 31 of
-``EVT_REARM``) after a reset of the register domain alone. A core reset arms
-every pair.
+is dropped and counted in ``EVT_DROPPED``, and its pair stays armed. Causes
+can be masked in ``EVT_MASK`` (see Event mask). A re-arm and an event of the
+same pair in one cycle leave the pair armed and send the event. Events still
+queued when either reset is asserted are lost uncounted and their pairs stay
+disarmed, so software re-arms every pair (bit 31 of ``EVT_REARM``) after a
+reset of the register domain alone. A core reset arms every pair.
 
 Register port
 -------------
@@ -373,6 +373,12 @@ registers read as 0, and ``RDATA`` bits that a table read does not fill are 0.
      - WO
      - core_clk
      - Bits 6:0 guest, bits 11:8 cause, bit 31 re-arms every pair
+   * - 0x0184
+     - ``EVT_MASK``
+     - RW
+     - core_clk
+     - Bits 4:0 mask event causes 0 to 4, bit n cause n (see Event mask).
+       Bits 31:5 read 0
 
 Counters are 32 bits wide, count on core_clk, saturate at 0xFFFF_FFFF, and
 clear on a write of any value (WC). A read does not clear them. A counter is read as one value, so a read
@@ -380,6 +386,30 @@ never splits an increment. The clear takes effect one core cycle after the
 access, and an increment in that cycle is kept. Counters count the event when it happens in the
 pipeline (for example ``CNT_AUTO`` when the response enters the root-port queue,
 ``CNT_POSTED`` at the fw\_ handshake).
+
+Event mask
+~~~~~~~~~~
+
+While bit n of ``EVT_MASK`` is 1, events of cause n are not queued or sent,
+are not counted in ``EVT_DROPPED``, and leave the armed bit of their pair as it
+was. Events already queued are still sent, and the counters count as before.
+The mask is 0 after a core reset and is kept over a reset of the register
+domain alone.
+
+A write takes effect in the core, ahead of its acknowledge. The core takes an
+access on the core_clk edge at which its agent becomes busy with it, the first
+or second edge after the synchronized request toggle has moved, and the new
+mask holds from the next edge on. This also holds while the core waits for the
+sweep after a core reset. An event is filtered with the mask as it stands on
+the edge at which the event path's input register samples it, which for cause
+0 is the edge after the fw\_ handshake. An event that meets a write of its own
+cause is covered in Where requests meet.
+
+Software tells a block with ``EVT_MASK`` from one without by writing the
+register and reading it back. A block without it acknowledges the write and
+reads 0 at 0x0184, as at any address that holds no register. For example,
+software writes 0x1F and reads the register. If it reads 0x1F, the mask is
+there, and software writes the mask it wants.
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -529,6 +559,10 @@ resource is given here. Where the order is free, the block may take either.
    * - Responses blocked by requests to one bank
      - A response that has waited 8 cycles for its bank makes ingest hold back
        one request, so it reaches the bank within 16 cycles of arriving there.
+   * - ``EVT_MASK`` write against an event of a cause that it changes
+     - An event that happens in the pipeline before the write's ``reg_ack`` is
+       filtered with the old or the new mask, which is free. Every event after
+       the acknowledge sees the new mask.
 
 Final drop
 ----------
@@ -594,6 +628,8 @@ after that may or may not be included.
        bits 124:113, both as of the read.
    * - Event cause 5
      - A request was dropped over its guest's quota.
+   * - ``EVT_MASK``
+     - Bits 5:0, bit 5 masking cause 5. Bits 31:6 read 0.
 
 .. list-table::
    :header-rows: 1

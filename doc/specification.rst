@@ -322,6 +322,13 @@ and reads use a request bubble at the map read stage. Forward map writes and
 reads hold back one cq\_ response in the same way. Ring base and head writes
 and ring reads use a request bubble at the ring stage.
 
+The core agent also holds ``EVT_MASK`` in five flops (six in the final drop)
+on the free-running core_clk. The agent writes the mask on the edge after it
+takes the access, so a write applies even while the agent still waits for the
+end of a sweep, and a read returns the mask through the held result like a
+counter read. The event path reads the flops directly, so the mask needs no
+crossing of its own.
+
 Counters and events
 -------------------
 
@@ -330,10 +337,25 @@ core agent and are read through the handshake, because nothing that crosses to
 reg_clk can carry one increment a core cycle.
 
 Events are raised on core_clk by the request pipeline (causes 0 to 3) and by
-the response pipeline (cause 4), checked against the armed bits, and written
-into a four-entry queue in front of an eight-entry asynchronous FIFO with Gray
-pointers into the reg_clk domain. The FIFO's read side loads the ``evt_``
-output register.
+the response pipeline (cause 4). An event whose cause is masked in
+``EVT_MASK`` is not taken into the event path's input register. The others are
+checked against the armed bits and written into a four-entry queue in front of
+an eight-entry asynchronous FIFO with Gray pointers into the reg_clk domain.
+The FIFO's read side loads the ``evt_`` output register.
+
+A masked event is therefore not queued or sent, is not counted in
+``EVT_DROPPED``, and leaves its pair's armed bit as it was. A pair that was
+armed when its cause was masked sends its next event once the cause is
+unmasked, with no re-arm. Events already queued are still sent, and the
+traffic counters count as before.
+
+We added the mask for drivers that poll their rings. Such a driver has no use
+for cause 0, and without the mask it cannot stop it. After ``EVT_REARM`` with
+bit 31, the first descriptor posted to each guest raises cause 0, so up to 128
+cause 0 events crowd the four-entry queue and the eight-entry FIFO. An error
+event (causes 1 to 4) that meets the full queue is dropped, and software only
+learns of that pair at its next occurrence. With cause 0 masked, the queue and
+the FIFO are left to the error events.
 
 Clocks, resets and crossings
 ----------------------------

@@ -28,6 +28,16 @@ runs = {argument.split()[0][len("+test="):]: argument for argument in bench["plu
 cases = sorted(path.name[: -len("_ctl.hex")] for path in pathlib.Path("tests/cases_final").glob("*_ctl.hex"))
 if not cases:
     sys.exit("final_design.py: no cases in tests/cases_final")
+
+# A merged case chains the cases listed with it in the case generator, and its run takes the place of theirs, so
+# that the bench keeps to sign-off's twelve runs.
+MERGED = {"model_evt_mask": ["model", "evt_mask"]}
+missing = sorted(set(MERGED) - set(cases))
+if missing:
+    sys.exit(f"final_design.py: merged cases missing in tests/cases_final: {', '.join(missing)}")
+chained = {part for parts in MERGED.values() for part in parts}
+cases = [case for case in cases if case not in chained]
+
 plusargs = [argument for name, argument in runs.items() if name in cases]
 plusargs += [f"+test={case}" for case in cases if case not in runs]
 bench["plusargs"] = [f"{argument} +cases=tests/cases_final/" for argument in plusargs]

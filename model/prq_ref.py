@@ -23,6 +23,7 @@ REG_WDATA = 0x0010
 REG_RDATA = 0x0020
 REG_TABLE_CMD = 0x0100
 REG_EVT_REARM = 0x0180
+REG_EVT_MASK = 0x0184
 
 COUNTERS = [
     "requests", "posted", "ring_full", "unmapped", "refused",
@@ -53,6 +54,10 @@ CAUSE_UNMAPPED = 2
 CAUSE_REFUSED = 3
 CAUSE_UNEXPECTED = 4
 CAUSE_QUOTA = 5
+
+# Implemented bits of EVT_MASK, one for each cause
+EVT_MASK_BITS = 0x1F
+FINAL_EVT_MASK_BITS = 0x3F
 
 # Automatic response reasons
 REASON_GUEST = 0
@@ -286,6 +291,7 @@ class Prq:
         self.auto_post = auto_post
         self.final = final
         self.counter_names = FINAL_COUNTERS if final else COUNTERS
+        self.mask_bits = FINAL_EVT_MASK_BITS if final else EVT_MASK_BITS
         self.fw: list[Descriptor] = []
         self.rp: list[Response] = []
         self.events: list[Event] = []
@@ -306,6 +312,7 @@ class Prq:
         self.rings = [Ring() for _ in range(GUESTS)]
         self.counters = {name: 0 for name in self.counter_names}
         self.armed = {}
+        self.evt_mask = 0
         self.held = []
         self.limits = [0] * GUESTS
         self.open_groups = [0] * GUESTS
@@ -321,6 +328,9 @@ class Prq:
         self.counters[name] = min(self.counters[name] + amount, MASK32)
 
     def raise_event(self, cause, guest, stream, group, mask=MASK64):
+        # a masked cause is neither queued nor counted, and its pair keeps its armed bit
+        if self.evt_mask >> cause & 1:
+            return None
         if not self.armed.get((cause, guest), True):
             return None
         if self.event_room is not None:
@@ -567,6 +577,8 @@ class Prq:
             self.table(value)
         elif address == REG_EVT_REARM:
             self.rearm(value)
+        elif address == REG_EVT_MASK:
+            self.evt_mask = value & self.mask_bits
         elif COUNTER_BASE <= address < COUNTER_BASE + 4 * len(self.counter_names):
             self.counters[self.counter_names[(address - COUNTER_BASE) // 4]] = 0
 
@@ -582,6 +594,8 @@ class Prq:
             return self.rdata[(address - REG_RDATA) // 4]
         if COUNTER_BASE <= address < COUNTER_BASE + 4 * len(self.counter_names):
             return self.counters[self.counter_names[(address - COUNTER_BASE) // 4]]
+        if address == REG_EVT_MASK:
+            return self.evt_mask
         return 0
 
     @staticmethod
@@ -681,6 +695,29 @@ class HandValues(unittest.TestCase):
         model.raise_event(CAUSE_POSTED, 9, 1, 1)
         self.assertEqual(model.counters["evt_dropped"], 1)
         self.assertTrue(model.armed.get((CAUSE_POSTED, 9), True))
+
+    def test_event_mask(self):
+        model = Prq()
+        model.reg_write(REG_EVT_MASK, MASK32)
+        self.assertEqual(model.reg_read(REG_EVT_MASK | 2), 0x1F)
+        model.reg_write(REG_EVT_MASK, 1 << CAUSE_UNMAPPED)
+        model.event_room = 0
+        self.assertIsNone(model.raise_event(CAUSE_UNMAPPED, 0, 1, 2))
+        self.assertEqual((len(model.events), model.counters["evt_dropped"]), (0, 0))
+        model.event_room = None
+        model.raise_event(CAUSE_POSTED, 3, 1, 2)
+        model.reg_write(REG_EVT_MASK, 0)
+        model.raise_event(CAUSE_UNMAPPED, 0, 5, 6)
+        self.assertEqual([event.word for event in model.events], [event_word(0, 3, 1, 2), event_word(2, 0, 5, 6)])
+        model.reg_write(REG_EVT_MASK, 0x15)
+        model.reg_reset()
+        self.assertEqual(model.reg_read(REG_EVT_MASK), 0x15)
+        model.core_reset()
+        self.assertEqual(model.reg_read(REG_EVT_MASK), 0)
+        final = Prq(final=True)
+        final.reg_write(REG_EVT_MASK, MASK32)
+        self.assertEqual(final.reg_read(REG_EVT_MASK), 0x3F)
+        self.assertIsNone(final.raise_event(CAUSE_QUOTA, 1, 2, 3))
 
     def test_quota_refuses_whole_group(self):
         model = Prq(final=True)

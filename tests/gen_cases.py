@@ -2423,21 +2423,263 @@ QUOTA_WRITE_LEAD = 41
 OPENER_RUN_LEAD = 60
 
 
+def case_evt_mask(case=None):
+    case = case or Case("evt_mask", "EVT_MASK: read-back, causes masked alone and together, queued events, a "
+                        "re-arm of every pair with cause 0 masked, unmask under traffic, writes against events of "
+                        "their cause, and both resets", seed=24)
+    begin(case)
+    m = case.m
+    implemented = m.mask_bits
+    causes = [cause for cause in range(6) if implemented >> cause & 1]
+
+    # read-back: only the implemented bits are kept, a read changes nothing, address bits 1:0 are ignored
+    case.read(ref.REG_EVT_MASK)
+    case.write(ref.REG_EVT_MASK, 0xFFFF_FFFF)
+    case.read(ref.REG_EVT_MASK)
+    case.read(ref.REG_EVT_MASK)
+    case.check_counters()
+    for value in (0x0000_0015, 0xFFFF_FFEA):
+        case.write(ref.REG_EVT_MASK, value)
+        case.read(ref.REG_EVT_MASK)
+    case.write(ref.REG_EVT_MASK | 3, 0x3)
+    case.read(ref.REG_EVT_MASK | 1)
+    # the addresses around it hold no register
+    case.write(ref.REG_EVT_MASK + 4, 0xFFFF_FFFF)
+    case.read(ref.REG_EVT_MASK + 4)
+    case.read(ref.REG_EVT_REARM)
+    case.read(ref.REG_EVT_MASK)
+    case.write(ref.REG_EVT_MASK, 0)
+
+    # one context for each cause
+    posted = (0x0100, 0x1100, 1, 0x2100, 0x3100)       # cause 0, enabled ring
+    full = (0x0211, 0x1211, 2, 0x2211, 0x3211)         # cause 1, no ring, and the holders of cause 3
+    refused = (0x0322, 0x1322, 3, 0x2322, 0x3322)      # cause 3, collides with the holders
+    unmapped = (0x7A00, 0x1A00)                          # cause 2
+    unexpected_guest = 4                                 # cause 4, guest responses with no forward map entry
+    quota = (0x0433, 0x1433, 5, 0x2433, 0x3433)        # cause 5 in the final drop, limit 1 and one open group
+    flood = [(0x5000 + n, 0x10, 10 + n, 0x100 + n, 0x20) for n in range(20)]
+    traffic = [(0x6000 + n, 0x30, 40 + n, 0x600 + n, 0x40) for n in range(4)]
+    for context in [posted, full, refused, quota] + flood + traffic:
+        case.reverse_map(*context, way=free_way(m.reverse, ref.reverse_key(context[0], context[1]), 36))
+    case.forward_map(posted[2], posted[3], posted[4], posted[0], posted[1],
+                     way=free_way(m.forward, ref.forward_key(posted[2], posted[3], posted[4]), 43))
+    case.ring(posted[2], 0x10_0000, 10)
+    case.ring(quota[2], 0x50_0000, 4)
+    for n, context in enumerate(flood):
+        case.ring(context[2], 0x100_0000 + (n << 16), 4)
+    for n, context in enumerate(traffic):
+        case.ring(context[2], 0x200_0000 + (n << 16), 8)
+    case.quiet()
+    groups = Groups(case)
+    holders = [groups.pick(full[0]) for _ in range(24)]
+    for n, group in enumerate(holders):
+        assert case.request(PageRequest(full[0], full[1], 0x100 + n, group, False))[1].kind == "ring_full"
+    if m.final:
+        outcome = case.request(PageRequest(quota[0], quota[1], 0x100, groups.pick(quota[0]), False))[1]
+        assert outcome.kind == "posted"
+        case.quota(quota[2], 1)
+    case.quiet()
+    serial = iter(range(1, 512))
+    outcomes = {ref.CAUSE_POSTED: "posted", ref.CAUSE_RING_FULL: "ring_full", ref.CAUSE_UNMAPPED: "unmapped",
+                ref.CAUSE_REFUSED: "refused", ref.CAUSE_QUOTA: "quota"}
+
+    def raise_cause(cause, trigger=(T_NONE, 0), gap=0):
+        """One event of the cause, with a word of its own, so that an event that leaks through the mask is
+        never matched with a later one."""
+        page = next(serial)
+        if cause == ref.CAUSE_POSTED:
+            outcome = case.group(posted, groups.pick(posted[0]), 1, trigger=trigger, gap=gap)[0]
+        elif cause == ref.CAUSE_RING_FULL:
+            pr = PageRequest(full[0], full[1], page, groups.pick(full[0]), True)
+            outcome = case.request(pr, trigger, gap)[1]
+        elif cause == ref.CAUSE_UNMAPPED:
+            outcome = case.request(PageRequest(unmapped[0], unmapped[1], page, page, False), trigger, gap)[1]
+        elif cause == ref.CAUSE_REFUSED:
+            group = ref.tracker_slot(full[0], holders.pop()) ^ fold(refused[0])
+            outcome = case.request(PageRequest(refused[0], refused[1], page, group, False), trigger, gap)[1]
+        elif cause == ref.CAUSE_UNEXPECTED:
+            result = case.response(GuestResponse(unexpected_guest, 0x7E00, 0x1, page, 3), trigger, gap)[1]
+            assert result == "unmapped"
+            return
+        else:
+            pr = PageRequest(quota[0], quota[1], page, groups.pick(quota[0]), True)
+            outcome = case.request(pr, trigger, gap)[1]
+        assert outcome.kind == outcomes[cause], outcome.kind
+
+    def raise_all():
+        for cause in causes:
+            raise_cause(cause)
+
+    def events_of(cause):
+        return sum(1 for event in m.events if event.word & 0xF == cause)
+
+    # each cause masked alone: the others are sent, and the masked pair keeps its armed bit, so that the
+    # next event of that cause is sent without a re-arm while the others stay coalesced
+    for cause in causes:
+        case.write(ref.REG_EVT_MASK, 1 << cause)
+        case.rearm()
+        before = len(m.events)
+        raise_all()
+        assert len(m.events) - before == len(causes) - 1
+        case.quiet()
+        case.write(ref.REG_EVT_MASK, 0)
+        before = events_of(cause)
+        raise_all()
+        assert events_of(cause) == before + 1
+        case.quiet()
+
+    # all causes masked, then unmasked without a re-arm
+    case.write(ref.REG_EVT_MASK, implemented)
+    case.rearm()
+    before = len(m.events)
+    raise_all()
+    assert len(m.events) == before
+    case.quiet()
+    case.read(ref.counter_address("evt_dropped"))
+    case.check_counters()
+    case.write(ref.REG_EVT_MASK, 0)
+    raise_all()
+    assert len(m.events) == before + len(causes)
+    case.quiet()
+
+    # events already queued are sent after their causes are masked
+    case.rearm()
+    case.ready(EVT, LOW)
+    raise_all()
+    case.nop(200, trigger=(T_PR, case.pr_count))
+    case.write(ref.REG_EVT_MASK, implemented)
+    case.ready(EVT, HIGH)
+    case.quiet()
+    case.read(ref.counter_address("evt_dropped"))
+
+    # A re-arm of every pair with cause 0 masked, then twenty guests post at once beside an event of every
+    # other cause, all while the event link is stalled. Without the mask twenty cause 0 events would fill the
+    # queue and the FIFO and drop the others.
+    case.write(ref.REG_EVT_MASK, 1 << ref.CAUSE_POSTED)
+    case.ready(EVT, LOW)
+    case.rearm()
+    first = case.pr_count
+    for context in flood:
+        outcome = case.request(PageRequest(context[0], context[1], 0x10, groups.pick(context[0]), False))[1]
+        assert outcome.kind == "posted"
+    for cause in causes[1:]:
+        raise_cause(cause, trigger=(T_PR, first + 4))
+    case.nop(300, trigger=(T_PR, case.pr_count))
+    case.read(ref.counter_address("evt_dropped"))
+    case.ready(EVT, HIGH)
+    case.quiet()
+    # their pairs are still armed, and the posts are spaced so that the link keeps up with their events
+    case.write(ref.REG_EVT_MASK, 0)
+    before = events_of(ref.CAUSE_POSTED)
+    for context in flood:
+        case.request(PageRequest(context[0], context[1], 0x11, groups.pick(context[0]), False), gap=6)
+    assert events_of(ref.CAUSE_POSTED) == before + len(flood)
+    case.quiet()
+    case.check_counters()
+
+    # Cause 0 unmasked under traffic. Four guests post without a break, each in one group, so that whichever
+    # descriptor raises a guest's event after the write has taken effect, the event is the same. Requests
+    # after the acknowledge make sure that each guest raises it.
+    case.write(ref.REG_EVT_MASK, 1 << ref.CAUSE_POSTED)
+    case.rearm()
+    for context in traffic:
+        case.burst(PageRequest(context[0], context[1], 0x1000, groups.pick(context[0]), False), 20)
+    case.quiet()
+    streaming = [(context, groups.pick(context[0])) for context in traffic]
+    start = case.pr_count
+    for round_index in range(60):
+        for context, group in streaming:
+            case.request(PageRequest(context[0], context[1], 0x2000 + round_index, group, False))
+    unmask = case.write(ref.REG_EVT_MASK, 0, trigger=(T_PR, start + 80), model=False)
+    m.reg_write(ref.REG_EVT_MASK, 0)
+    before = events_of(ref.CAUSE_POSTED)
+    for n, (context, group) in enumerate(streaming):
+        case.request(PageRequest(context[0], context[1], 0x3000, group, False),
+                     trigger=case.after_step(unmask) if n == 0 else (T_NONE, 0))
+    assert events_of(ref.CAUSE_POSTED) == before + len(traffic)
+    case.quiet()
+
+    # A write against an event of its own cause, for a cause of each source and cause 5. Each event enters
+    # the pipeline 0 to 30 cycles after the acknowledge of the re-arm before the write, and the write starts
+    # about 10 cycles after that acknowledge, so the early events are sampled before the mask changes and
+    # the late ones after. The event is optional, and the next re-arm makes its pair's state known again.
+    for cause in [ref.CAUSE_POSTED, ref.CAUSE_UNMAPPED, ref.CAUSE_UNEXPECTED] + causes[5:]:
+        guest = {ref.CAUSE_POSTED: posted[2], ref.CAUSE_UNMAPPED: 0, ref.CAUSE_UNEXPECTED: unexpected_guest,
+                 ref.CAUSE_QUOTA: quota[2]}[cause]
+        for gap in range(0, 32, 2):
+            case.write(ref.REG_EVT_MASK, 0)
+            rearm = case.rearm(cause, guest)
+            before = len(m.events)
+            raise_cause(cause, trigger=case.after_step(rearm), gap=gap)
+            assert len(m.events) == before + 1
+            case.evt_optional.add(before)
+            case.write(ref.REG_EVT_MASK, 1 << cause, nonblocking=True, model=False)
+            m.reg_write(ref.REG_EVT_MASK, 1 << cause)
+            case.step(OP_WAIT_ACCESS)
+        case.nop(300)
+        case.drop_optional()
+        case.quiet()
+    case.read(ref.counter_address("evt_dropped"))
+
+    # the mask is kept over a register reset, after which software re-arms every pair
+    case.write(ref.REG_EVT_MASK, implemented)
+    case.quiet()
+    case.reset(REG_RESET, 20, abort=False)
+    case.rearm()
+    case.read(ref.REG_EVT_MASK)
+    before = len(m.events)
+    raise_all()
+    assert len(m.events) == before
+    case.quiet()
+    case.check_counters()
+
+    # and cleared by a core reset, also when a mask write is the access that the core still holds
+    case.write(ref.REG_EVT_MASK, implemented)
+    case.reset(CORE_RESET, 20, abort=False)
+    case.read(ref.REG_EVT_MASK)
+    before = len(m.events)
+    raise_cause(ref.CAUSE_UNMAPPED)
+    raise_cause(ref.CAUSE_UNEXPECTED)
+    assert len(m.events) == before + 2
+    case.quiet()
+    case.check_counters()
+    case.end()
+    return case
+
+
+# Merged runs
+# Sign-off allows twelve runs, so a revision that gains a case chains some cases in one run, each from its own reset
+# and with its own seed. Every case is still written on its own, and the first stepping runs model_tracker and
+# model_window apart. The design files of the other revisions run a chain in place of its cases:
+#   base with EVT_MASK   model            model_tracker, model_window
+#   final drop           model_evt_mask   model_tracker, model_window, evt_mask
+# The final drop's model holds the first two as well, and is written but no longer run.
+PROTOCOL_MODEL = [(case_model_tracker, 21), (case_model_window, 22)]
+
+
+def chain(name, summary, parts):
+    case = Case(name, summary)
+    for n, (build, seed) in enumerate(parts):
+        case.rng = random.Random(seed)
+        case.live = {}
+        case.more = n < len(parts) - 1
+        build(case)
+    return case
+
+
 def case_model():
-    """Both protocol-model cases in one run, each from its own reset, so that the final drop's bench keeps to
-    twelve runs with the quota run added."""
-    case = Case("model", "protocol-model counterexamples: model_tracker, then model_window", seed=21)
-    case.more = True
-    case_model_tracker(case)
-    case.rng = random.Random(22)
-    case.live = {}
-    case.more = False
-    return case_model_window(case)
+    return chain("model", "protocol-model counterexamples: model_tracker, then model_window", PROTOCOL_MODEL)
 
 
-CASES = [case_workload, case_latency, case_ready, case_rings, case_tracker, case_bank, case_tailread,
-         case_regs, case_resets, case_reprogram, case_model_tracker, case_model_window]
-FINAL_CASES = CASES[:-2] + [case_model, case_quota]
+def case_model_evt_mask():
+    return chain("model_evt_mask", "protocol-model counterexamples and EVT_MASK: model_tracker, model_window, "
+                 "then evt_mask", PROTOCOL_MODEL + [(case_evt_mask, 24)])
+
+
+BASE_CASES = [case_workload, case_latency, case_ready, case_rings, case_tracker, case_bank, case_tailread,
+              case_regs, case_resets, case_reprogram, case_model_tracker, case_model_window]
+CASES = BASE_CASES + [case_model, case_evt_mask]
+FINAL_CASES = BASE_CASES[:-2] + [case_model, case_quota, case_evt_mask, case_model_evt_mask]
 
 
 def main():
