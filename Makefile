@@ -12,25 +12,36 @@ include flow/flow.mk
 include model/model.mk
 include scripts/own.mk
 include eco/final.mk
+include eco/evt.mk
 
 .PHONY: test function early cases signoff
 
 # Landing checks
 test: function place check-floorplan own-landing equivalence early final-function final-unit
 
-function:
+function: $(EVT_DESIGN)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-early: $(FLOW_DIR)/3_place.def
+early: $(FLOW_DIR)/3_place.def $(EVT_DESIGN)
 	$(SIGNOFF) --early $(FLOW_DIR)/3_place.def --out build/signoff/early
 
 # Bench cases come from the reference model.
 cases:
 	python3 tests/gen_cases.py
 
-# Whole sign-off of both revisions, both modes and every corner, each followed by our own checks
-signoff: $(FLOW_DIR)/6_final.gds
+# Synthesis of the base with EVT_MASK, which sign-off compares with the changed layout
+.PHONY: evt-synth
+evt-synth: $(EVT_DESIGN)
+	$(MAKE) --no-print-directory DESIGN_JSON=$(EVT_DESIGN) SYNTH_DIR=$(EVT_DIR)/synth synth
+
+# Whole sign-off of both revisions, both modes and every corner, each followed by our own checks.
+# The base is the first stepping's layout with its spares, changed in metal to add EVT_MASK, and
+# is held to that layout. Its spares' reach was judged on the first stepping and is only measured
+# here, and its hold buffers are broken down on the first stepping's stages.
+EVT_OWN = OWN_DEF=$(METAL_DIR)/6_final.def OWN_NETLIST=$(METAL_DIR)/6_final.v DESIGN_JSON=$(EVT_DESIGN) OWN_SPARE_REACH=
+
+signoff: $(METAL_DIR)/6_final.gds evt-synth
 	status=0; $(SIGNOFF) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory hold-breakdown || status=1; \
+	$(MAKE) --no-print-directory $(EVT_OWN) own-checks || status=1; \
+	$(MAKE) --no-print-directory OWN_SPEF= hold-breakdown || status=1; \
 	$(MAKE) --no-print-directory final-signoff || status=1; exit $$status

@@ -75,6 +75,42 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ prq > $(FLOW_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
 	@cat $(FLOW_DIR)/logs/6_gds.log
 
+# Metal-only change on the base's routed layout: EVT_MASK wired from spare cells, with only the
+# nets whose pins change routed again
+METAL_DIR ?= build/evt/flow
+METAL_VIEWS_DIR ?= build/evt/views
+
+.PHONY: metal-eco metal-views metal-route-image
+
+metal-eco: $(METAL_DIR)/6_final.gds
+
+# The changed layout's views and picture come from the same rules, run on its folder with its
+# files taken as they are. Those rules then cannot tell that older views are out of date, so
+# the views and read-back reports are written afresh every time.
+metal-views: $(METAL_DIR)/6_final.gds
+	rm -rf $(METAL_VIEWS_DIR) $(METAL_DIR)/reports/7_readback_*
+	$(MAKE) --no-print-directory -o $(METAL_DIR)/6_final.gds -o $(METAL_DIR)/6_final.def FLOW_DIR=$(METAL_DIR) \
+		VIEWS_DIR=$(METAL_VIEWS_DIR) views
+
+metal-route-image: $(METAL_DIR)/6_final.gds
+	$(MAKE) --no-print-directory -o $(METAL_DIR)/6_final.gds -o $(METAL_DIR)/6_final.def FLOW_DIR=$(METAL_DIR) \
+		ROUTE_IMAGE=runs/prq_route.png route-image
+
+ifneq ($(abspath $(METAL_DIR)),$(abspath $(FLOW_DIR)))
+
+$(METAL_DIR)/6_final.def: $(FLOW_DIR)/6_final.def flow/metal_eco.tcl constraints/prq_func.sdc
+	mkdir -p $(METAL_DIR)/reports $(METAL_DIR)/logs
+	RESULTS_DIR=$(METAL_DIR) REPORTS_DIR=$(METAL_DIR)/reports ECO_START=$(FLOW_DIR)/6_final.odb $(PINNED) $(PNR) \
+		flow/metal_eco.tcl > $(METAL_DIR)/logs/7_metal_eco.log 2>&1 \
+		|| { tail -40 $(METAL_DIR)/logs/7_metal_eco.log; rm -f $@; exit 1; }
+	$(call check_pnr_log,$(METAL_DIR)/logs/7_metal_eco.log,$@)
+	@cat $(METAL_DIR)/reports/7_eco_timing.txt
+
+$(METAL_DIR)/6_final.gds: $(METAL_DIR)/6_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ prq > $(METAL_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(METAL_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
+	@cat $(METAL_DIR)/logs/6_gds.log
+endif
+
 # Picture of the routed layout, drawn and reduced as the placement picture
 ROUTE_IMAGE ?= runs/prq_route.png
 

@@ -32,6 +32,7 @@ OWN_IDLE_PCT = 15
 # kind, from the Jablonec-PRQ floorplan (Spare cells)
 OWN_SPARE_AREA = --area-low 1.5 --area-high 2.5
 OWN_SPARE_DISTANCE = --max-distance 20
+OWN_SPARE_REACH ?= $(OWN_SPARE_DISTANCE)
 OWN_SPARE_KINDS = DFFHQNx1,AOI22xp5,AND2x2,AO22x1,NAND2xp5,NOR2xp33,NOR3xp33,INVx2,BUFx2,HB1xp67
 
 OWN_MODELS = models/ICGx1_ASAP7_75t_R.v models/ICGx4_ASAP7_75t_R.v models/fakeram_256x128.v models/fakeregfile_128x64.v \
@@ -153,7 +154,7 @@ own-power: own-cells
 own-spares:
 	@$(call own_record, mkdir -p $(OWN_OUT) && \
 		python3 scripts/spares.py $(OWN_DEF) --stage $(OWN_STAGE) $(OWN_SPARE_AREA) \
-			$(if $(filter placed,$(OWN_STAGE)),,$(OWN_SPARE_DISTANCE)) --kinds $(subst $(comma),_ASAP7_75t_R$(comma),$(OWN_SPARE_KINDS))_ASAP7_75t_R \
+			$(if $(filter placed,$(OWN_STAGE)),,$(OWN_SPARE_REACH)) --kinds $(subst $(comma),_ASAP7_75t_R$(comma),$(OWN_SPARE_KINDS))_ASAP7_75t_R \
 			--out $(OWN_OUT)/spares.json,spares)
 
 # 11. Every output port the only load of its net, once the clock tree stage has buffered them

@@ -1,11 +1,17 @@
-# Jablonec-PRQ base revision
+# Jablonec-PRQ base revision, with EVT_MASK made in metal on the first stepping's layout
 include = "signoff/prq.limits.toml"
-design = "design.json"
+design = "build/evt/design.json"
 
 [files]
-synth = "build/synth/prq.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "build/evt/synth/prq.v"
+def = "build/evt/flow/6_final.def"
+gds = "build/evt/flow/6_final.gds"
+
+# Metal-only change
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+reason = "EVT_MASK is added to the first stepping by rewiring its spare cells, so every cell, fill and tap keeps its place and only wires and vias change"
 
 # Macros, with our own simulation models
 [[macro]]
