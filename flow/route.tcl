@@ -42,8 +42,10 @@ report_worst_slack -min -digits 1 >> $reports/5_global_route_timing.txt
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin 5
-# Hold is not repaired on the global routes. Their estimated wires called for about 3,000 hold
-# buffers, most of which the extracted wires did not need, so the ECO stage repairs hold.
+# The flow asks for no hold repair on the global routes. Their estimated wires called for about
+# 3,000 hold buffers, most of which the extracted wires did not need, so the ECO stage repairs
+# hold. The setup repair does end with a hold repair of the few ends that its own resizing
+# breaks (8 hold buffers in the base in run r9).
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
