@@ -4,34 +4,34 @@ prq,bench_idle_start_ns,8535
 prq,bench_issue_latency_cycles,10
 prq,bench_requests_per_cycle,0.9989
 prq,bench_responses_per_cycle,0.5061
-prq,cell_area_um2,9175.38
+prq,cell_area_um2,9337.94
 prq,core_area_um2,32199.8
 prq,die_area_um2,32254
 prq,excepted_endpoints,1292
 prq,exceptions,14
-prq,hold_slack_ns,0.008257
+prq,hold_slack_ns,0.00763
 prq,max_delays_ns,1.111
 prq,period_ns,1.111
-prq,power_mw,127.863
-prq,setup_slack_ns,0.05883
+prq,power_mw,127.816
+prq,setup_slack_ns,0.056404
 prq,synth_cells,44479
 prq,timed_endpoints,63660
-prq,wire_length_um,570836
+prq,wire_length_um,578189
 prq_final,bench_idle_end_ns,10799
 prq_final,bench_idle_start_ns,8575
 prq_final,bench_issue_latency_cycles,10
 prq_final,bench_requests_per_cycle,0.9989
 prq_final,bench_responses_per_cycle,0.5061
-prq_final,cell_area_um2,11412.1
+prq_final,cell_area_um2,11572.9
 prq_final,core_area_um2,32199.8
 prq_final,die_area_um2,32254
 prq_final,excepted_endpoints,1292
 prq_final,exceptions,14
-prq_final,hold_slack_ns,0.009715
+prq_final,hold_slack_ns,0.006461
 prq_final,max_delays_ns,1.111
 prq_final,period_ns,1.111
-prq_final,power_mw,129.189
-prq_final,setup_slack_ns,0.045082
+prq_final,power_mw,128.957
+prq_final,setup_slack_ns,0.064412
 prq_final,synth_cells,55924
 prq_final,timed_endpoints,75680
-prq_final,wire_length_um,688322
+prq_final,wire_length_um,665117
