@@ -9,29 +9,29 @@ prq,core_area_um2,32199.8
 prq,die_area_um2,32254
 prq,excepted_endpoints,1292
 prq,exceptions,14
-prq,hold_slack_ns,0.00763
+prq,hold_slack_ns,0.007628
 prq,max_delays_ns,1.111
 prq,period_ns,1.111
-prq,power_mw,127.816
-prq,setup_slack_ns,0.056404
-prq,synth_cells,44479
-prq,timed_endpoints,63660
-prq,wire_length_um,578189
+prq,power_mw,127.825
+prq,setup_slack_ns,0.0586
+prq,synth_cells,44398
+prq,timed_endpoints,63670
+prq,wire_length_um,579763
 prq_final,bench_idle_end_ns,10799
 prq_final,bench_idle_start_ns,8575
 prq_final,bench_issue_latency_cycles,10
 prq_final,bench_requests_per_cycle,0.9989
 prq_final,bench_responses_per_cycle,0.5061
-prq_final,cell_area_um2,11572.9
+prq_final,cell_area_um2,11539.2
 prq_final,core_area_um2,32199.8
 prq_final,die_area_um2,32254
 prq_final,excepted_endpoints,1292
 prq_final,exceptions,14
-prq_final,hold_slack_ns,0.006461
+prq_final,hold_slack_ns,0.0078
 prq_final,max_delays_ns,1.111
 prq_final,period_ns,1.111
-prq_final,power_mw,128.957
-prq_final,setup_slack_ns,0.064412
-prq_final,synth_cells,55924
-prq_final,timed_endpoints,75680
-prq_final,wire_length_um,665117
+prq_final,power_mw,128.709
+prq_final,setup_slack_ns,0.064634
+prq_final,synth_cells,55801
+prq_final,timed_endpoints,75704
+prq_final,wire_length_um,674042
