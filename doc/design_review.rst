@@ -12,8 +12,8 @@ came from a second reading of the final drop's RTL after the R17 to R19 fixes,
 again with its case run on the bench, and is fixed in the final drop as well.
 Findings C1 to C4 came from reading the layouts of runs r5 and f2, and
 runs k0 to k3 and r6 cover them. Findings H1 to H5 came from reading release
-1.0 and a clean-checkout run of it, and J1 to J4 from reading release 1.0.1
-and its run r7.
+1.0 and a clean-checkout run of it, J1 to J4 from reading release 1.0.1
+and its run r7, and K1 to K4 from reading release 1.1 and its run r9.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +419,48 @@ and its run r7.
        The setup of pr_valid and the load on pr_ready).
      - Run v1's views, rebuilt with the arcs' tables recomputed within
        0.03 ps.
+   * - K1
+     - Hand-off. The output buffer step skipped an output whose driver was
+       already a buffer or inverter, so twelve outputs (``pr_ready``,
+       ``fw_valid``, ``rp_valid``, ``fw_data[41]`` to ``fw_data[49]``) also fed
+       logic inside the block from their pin net, and their internal paths
+       depended on the quadrant's load with no model arc to carry them.
+     - moderate
+     - The clock tree stage now buffers every output whose net has another
+       load, so each port is its net's only load. Our own outputs check reads
+       this by query on every output and failed on release 1.1's layout
+       (13 shared outputs, ``scan_out[14]`` among them). With ``pr_ready``
+       buffered, the read-back of ``pr_valid``'s setup lost its gap.
+     - Our own checks and the read-back of the views, release 1.2.
+   * - K2
+     - Documents. The README's Release 1.1 section said that the views of that
+       release were not read back, while run r9's record shows the read-back at
+       SS and FF passing.
+     - minor
+     - The README says that the SS and FF models were read back and passed,
+       and that only the TT model is not read back.
+     - README, Release 1.1.
+   * - K3
+     - Timing. The base's west inputs lost 70 ps of flat setup slack at SS
+       from run r7 to run r9 (225.7 to 156.1 ps), and their read-back gap grew
+       from 5.3 to 12.8 ps, with neither traced.
+     - minor
+     - Traced by rebuilding r7 and r9 and four trials. The clock-path slew limit
+       makes a tree in which the registers behind ``pr_valid`` arrive about
+       5 ps later against the port budget's reference at FF, so the tree's
+       hold repair put HB2xp67 cells on ``pr_valid``'s net (+42 ps), and the
+       setup repair on global routes made an OR3 on the path RVT (+26 ps).
+       The read-back gap was ``pr_ready``'s load alone, which through that OR3
+       now reached the port's worst edge. K1's buffer on ``pr_ready`` removes
+       the gap. No change was made for the slack, which keeps more than 150 ps.
+     - Release 1.2 record, K3.
+   * - K4
+     - Area. 8 and 15 cells named as hold buffers first appeared on the global
+       routes, where the flow runs no hold repair.
+     - minor
+     - The setup repair on the global routes ends with the layout tool's own
+       hold repair of the ends that it broke (17 ends at -26.7 ps in the base)
+       and names those cells like any hold repair. The breakdown's counts
+       match the tool's own totals, so they are right. The comment in the
+       routing script now says so.
+     - Release 1.2 record, K4.

@@ -388,16 +388,18 @@ Final drop.
      - 0x5052_5130
      - 0x5052_5131
    * - RTL
-     - frozen at commit 14cf75d
+     - frozen at commit 14cf75d, with ``EVT_MASK`` from
+       ``eco/evt_mask_rtl.patch``
      - the base with the patches in ``eco/``
    * - Layout
-     - ``build/flow``
+     - the first stepping in ``build/flow``, changed in metal to
+       ``build/evt/flow``
      - ``build/final/flow``
    * - Sign-off configuration
      - ``signoff/prq.toml``
      - ``signoff/prq_final.toml``
    * - Views
-     - ``make views``, to ``build/views``
+     - ``make metal-views``, to ``build/evt/views``
      - ``make final-views``, to ``build/final/views``
 
 The final drop is laid out by the same floorplan, grid and flow scripts as the
@@ -418,13 +420,67 @@ swapped together.
 Findings R17 to R20 of the Jablonec-PRQ design review are fixed in the
 final drop of run r6.
 
+Metal-only changes
+------------------
+
+The base ships as a first stepping whose base layers are frozen. Its layout
+(``build/flow``) carries 103 clusters of spare cells, every input tied low and
+every output open (Jablonec-PRQ floorplan, Spare cells). ``EVT_MASK`` was the
+first change made in metal, and the base that is handed off is that layout
+with the change (``build/evt/flow``). The next change follows the same
+procedure:
+
+#. Write the change as a patch on the first stepping's RTL in ``eco/``, as
+   ``eco/evt_mask_rtl.patch`` is, in a form that spare cells can build. Each
+   new register must sit on the free-running clock or on a clock that its
+   spares can reach, and its inputs must come from existing registers or
+   from nets that registers drive directly.
+#. Add cases from the reference model to ``tests/cases/`` and show them
+   failing on the old RTL.
+#. Write the gates of the change in ``flow/metal_eco.tcl`` as a list of
+   cells, each with its master and the source of every input pin. Sources
+   name registers by their RTL names (the output or the net on the D pin), a
+   free-running leaf of core_clk, the core reset tree or another new cell,
+   so the script finds its points by query on any layout of the same RTL.
+   It takes, for each cell, the free spare of its kind nearest the registers
+   it joins, clears the spare's dont_touch, moves its pins off the tie net,
+   destroys the wires of every net whose pins changed and routes only those.
+#. Check the report (``7_eco_summary.txt``, ``7_eco_timing.txt`` and the
+   worst paths through the new cells at SS and FF). A path that misses hold
+   takes the nearest free HB1xp67, and a long or heavily loaded net an INVx2
+   or BUFx2 in front of it.
+#. Sign off the changed layout with ``[frozen]`` keeping ``base_layers`` and
+   ``placement`` against the first stepping's final DEF, and ``files.synth``
+   set to the synthesis of the changed RTL, so that equivalence and the RTL
+   comparison judge the change.
+
+A weak spare (the NAND2xp5, NOR2xp33 and NOR3xp33) should drive one nearby
+load. In the first try of ``EVT_MASK`` a NOR2xp33 drove the write select to
+five bits over about 60 um and missed setup by 215 ps at SS, so the select now
+goes through two INVx2. A spare flop's own output reached 332 ps of slew at
+the event core, about 90 um away, over the 320 ps limit, so each mask bit now
+goes there through a BUFx2. The free-running leaves of core_clk near the register
+agent arrive about 40 ps after the agent's gated leaf at FF, so each new mask
+bit has an HB1xp67 in front of its D pin.
+
+After ``EVT_MASK`` (run r11) the clusters around the register agent (x 120 to
+155 um, y 30 to 140 um) and at the event core's input registers (x 165 to
+185 um, y 135 um) have given up 55 spares. Every kind still has at least 98
+free spares. The free NAND2xp5, NOR2xp33, NOR3xp33, AO22x1 and DFFHQNx1 still
+lie within 20 um of every standard cell, but around the register agent
+(x 135 to 137 um, y 70 to 80 um) the nearest free AND2x2, AOI22xp5, HB1xp67
+and BUFx2 are 24 to 25 um away and the nearest free INVx2 31.6 um. A next
+change there should expect about 10 ps more wire at SS on those cells.
+
 Hand-off views
 --------------
 
-``make views`` writes the base's views to ``build/views`` from its final
-layout in ``build/flow``, and ``make final-views`` writes the final drop's to
-``build/final/views`` from its own final layout in ``build/final/flow``. The
-file names are the same in both folders.
+``make metal-views`` writes the base's views to ``build/evt/views`` from the
+changed layout in ``build/evt/flow``, and ``make final-views`` writes the final
+drop's to ``build/final/views`` from its own final layout in
+``build/final/flow``. ``make views`` still writes the first stepping's views to
+``build/views``, which only a stepping without ``EVT_MASK`` would use. The file
+names are the same in every folder.
 
 .. list-table::
    :header-rows: 1
@@ -652,11 +708,16 @@ the gap. If the three gates behind ``pr_ready`` were fed ahead of the pin, for
 example through a buffer on the pin, the quadrant's load would no longer reach
 the path of ``pr_valid``.
 
-Eleven other outputs also feed logic inside the block from their pin net
-(``fw_valid``, ``rp_valid`` and ``fw_data[41]`` to ``fw_data[49]``). Those
-paths stay inside the block, so no model arc carries them and the top cannot
-see them. From 0 to 41 fF on these pins they keep at least 246 ps of setup
-slack at SS and 20.8 ps of hold slack at FF in the flat block.
+Up to release 1.1, eleven other outputs also fed logic inside the block from
+their pin net (``fw_valid``, ``rp_valid`` and ``fw_data[41]`` to
+``fw_data[49]``), and those paths had no model arc. From release 1.2 the clock
+tree stage puts a buffer beside the pin of every output whose net has another
+load, so each output port is the only load of its net, which our own outputs
+check reads on every output. The three gates behind ``pr_ready`` now hang on
+the buffer's input, and the quadrant's load no longer reaches the path of
+``pr_valid``. In the read-back of release 1.2's changed base, the west inputs'
+setup at SS reads 219.2 ps in the model against 219.0 ps flat (+0.2 ps), and in
+the final drop 178.8 against 178.5 ps.
 
 On run r9's layouts of release 1.1 the read-back passed in both revisions,
 with the base's west inputs 12.8 ps low for setup at SS (143.4 ps in the model

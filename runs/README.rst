@@ -189,3 +189,21 @@ clock tree and from sign-off's own extraction once routed.
      - 1 and 22 edges
      - 0
      - 9,175 and 11,412 placed
+   * - r10
+     - 598d008
+     - first stepping with spares: both revisions from a clean checkout, whole sign-offs, before the metal change
+     - +56.4, +64.4 (final drop)
+     - 0
+     - +7.6, +6.5 (FF)
+     - not read
+     - 0
+     - 9,338 and 11,573 placed
+   * - r11
+     - 0c5661d, recorded in 785c570
+     - release 1.2: the first stepping, EVT_MASK made on it in metal, the final drop anew; whole sign-offs, views, release runs
+     - +58.6, +64.6 (final drop)
+     - 0
+     - +7.6, +7.8 (FF)
+     - not read
+     - 0
+     - 9,338 and 11,539 placed
