@@ -288,9 +288,12 @@ script then samples the free row area every 2 um and adds a cluster at the
 sample farthest from every centre until none is farther than 15 um, which
 leaves room for a cell to sit a few um from its cluster's centre. Free row
 area is found by query: the rows less every macro with its 0.54 um halo,
-every placement blockage and every placed cell (the taps). This gives 103
-clusters, 48 of them on the grid, with 1,751 cells and about 190 um2, close to
-2% of the standard-cell area. The spare check of our own checks holds the
+every placement blockage and every placed cell (the taps). The top 6 um
+within 25 um of each clock port take no spares, because the clock tree stage
+puts the root gates and their first buffers there, though the cover still
+counts the cells in that band. This gives 103 clusters, 48 of them on the
+grid, with 1,751 spares and 206 tie cells, 189.2 um2 or 2.07% of the base's
+standard-cell area in run r10 (1.67% of the final drop's). The spare check of our own checks holds the
 spare area to 1.5% to 2.5% of the standard-cell area and the farthest cell to
 20 um from a spare of each kind.
 
@@ -304,4 +307,6 @@ flop's data path. Spare flops have no reset pin, and a change builds a
 synchronous reset from the core reset tree with the cluster's AND2x2. They
 are plain flops, not scan flops, and stay out of the scan chains. A used
 spare flop is therefore a functional register that the scan test neither
-loads nor observes.
+loads nor observes. Sign-off's structure check accepts the tied inputs and
+open outputs of the spares as they are (runs r10 and r11), so the sign-off
+configurations list none of them as allowed.

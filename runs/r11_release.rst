@@ -78,6 +78,64 @@ from 639.4 to 2,215.0 um, 1,575.6 um added. Spares used, by kind, from
      - 98
      - Hold in front of each mask flop
 
+Each cell of the change, with its spare and the spare's place (``7_eco_summary.txt``)::
+
+    offset_high                        NAND2xp5_ASAP7_75t_R   spare_87_nand2xp5_0        (128.14, 63.85) um
+    offset_low                         NAND2xp5_ASAP7_75t_R   spare_91_nand2xp5_1        (127.87, 48.20) um
+    offset_zeros                       NOR2xp33_ASAP7_75t_R   spare_15_nor2xp33_0        (135.38, 56.30) um
+    offset_ones                        NOR3xp33_ASAP7_75t_R   spare_19_nor3xp33_0        (136.70, 71.95) um
+    mask_access_n                      NAND2xp5_ASAP7_75t_R   spare_15_nand2xp5_1        (136.30, 56.56) um
+    mask_write_one                     NOR2xp33_ASAP7_75t_R   spare_87_nor2xp33_1        (128.25, 64.12) um
+    mask_write_n                       INVx2_ASAP7_75t_R      spare_87_invx2_0           (128.36, 63.85) um
+    mask_write                         INVx2_ASAP7_75t_R      spare_87_invx2_1           (128.09, 64.39) um
+    table_valid                        INVx2_ASAP7_75t_R      spare_19_invx2_0           (135.22, 72.22) um
+    mask_read_one                      NOR2xp33_ASAP7_75t_R   spare_19_nor2xp33_0        (135.38, 71.95) um
+    mask_read_n                        INVx2_ASAP7_75t_R      spare_19_invx2_1           (135.54, 71.69) um
+    mask_read                          INVx2_ASAP7_75t_R      spare_15_invx2_1           (135.22, 56.02) um
+    mask_next_0                        AOI22xp5_ASAP7_75t_R   spare_80_aoi22xp5_0        (127.39, 82.75) um
+    mask_reset_0                       AND2x2_ASAP7_75t_R     spare_80_and2x2_1          (127.06, 82.75) um
+    mask_hold_0                        HB1xp67_ASAP7_75t_R    spare_80_hb1xp67_0         (127.60, 81.94) um
+    mask_0                             DFFHQNx1_ASAP7_75t_R   spare_80_dffhqnx1_1        (127.60, 82.48) um
+    mask_value_0                       INVx2_ASAP7_75t_R      spare_80_invx2_0           (128.36, 82.75) um
+    d:u_csr.u_core.result_q[0]         AO22x1_ASAP7_75t_R     spare_91_ao22x1_1          (127.63, 48.47) um
+    mask_out_0                         BUFx2_ASAP7_75t_R      spare_80_bufx2_0           (126.77, 82.75) um
+    mask_next_1                        AOI22xp5_ASAP7_75t_R   spare_80_aoi22xp5_1        (127.87, 82.75) um
+    mask_reset_1                       AND2x2_ASAP7_75t_R     spare_80_and2x2_0          (127.60, 83.30) um
+    mask_hold_1                        HB1xp67_ASAP7_75t_R    spare_53_hb1xp67_0         (121.72, 94.09) um
+    mask_1                             DFFHQNx1_ASAP7_75t_R   spare_80_dffhqnx1_0        (127.60, 83.03) um
+    mask_value_1                       INVx2_ASAP7_75t_R      spare_80_invx2_1           (128.09, 83.30) um
+    d:u_csr.u_core.result_q[1]         AO22x1_ASAP7_75t_R     spare_93_ao22x1_1          (127.63, 32.27) um
+    mask_out_1                         BUFx2_ASAP7_75t_R      spare_19_bufx2_0           (136.05, 73.03) um
+    mask_next_2                        AOI22xp5_ASAP7_75t_R   spare_19_aoi22xp5_0        (135.81, 72.22) um
+    mask_reset_2                       AND2x2_ASAP7_75t_R     spare_19_and2x2_1          (135.49, 72.22) um
+    mask_hold_2                        HB1xp67_ASAP7_75t_R    spare_19_hb1xp67_0         (135.70, 72.77) um
+    mask_2                             DFFHQNx1_ASAP7_75t_R   spare_19_dffhqnx1_1        (136.03, 72.50) um
+    mask_value_2                       INVx2_ASAP7_75t_R      spare_15_invx2_0           (136.78, 56.02) um
+    d:u_csr.u_core.result_q[2]         AO22x1_ASAP7_75t_R     spare_91_ao22x1_0          (127.63, 47.12) um
+    mask_out_2                         BUFx2_ASAP7_75t_R      spare_15_bufx2_0           (136.54, 56.56) um
+    mask_next_3                        AOI22xp5_ASAP7_75t_R   spare_19_aoi22xp5_1        (136.30, 72.22) um
+    mask_reset_3                       AND2x2_ASAP7_75t_R     spare_19_and2x2_0          (136.03, 71.69) um
+    mask_hold_3                        HB1xp67_ASAP7_75t_R    spare_15_hb1xp67_0         (136.03, 55.22) um
+    mask_3                             DFFHQNx1_ASAP7_75t_R   spare_15_dffhqnx1_0        (136.03, 56.30) um
+    mask_value_3                       INVx2_ASAP7_75t_R      spare_91_invx2_1           (128.09, 48.20) um
+    d:u_csr.u_core.result_q[3]         AO22x1_ASAP7_75t_R     spare_11_ao22x1_1          (136.05, 40.91) um
+    mask_out_3                         BUFx2_ASAP7_75t_R      spare_11_bufx2_0           (136.70, 40.37) um
+    mask_next_4                        AOI22xp5_ASAP7_75t_R   spare_38_aoi22xp5_1        (152.28, 136.22) um
+    mask_reset_4                       AND2x2_ASAP7_75t_R     spare_38_and2x2_0          (152.01, 135.68) um
+    mask_hold_4                        HB1xp67_ASAP7_75t_R    spare_38_hb1xp67_0         (151.52, 135.68) um
+    mask_4                             DFFHQNx1_ASAP7_75t_R   spare_38_dffhqnx1_0        (152.01, 135.94) um
+    mask_value_4                       INVx2_ASAP7_75t_R      spare_38_invx2_0           (151.20, 136.22) um
+    d:u_csr.u_core.result_q[4]         AO22x1_ASAP7_75t_R     spare_15_ao22x1_0          (136.05, 55.48) um
+    mask_out_4                         BUFx2_ASAP7_75t_R      spare_38_bufx2_0           (151.66, 136.75) um
+    cause_low_n                        INVx2_ASAP7_75t_R      spare_39_invx2_1           (167.18, 136.22) um
+    cause_high_n                       INVx2_ASAP7_75t_R      spare_39_invx2_0           (168.70, 135.94) um
+    open_3_or_2                        AO22x1_ASAP7_75t_R     spare_39_ao22x1_1          (168.02, 135.41) um
+    open_1_or_3                        AO22x1_ASAP7_75t_R     spare_39_ao22x1_0          (168.02, 136.75) um
+    open_1                             AO22x1_ASAP7_75t_R     spare_38_ao22x1_1          (152.04, 135.41) um
+    d:u_event.u_core.valid_q[0]        AND2x2_ASAP7_75t_R     spare_40_and2x2_1          (183.44, 136.22) um
+    d:u_event.u_core.valid_q[1]        AND2x2_ASAP7_75t_R     spare_39_and2x2_0          (168.05, 135.68) um
+    d:u_event.u_core.valid_q[2]        AND2x2_ASAP7_75t_R     spare_39_and2x2_1          (167.45, 136.22) um
+
 Worst setup path through the new cells at SS, +70.3 ps, is the counter
 read into ``u_csr.u_core.result_q[4]``, which now passes the read-back
 AO22x1::
@@ -107,6 +165,13 @@ gates now drive one load each through INVx2, and every mask flop has an
 HB1xp67. In the second, sign-off's electrical check failed on 332 ps of slew
 at the cause select of the event core, driven straight from a spare flop,
 and each bit now goes there through a BUFx2.
+
+The new bench case ``evt_mask`` failed on the RTL of release 1.1, with the
+patch left out::
+
+    ERROR at 440.000 ns (core cycle 396): read 0184: expected 0000001f (mask ffffffff), seen 00000000
+    ERROR at 6787.500 ns (core cycle 6104): event not expected, or seen twice: evt_data 0000000260080010
+    BENCH FAIL
 
 Our own checks
 --------------
@@ -149,6 +214,23 @@ removed, a spare unfixed, a spare moved 25.6 um away, a free spare wired into
 logic, an input left open), and the outputs check on release 1.1's layout,
 which had 13 outputs with other loads (``scan_out[14]`` besides the twelve
 named in the design review).
+
+Release runs
+------------
+
+After the record was committed, ``signoff run --release`` judged run r11's
+build in the same clone against it::
+
+    SIGNOFF PASS prq: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS prq_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base's took 13 minutes 44 seconds, with its frozen check 6 of 6 and its
+record 20 of 20. The final drop's took 18 minutes 29 seconds, with its frozen
+check (ports, pins, pin order and outline against the first stepping) 4 of 4
+and its record 20 of 20. At a release the sign-off command counts the main
+bench alone for mutants. Mutant 5 survives in the base and 8 in the final
+drop (the same stuck-at in ``u_ingest.stage2_active``), and control mutant 99
+in both, as in release 1.1.
 
 Views
 -----
