@@ -506,7 +506,9 @@ between leaves needed buffers, because past their last shared net the two
 clock paths take the early and the late derate. The next leaf in a chain is the
 one with the least distance plus a price on the hold that the path is foretold
 to need. Synchronizer stages stay out of the chains, and no
-chain ends on a synchronizer's first stage. ASAP7's scan flop has only an
+chain ends on a synchronizer's first stage. Spare flops are plain flops and
+stay out of the chains too, so the base's five ``EVT_MASK`` flops, made from
+spares in metal, are neither loaded nor observed by the scan test. ASAP7's scan flop has only an
 inverted output, so a chain inverts at every other stage. The scan ports stand
 in the RTL with the outputs tied to 0 until stitching. While ``test_mode`` is 1
 the synchronized resets are held inactive, so a reset pulse leaves the block
