@@ -56,7 +56,7 @@ set_keep_registers
 set_clock_gating -cells ICGx4_ASAP7_75t_R -max_bits 12
 set_thread_count 4
 
-read_sdc -read_dir /opt/signoff constraints/prq_func.sdc
+read_sdc -read_dir /opt/signoff $::env(CONSTRAINTS)_func.sdc
 
 # The root gates that the RTL places stay, even where an enable turns out constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]

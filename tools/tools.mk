@@ -4,6 +4,9 @@ SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
 TRACK_BANKS ?=
 DESIGN_JSON ?= design.json
+# Constraints of the speed grade: NAME_func.sdc and NAME_shift.sdc
+CONSTRAINTS ?= constraints/prq
+export CONSTRAINTS
 
 DESIGN_JSON_FIELD = $(shell python3 -c 'import json, sys; v = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; print(v if isinstance(v, str) else " ".join(v))' 2>/dev/null)
 DESIGN_TOP := $(call DESIGN_JSON_FIELD,top)
@@ -23,7 +26,7 @@ endef
 .PHONY: synth
 synth: $(SYNTH_DIR)/prq.v
 
-$(SYNTH_DIR)/prq.v: $(DESIGN_JSON) $(DESIGN_FILES) tools/synth.tcl constraints/prq_func.sdc
+$(SYNTH_DIR)/prq.v: $(DESIGN_JSON) $(DESIGN_FILES) tools/synth.tcl $(CONSTRAINTS)_func.sdc
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP="$(DESIGN_TOP)" DESIGN_FILES="$(DESIGN_FILES)" \
 	DESIGN_INCLUDES="$(DESIGN_INCLUDES)" TRACK_BANKS="$(TRACK_BANKS)" \
