@@ -13,17 +13,25 @@ include model/model.mk
 include scripts/own.mk
 include eco/final.mk
 include eco/evt.mk
+include eco/grade.mk
 
-.PHONY: test function early cases signoff
+.PHONY: test function early cases signoff constraints check-constraints
 
 # Landing checks
-test: function place check-floorplan own-landing equivalence early final-function final-unit
+test: check-constraints function place check-floorplan own-landing equivalence early final-function final-unit
 
 function: $(EVT_DESIGN)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(FLOW_DIR)/3_place.def $(EVT_DESIGN)
 	$(SIGNOFF) --early $(FLOW_DIR)/3_place.def --out build/signoff/early
+
+# Constraints of every speed grade come from one source.
+constraints:
+	python3 scripts/constraints.py
+
+check-constraints:
+	python3 scripts/constraints.py --check
 
 # Bench cases come from the reference model.
 cases:

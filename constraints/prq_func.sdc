@@ -1,4 +1,5 @@
 # Jablonec-PRQ functional mode (ps, fF)
+# Written by scripts/constraints.py from constraints/func.sdc.in; edit those, not this file.
 
 # Clocks
 set core_period 1111
@@ -7,7 +8,7 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-# Clock edges are held to the slew that the specification derives (Clocking), at every corner.
+# Clock edges are held to the slew that the specification derives (Clock slew), at every corner.
 set_max_transition -clock_path 60 [get_clocks {core_clk reg_clk}]
 
 # Test controls

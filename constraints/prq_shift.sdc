@@ -1,4 +1,5 @@
 # Jablonec-PRQ scan shift mode (ps, fF)
+# Written by scripts/constraints.py from constraints/shift.sdc.in; edit those, not this file.
 
 # Clocks
 set shift_period 10000
@@ -6,7 +7,7 @@ create_clock -name core_clk -period $shift_period [get_ports core_clk]
 create_clock -name reg_clk -period $shift_period [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-# Clock edges are held to the slew that the specification derives (Clocking), at every corner.
+# Clock edges are held to the slew that the specification derives (Clock slew), at every corner.
 set_max_transition -clock_path 60 [get_clocks {core_clk reg_clk}]
 
 # Test controls
