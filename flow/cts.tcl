@@ -6,7 +6,7 @@ set reports $::env(REPORTS_DIR)
 set_thread_count $::env(NUM_CORES)
 
 read_db $results/3_place.odb
-read_sdc constraints/prq_func.sdc
+read_sdc $::env(CONSTRAINTS)_func.sdc
 source $platform_dir/setRC.tcl
 # The platform prices clock wires at about 51 ohm/um. The tree is routed on M5 and above, so it
 # is estimated with M5's values.
@@ -134,6 +134,9 @@ puts "leaf gates: [llength $leaf_gates]"
 # Tree
 # The tree builder's own limits on skew and slew stand with the tools' settings.
 source tools/clock_tree.tcl
+if {$clock_slew_aim ne ""} {
+    set_max_transition -clock_path $clock_slew_aim [get_clocks {core_clk reg_clk}]
+}
 foreach gate $root_gates {
     dict set gate_clocks [$gate getName] [[lindex [[[$gate findITerm CLK] getNet] getBTerms] 0] getName]
 }
@@ -523,7 +526,7 @@ source flow/scan_restitch.tcl
 
 # Constraints again, with port budgets from the built tree
 set ::clock_tree_built 1
-read_sdc constraints/prq_func.sdc
+read_sdc $::env(CONSTRAINTS)_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 
 proc read_constraints {} {
     set ::clock_tree_built 1
-    read_sdc constraints/prq_func.sdc
+    read_sdc $::env(CONSTRAINTS)_func.sdc
     set_propagated_clock [all_clocks]
 }
 

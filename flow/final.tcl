@@ -28,7 +28,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
 set ::clock_tree_built 1
-read_sdc constraints/prq_func.sdc
+read_sdc $::env(CONSTRAINTS)_func.sdc
 set_propagated_clock [all_clocks]
 set file [open $reports/6_final_timing.txt w]
 foreach corner {slow fast} {

@@ -6,7 +6,7 @@ set_thread_count $::env(NUM_CORES)
 
 read_verilog $::env(NETLIST)
 link_design prq
-read_sdc constraints/prq_func.sdc
+read_sdc $::env(CONSTRAINTS)_func.sdc
 
 # Outline
 # The core fills the die, so that macros can sit flush with its edges.

@@ -7,7 +7,7 @@ export NETLIST = $(SYNTH_DIR)/prq.v
 export NUM_CORES = 8
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl flow/macros.tcl \
-	flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/prq_func.sdc
+	flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(CONSTRAINTS)_func.sdc
 
 .PHONY: floorplan place check-floorplan place-image
 
@@ -39,12 +39,16 @@ place-image: $(FLOW_DIR)/3_place.def
 PYTHON_EXE ?= python3
 PINNED = taskset -c 0-7
 
+# Clock-path slew that the tree of a layout built anew aims at, below the constraints' 60 ps
+# (Jablonec-PRQ floorplan, Clock tree aim)
+NEW_LAYOUT_SLEW_AIM = 54
+
 .PHONY: cts route eco final route-image
 
 cts: $(FLOW_DIR)/4_cts.odb
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.def flow/cts.tcl flow/scan_restitch.tcl flow/corners.tcl flow/settings.tcl \
-	tools/clock_tree.tcl constraints/prq_func.sdc
+	tools/clock_tree.tcl $(CONSTRAINTS)_func.sdc
 	$(PINNED) $(PNR) flow/cts.tcl > $(FLOW_DIR)/logs/4_cts.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/4_cts.log; rm -f $@; exit 1; }
 	$(call check_pnr_log,$(FLOW_DIR)/logs/4_cts.log,$@)
 	@cat $(REPORTS_DIR)/4_cts_timing.txt
@@ -98,7 +102,7 @@ metal-route-image: $(METAL_DIR)/6_final.gds
 
 ifneq ($(abspath $(METAL_DIR)),$(abspath $(FLOW_DIR)))
 
-$(METAL_DIR)/6_final.def: $(FLOW_DIR)/6_final.def flow/metal_eco.tcl constraints/prq_func.sdc
+$(METAL_DIR)/6_final.def: $(FLOW_DIR)/6_final.def flow/metal_eco.tcl $(CONSTRAINTS)_func.sdc
 	mkdir -p $(METAL_DIR)/reports $(METAL_DIR)/logs
 	RESULTS_DIR=$(METAL_DIR) REPORTS_DIR=$(METAL_DIR)/reports ECO_START=$(FLOW_DIR)/6_final.odb $(PINNED) $(PNR) \
 		flow/metal_eco.tcl > $(METAL_DIR)/logs/7_metal_eco.log 2>&1 \
@@ -131,7 +135,7 @@ views: $(VIEWS_DIR)/prq_SS.lib $(VIEWS_DIR)/prq_TT.lib $(VIEWS_DIR)/prq_FF.lib $
 	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/prq.gds
 	ls -l $(VIEWS_DIR)
 
-$(VIEWS_DIR)/prq_%.sdc: $(FLOW_DIR)/6_final.gds flow/view_constraints.tcl constraints/prq_%.sdc
+$(VIEWS_DIR)/prq_%.sdc: $(FLOW_DIR)/6_final.gds flow/view_constraints.tcl $(CONSTRAINTS)_%.sdc
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$* $(PINNED) $(PNR) flow/view_constraints.tcl > $(FLOW_DIR)/logs/7_views_$*_sdc.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/7_views_$*_sdc.log; rm -f $@; exit 1; }
@@ -159,7 +163,7 @@ $(VIEWS_DIR)/prq_FF.lib: $(FLOW_DIR)/6_final.gds flow/views.tcl
 # FF model as its one instance, compared by port group (setup at SS, hold at FF)
 readback_corner = $(subst SS,slow,$(subst TT,typical,$(subst FF,fast,$(1))))
 
-$(REPORTS_DIR)/7_readback_block_%.txt: $(FLOW_DIR)/6_final.gds flow/readback.tcl constraints/prq_func.sdc
+$(REPORTS_DIR)/7_readback_block_%.txt: $(FLOW_DIR)/6_final.gds flow/readback.tcl $(CONSTRAINTS)_func.sdc
 	mkdir -p $(REPORTS_DIR)
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(call readback_corner,$*) READBACK_SIDE=block $(PINNED) $(PNR) flow/readback.tcl \
 		> $(FLOW_DIR)/logs/7_readback_block_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/7_readback_block_$*.log; rm -f $@; exit 1; }
@@ -188,3 +192,34 @@ floorplan-image: $(FLOW_DIR)/2_floorplan.def flow/floorplan_image.py
 	$(PYTHON_EXE) flow/floorplan_image.py $< $(FLOW_DIR)/2_floorplan.png
 	command -v pngquant >/dev/null || { apt-get update -q && apt-get install -y -q pngquant; }
 	pngquant --force --speed 1 --output runs/prq_floorplan.png 32 -- $(FLOW_DIR)/2_floorplan.png
+
+# Picture of a routed layout for the README: macros by unit, cell density, free and used spares
+# and pin edges, drawn by KLayout from the DEF. The DEF is no prerequisite, so that a picture
+# never starts a layout run, and a missing DEF stops the rule instead.
+LAYOUT_DEF ?= $(METAL_DIR)/6_final.def
+LAYOUT_IMAGE ?= runs/prq_base.png
+LAYOUT_TITLE ?= Base with EVT_MASK, routed
+LAYOUT_IMAGE_DIR ?= $(patsubst %/,%,$(dir $(LAYOUT_DEF)))
+
+.PHONY: base-image
+
+base-image: flow/layout_image.py
+	test -f $(LAYOUT_DEF) || { echo "base-image: no layout $(LAYOUT_DEF)"; exit 1; }
+	mkdir -p $(dir $(LAYOUT_IMAGE)) $(LAYOUT_IMAGE_DIR)
+	$(PYTHON_EXE) flow/layout_image.py $(LAYOUT_DEF) $(LAYOUT_IMAGE_DIR)/$(notdir $(LAYOUT_IMAGE)) --title "$(LAYOUT_TITLE)"
+	command -v pngquant >/dev/null || { apt-get update -q && apt-get install -y -q pngquant; }
+	pngquant --force --speed 1 --output $(LAYOUT_IMAGE) 32 -- $(LAYOUT_IMAGE_DIR)/$(notdir $(LAYOUT_IMAGE))
+
+# Worst setup path of each path class at SS after placement and after the clock tree
+PATHS_DIR ?= $(FLOW_DIR)/paths
+PATH_STAGES ?= 3_place 4_cts
+
+.PHONY: path-classes
+
+path-classes: $(FLOW_DIR)/4_cts.odb flow/path_ends.tcl scripts/path_classes.py
+	mkdir -p $(PATHS_DIR)
+	for stage in $(PATH_STAGES); do \
+		PATH_STAGE=$$stage PATH_OUT=$(PATHS_DIR)/$$stage.txt PATH_COUNT=100000 $(PINNED) $(PNR) flow/path_ends.tcl \
+			> $(PATHS_DIR)/$$stage.log 2>&1 || { tail -20 $(PATHS_DIR)/$$stage.log; exit 1; }; \
+	done
+	python3 scripts/path_classes.py $(addprefix $(PATHS_DIR)/,$(addsuffix .txt,$(PATH_STAGES))) | tee $(PATHS_DIR)/classes.txt

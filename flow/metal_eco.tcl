@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc read_constraints {} {
     set ::clock_tree_built 1
-    read_sdc constraints/prq_func.sdc
+    read_sdc $::env(CONSTRAINTS)_func.sdc
     set_propagated_clock [all_clocks]
 }
 

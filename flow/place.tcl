@@ -6,7 +6,7 @@ set reports $::env(REPORTS_DIR)
 set_thread_count $::env(NUM_CORES)
 
 read_db $results/2_floorplan.odb
-read_sdc constraints/prq_func.sdc
+read_sdc $::env(CONSTRAINTS)_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

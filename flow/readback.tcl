@@ -29,7 +29,7 @@ if {$side eq "block"} {
     read_db $results/6_final.odb
     read_spef $results/6_final.spef
     set ::clock_tree_built 1
-    read_sdc constraints/prq_func.sdc
+    read_sdc $::env(CONSTRAINTS)_func.sdc
     set_propagated_clock [all_clocks]
 
     # Reference clocks for the top
@@ -95,7 +95,7 @@ if {$side eq "block"} {
     proc at_mean_arrival {clock} {
         list -clock ${clock}_reference
     }
-    set constraints [open constraints/prq_func.sdc]
+    set constraints [open $::env(CONSTRAINTS)_func.sdc]
     set top_constraints $reports/7_readback_top_$suffix.sdc
     set copy [open $top_constraints w]
     foreach line [split [read $constraints] "\n"] {

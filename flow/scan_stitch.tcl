@@ -39,6 +39,8 @@ proc clock_root {net} {
 set domain_flops [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    # Spare scan flops stay out of the chains until a change joins them.
+    if {[string match spare_* [$inst getName]]} continue
     set root [clock_root [[$inst findITerm CLK] getNet]]
     set location [$inst getLocation]
     dict lappend domain_flops $root [list $inst [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]]

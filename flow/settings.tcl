@@ -31,6 +31,12 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.78
 
+# Clock tree
+# A layout built anew aims its tree below the constraints' clock-path slew limit, because
+# routing and extraction move leaf slew by a few ps (Jablonec-PRQ floorplan, Clock tree aim).
+# The first stepping keeps the tree it was built with, aimed at the limit itself.
+set clock_slew_aim [expr {[info exists ::env(CLOCK_SLEW_AIM)] ? $::env(CLOCK_SLEW_AIM) : ""}]
+
 # Scan
 set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30} reg_clk {31}}
 set scan_chain_limit 600
@@ -47,9 +53,11 @@ set spare_cover 15.0
 set spare_sample 2.0
 set spare_clock_reach 25.0
 set spare_clock_depth 6.0
-set spare_cluster {
+# The grade's spare flops are scan flops that a metal change can join to a chain.
+set spare_flop [expr {[info exists ::env(SPARE_FLOP)] ? $::env(SPARE_FLOP) : "DFFHQNx1_ASAP7_75t_R"}]
+set spare_cluster [subst {
     TIELOx1_ASAP7_75t_R 1
-    DFFHQNx1_ASAP7_75t_R 2
+    $spare_flop 2
     AOI22xp5_ASAP7_75t_R 2
     AND2x2_ASAP7_75t_R 2
     TIELOx1_ASAP7_75t_R 1
@@ -60,4 +68,4 @@ set spare_cluster {
     INVx2_ASAP7_75t_R 2
     BUFx2_ASAP7_75t_R 1
     HB1xp67_ASAP7_75t_R 1
-}
+}]

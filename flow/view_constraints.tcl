@@ -22,6 +22,6 @@ read_spef $results/6_final.spef
 # sign-off installation. The written copy holds the resolved delays, so the quadrant can read
 # it without that helper.
 set ::clock_tree_built 1
-read_sdc constraints/prq_$mode.sdc
+read_sdc $::env(CONSTRAINTS)_$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc -digits 3 $views/prq_$mode.sdc

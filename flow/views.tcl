@@ -28,7 +28,7 @@ read_spef $results/6_final.spef
 # Timing model
 # The constraints drive every input through a BUFx4, which the top level adds again from its
 # own drivers, so the model is written from a copy of them without the driving cells.
-set constraints [open constraints/prq_func.sdc]
+set constraints [open $::env(CONSTRAINTS)_func.sdc]
 set ideal_drives [open $views/prq_func_ideal_drives.sdc w]
 foreach line [split [read $constraints] "\n"] {
     if {![string match "set_driving_cell *" $line]} {

@@ -28,6 +28,8 @@ OWN_GATED_PCT = 90
 OWN_HOLD_PCT = 10
 OWN_SKEW_PS = 80
 OWN_IDLE_PCT = 15
+# core_clk period of the power simulations, the grade's
+OWN_PERIOD_NS ?= 1.111
 # Spare area against the standard cells' and the farthest any cell may be from a free spare of each
 # kind, from the Jablonec-PRQ floorplan (Spare cells)
 OWN_SPARE_AREA = --area-low 1.5 --area-high 2.5
@@ -95,7 +97,7 @@ own-hold:
 # 5 and 6. Skew across core_clk sinks, and slew at every clock-tree pin against each mode's limit
 own-clock:
 	@$(call own_record, python3 scripts/clock_tree.py $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
-		--func-sdc constraints/prq_func.sdc --shift-sdc constraints/prq_shift.sdc --skew-limit $(OWN_SKEW_PS) \
+		--func-sdc $(CONSTRAINTS)_func.sdc --shift-sdc $(CONSTRAINTS)_shift.sdc --skew-limit $(OWN_SKEW_PS) \
 		--stage $(OWN_STAGE) --out $(OWN_OUT)/clock,clock)
 
 # Hold buffers by the stage that added them, the mode and corner that need them and their path
@@ -140,13 +142,13 @@ own-power: own-cells
 		printf '%s\n' $(OWN_OUT)/cells.v $(OWN_MODELS) $(OWN_NETLIST) $$(cat $(OWN_OUT)/power/bench.f) \
 			tb/own/prq_power_tb.sv > $(OWN_OUT)/power/netlist.f && \
 		$(call four_state_rtl,$(OWN_OUT)/power/rtl.f,prq_power_tb,$(OWN_OUT)/power/windows.log,\
-			+test=workload +cases=$(OWN_CASES) +period_ns=1.111) && \
+			+test=workload +cases=$(OWN_CASES) +period_ns=$(OWN_PERIOD_NS)) && \
 		for window in traffic idle; do \
 			limits=$$(python3 scripts/power.py window $$window $(OWN_OUT)/power/windows.log) && \
 			$(call four_state_netlist,$(OWN_OUT)/power/netlist.f,prq_power_tb,$(OWN_OUT)/power/$$window.log,\
-				+test=workload +cases=$(OWN_CASES) +period_ns=1.111 $$limits +vcd=$(OWN_OUT)/power/$$window.vcd) || exit 1; \
+				+test=workload +cases=$(OWN_CASES) +period_ns=$(OWN_PERIOD_NS) $$limits +vcd=$(OWN_OUT)/power/$$window.vcd) || exit 1; \
 		done && \
-		python3 scripts/power.py measure $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --sdc constraints/prq_func.sdc \
+		python3 scripts/power.py measure $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --sdc $(CONSTRAINTS)_func.sdc \
 			--limit $(OWN_IDLE_PCT) --stage $(OWN_STAGE) --out $(OWN_OUT)/power,power)
 
 # 10. Spare cells: count, area and reach of each kind, fixed and tied off while free
