@@ -1,0 +1,107 @@
+# Jablonec-PRQ 1.0 GHz speed grade of the base, flat block on ASAP7
+# Same outline, pins, port budgets and limits as the 0.9 GHz base; core_clk at 1.000 ns,
+# and the macro power estimates scaled with the clock frequency (1.111 ns to 1.000 ns).
+kind = "block"
+kit = "asap7"
+cells = 92000
+
+[timing]
+max_delay_ns = 1.0
+
+# Clocks
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# West links, next to the root complex
+[[timing.port]]
+name = ["pr_*", "rp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+# East edge: fabric write port
+[[timing.port]]
+name = ["fw_*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+# East edge: command-queue link
+[[timing.port]]
+name = ["cq_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# North edge: register port and event link on reg_clk
+[[timing.port]]
+name = ["reg_*", "evt_*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Scan ports, 40% of the clock that times them
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Drivers and loads, every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Estimated macro power for the drop analysis
+[power.macro_mw]
+fakeram_256x128 = 3.34
+fakeregfile_128x64 = 1.67
+fakeregfile_64x64 = 1.67
+
+# Throughput and latency from the bench
+[[goal]]
+figure = "bench_requests_per_cycle"
+min = 0.9
+
+[[goal]]
+figure = "bench_responses_per_cycle"
+min = 0.45
+
+[[goal]]
+figure = "bench_max_issue_latency_cycles"
+max = 12
+
+# Outline at RTL freeze: 200.772 x 160.650 um, 1.25:1, both revisions
+[[goal]]
+figure = "die_area_um2"
+min = 32250
+max = 32260
