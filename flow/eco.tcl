@@ -77,6 +77,54 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Clock pins above the aim
+# Routing and extraction raise single clock pins by up to 15 ps over the tree's estimate,
+# mostly at the far end of long trunk nets, which the aim alone does not cover. In a layout
+# built anew, the buffer that drives such a pin is made larger, a step at a time, until its
+# loads read within the aim at SS on the extracted wires or it is a BUFx24.
+set slew_upsized 0
+set slew_left {}
+if {$clock_slew_aim ne ""} {
+    set buffer_steps {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+    set clock_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_nets $net
+        }
+    }
+    foreach net $clock_nets {
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        while 1 {
+            set worst 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst <= $clock_slew_aim} break
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+                lappend slew_left [format "%s %.1f ps" [$net getName] $worst]
+                break
+            }
+            set step [lsearch $buffer_steps $size]
+            if {$step < 0 || $step == [llength $buffer_steps] - 1} {
+                lappend slew_left [format "%s %.1f ps" [$net getName] $worst]
+                break
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_steps $step+1]_ASAP7_75t_$vt]
+            incr slew_upsized
+        }
+    }
+}
+set slew_line "clock pins above the aim: $slew_upsized buffers made larger, [llength $slew_left] nets left"
+if {[llength $slew_left]} {
+    append slew_line " ([join $slew_left {, }])"
+}
+puts $slew_line
+
 # Clock sinks below the skew window
 # The tree is balanced on estimated wires, and routing spreads the core_clk sinks by another
 # 10 to 20 ps, mostly macros that came out further ahead of their registers than the 30 ps
@@ -194,6 +242,7 @@ set after [timing_line "after the ECO"]
 set file [open $reports/5_eco_summary.txt w]
 puts $file $before
 puts $file $window_line
+puts $file $slew_line
 puts $file "ECO: $added cells added, $resized resized, [llength $locked] kept in place"
 puts $file $after
 close $file
