@@ -12,6 +12,8 @@ from design_files import InputError, connectivity, fail, read_netlist
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
+SPARE = re.compile(r"^spare_\d+_")
+TIE_NET = re.compile(r"^spare_\d+_tie\d+_net$")
 CHAINS = 32
 EXTRA_CYCLES = 100
 PERIOD_NS = 10
@@ -73,8 +75,16 @@ def trace(netlist):
             raise InputError("chain %d holds no flop" % chain)
         chains.append({"chain": chain, "length": len(flops), "inversions": inversions, "first": flops[0],
                        "last": flops[-1]})
-    unchained = [name for name, (master, pins) in instances.items() if SCAN_FLOP.match(master) and name not in used]
+    unchained = [name for name, (master, pins) in instances.items()
+                 if SCAN_FLOP.match(master) and name not in used and not free_spare(name, pins)]
     return chains, unchained
+
+
+def free_spare(name, pins):
+    """A spare scan flop stays out of the chains while every input sits on its cluster's tie net."""
+    if not SPARE.match(name):
+        return False
+    return all(TIE_NET.match(pins.get(pin, [""])[0]) for pin in ("CLK", "D", "SE", "SI"))
 
 
 def prepare(args):
