@@ -42,7 +42,8 @@ cases:
 evt-synth: $(EVT_DESIGN)
 	$(MAKE) --no-print-directory DESIGN_JSON=$(EVT_DESIGN) SYNTH_DIR=$(EVT_DIR)/synth synth
 
-# Whole sign-off of both revisions, both modes and every corner, each followed by our own checks.
+# Whole sign-off of both revisions and the 1.0 GHz grade, both modes and every corner, each followed
+# by our own checks.
 # The base is the first stepping's layout with its spares, changed in metal to add EVT_MASK, and
 # is held to that layout. Its spares' reach was judged on the first stepping and is only measured
 # here, and its hold buffers are broken down on the first stepping's stages.
@@ -52,4 +53,5 @@ signoff: $(METAL_DIR)/6_final.gds evt-synth
 	status=0; $(SIGNOFF) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory $(EVT_OWN) own-checks || status=1; \
 	$(MAKE) --no-print-directory OWN_SPEF= hold-breakdown || status=1; \
-	$(MAKE) --no-print-directory final-signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory final-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; exit $$status

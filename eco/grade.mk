@@ -13,7 +13,7 @@ GRADE_VARS = DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth FLOW_DIR=$
 	SPARE_FLOP=$(GRADE_SPARE_FLOP) OWN_SPARE_KINDS=$(subst DFFHQNx1,SDFHx1,$(OWN_SPARE_KINDS))
 
 .PHONY: grade-sources grade-function grade-synth grade-layout grade-views grade-route-image grade-signoff \
-	grade-hold-breakdown grade-paths grade-image
+	grade-hold-breakdown grade-paths grade-image grade-own
 
 # Sources: the base with EVT_MASK, with the grade's clock in its design file
 grade-sources: $(GRADE_DESIGN)
@@ -45,9 +45,11 @@ grade-paths: $(GRADE_DESIGN)
 # Sign-off of the grade, held to the first stepping's outline and pins, then our own checks
 grade-signoff: $(FLOW_DIR)/6_final.def grade-layout
 	status=0; signoff run signoff/prq_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/grade || status=1; \
-	$(MAKE) --no-print-directory $(GRADE_VARS) OWN_DIR=build/own_grade OWN_SIGNOFF_DIR=build/signoff/grade \
-		own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-own || status=1; \
 	$(MAKE) --no-print-directory grade-hold-breakdown || status=1; exit $$status
+
+grade-own: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory $(GRADE_VARS) OWN_DIR=build/own_grade OWN_SIGNOFF_DIR=build/signoff/grade own-checks
 
 grade-hold-breakdown: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_VARS) OWN_DIR=build/own_grade OWN_SIGNOFF_DIR=build/signoff/grade hold-breakdown
