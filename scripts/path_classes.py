@@ -12,8 +12,8 @@ instance, endpoint pin, capture clock). A path takes the first class whose rule 
     port outputs        to an output port
     macro read          from a macro's outputs
     macro write         into a macro's inputs
-    tracker count loop  from a bank's registers to the same bank's registers
-    ring tail loop      from the ring's registers to the ring's registers
+    tracker bank loop   from a bank's registers to the same bank's, the count loop among them
+    ring loop           from the ring's registers to the ring's, the tail loop among them
     crossbar            from the tracker's shared stages or the ingest pipeline into a bank
     other               every other register-to-register path
 
@@ -24,8 +24,8 @@ import re
 import sys
 
 CLASSES = [
-    "fw_ready", "descriptor", "port inputs", "port outputs", "macro read", "macro write", "tracker count loop",
-    "ring tail loop", "crossbar", "other",
+    "fw_ready", "descriptor", "port inputs", "port outputs", "macro read", "macro write", "tracker bank loop",
+    "ring loop", "crossbar", "other",
 ]
 MACRO = re.compile(r"\.u_macro$")
 BANK = re.compile(r"^u_tracker\.g_bank\[(\d+)\]\.")
@@ -52,9 +52,9 @@ def path_class(start, end):
         return "macro write"
     start_bank, end_bank = BANK.match(start), BANK.match(end)
     if start_bank and end_bank and start_bank.group(1) == end_bank.group(1):
-        return "tracker count loop"
+        return "tracker bank loop"
     if start.startswith("u_ring.") and end.startswith("u_ring."):
-        return "ring tail loop"
+        return "ring loop"
     if end_bank and not start_bank and start.startswith(("u_tracker.", "u_ingest.")):
         return "crossbar"
     return "other"
