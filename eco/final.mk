@@ -4,7 +4,7 @@
 FINAL_DIR = build/final
 FINAL_PATCHES = $(sort $(wildcard eco/*.patch))
 FINAL_DESIGN = $(FINAL_DIR)/design.json
-FINAL_VARS = DESIGN_JSON=$(FINAL_DESIGN) SYNTH_DIR=$(FINAL_DIR)/synth FLOW_DIR=$(FINAL_DIR)/flow
+FINAL_VARS = DESIGN_JSON=$(FINAL_DESIGN) SYNTH_DIR=$(FINAL_DIR)/synth FLOW_DIR=$(FINAL_DIR)/flow CLOCK_SLEW_AIM=$(NEW_LAYOUT_SLEW_AIM)
 
 .PHONY: final-sources final-function final-unit final-synth final-layout final-route-image final-views final-signoff \
 	final-hold-breakdown
