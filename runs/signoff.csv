@@ -17,21 +17,39 @@ prq,setup_slack_ns,0.0586
 prq,synth_cells,44398
 prq,timed_endpoints,63670
 prq,wire_length_um,579763
+prq_1ghz,bench_idle_end_ns,10055
+prq_1ghz,bench_idle_start_ns,8055
+prq_1ghz,bench_issue_latency_cycles,10
+prq_1ghz,bench_requests_per_cycle,0.9989
+prq_1ghz,bench_responses_per_cycle,0.5061
+prq_1ghz,cell_area_um2,9446.03
+prq_1ghz,core_area_um2,32199.8
+prq_1ghz,die_area_um2,32254
+prq_1ghz,excepted_endpoints,1292
+prq_1ghz,exceptions,14
+prq_1ghz,hold_slack_ns,0.004277
+prq_1ghz,max_delays_ns,1
+prq_1ghz,period_ns,1
+prq_1ghz,power_mw,139.437
+prq_1ghz,setup_slack_ns,0.037303
+prq_1ghz,synth_cells,44420
+prq_1ghz,timed_endpoints,63680
+prq_1ghz,wire_length_um,592543
 prq_final,bench_idle_end_ns,10799
 prq_final,bench_idle_start_ns,8575
 prq_final,bench_issue_latency_cycles,10
 prq_final,bench_requests_per_cycle,0.9989
 prq_final,bench_responses_per_cycle,0.5061
-prq_final,cell_area_um2,11539.2
+prq_final,cell_area_um2,11621.4
 prq_final,core_area_um2,32199.8
 prq_final,die_area_um2,32254
 prq_final,excepted_endpoints,1292
 prq_final,exceptions,14
-prq_final,hold_slack_ns,0.0078
+prq_final,hold_slack_ns,0.004092
 prq_final,max_delays_ns,1.111
 prq_final,period_ns,1.111
-prq_final,power_mw,128.709
-prq_final,setup_slack_ns,0.064634
+prq_final,power_mw,129.131
+prq_final,setup_slack_ns,0.058644
 prq_final,synth_cells,55801
 prq_final,timed_endpoints,75704
-prq_final,wire_length_um,674042
+prq_final,wire_length_um,671934
