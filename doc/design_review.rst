@@ -13,7 +13,8 @@ again with its case run on the bench, and is fixed in the final drop as well.
 Findings C1 to C4 came from reading the layouts of runs r5 and f2, and
 runs k0 to k3 and r6 cover them. Findings H1 to H5 came from reading release
 1.0 and a clean-checkout run of it, J1 to J4 from reading release 1.0.1
-and its run r7, and K1 to K4 from reading release 1.1 and its run r9.
+and its run r7, K1 to K4 from reading release 1.1 and its run r9, and L1
+to L3 from reading release 1.2 and its runs r10 and r11.
 
 .. list-table::
    :header-rows: 1
@@ -464,3 +465,37 @@ and its run r7, and K1 to K4 from reading release 1.1 and its run r9.
        match the tool's own totals, so they are right. The comment in the
        routing script now says so.
      - Release 1.2 record, K4.
+   * - L1
+     - Clock. The tree builder aimed at the clock-path slew limit itself, so
+       leaf slew at SS sat a few ps under it and moved from layout to layout.
+       Run r10's final drop read 61.6 ps at four clock pins of
+       ``u_rmap.entry_q[2]``, and the grade's first trial (run g0) 62.6 ps at
+       the end of a 119 um trunk wire.
+     - moderate
+     - Measured between the tree stage and sign-off's extraction and between
+       layouts (Jablonec-PRQ floorplan, Clock tree aim). Every layout built
+       anew aims its tree at 54 ps, and its ECO stage makes a clock buffer
+       larger until its loads read within 54 ps on the extracted wires. The
+       first stepping keeps its tree. The final drop is laid out again with
+       the aim and recorded anew.
+     - Runs g0 to g2 and the Release 1.3 record, with our own clock check on
+       the grade and the final drop.
+   * - L2
+     - Test. The five ``EVT_MASK`` flops of the changed base are plain spare
+       flops outside the scan chains, and the cost was not stated.
+     - minor
+     - Counted structurally on the changed base's netlist: 213 to 860 of
+       445,202 stuck-at faults (0.048% to 0.193%) are lost (integration notes,
+       Scan). The grade's spare flops are SDFHx1 that a metal change can join
+       to a chain, for 15.0 um2 (Jablonec-PRQ floorplan, Spares of the 1.0 GHz
+       grade). Our own scan check accepts them outside the chains only while
+       every input is tied, and failed on one whose SI was wired.
+     - Release 1.3 record, our own scan check on the grade.
+   * - L3
+     - Documents. The README showed run r6's floorplan, with neither the
+       spares nor a current layout.
+     - minor
+     - The README shows the shipping base's routed layout (run r11's build) with
+       its macros by unit, cell density, free and used spares and port
+       edges, drawn by ``make base-image`` at the size it is shown.
+     - README.

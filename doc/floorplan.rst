@@ -224,6 +224,40 @@ scan_en reaches every SE pin through a buffer tree that placement builds by
 location. The stitch step adds tiles of buffers where the port still drives
 more than 32 pins.
 
+Clock tree aim
+--------------
+
+The constraints hold every pin of both clock trees to 60 ps at SS. Given that
+limit, the tree builder lands its own pins 2.8 to 7.6 ps under it with the
+estimated wires of the clock tree stage, and routing and sign-off's extraction
+then raise them. Over the whole tree the rise is small (a 99th percentile of
+about 2 ps), and pins on nets that span less than 20 um rose by 4.6 ps at
+most. The misses come from single pins at the far end of nets that span 40 um
+or more, a long trunk wire or a leaf with one distant register, which rose by
+10 to 25 ps. The first trial of the 1.0 GHz grade (run g0), aimed at the
+limit, read 62.6 ps at the input of a buffer at the end of a 119 um trunk
+wire, and run r10's final drop read 61.6 ps at the clock pins of
+``u_rmap.entry_q[2]``. Between layouts of the same RTL built with the current
+flow the worst pin moved by 2.6 ps, and by 9.4 ps where one long wire made the
+difference.
+
+Every layout built anew, the 1.0 GHz grade and the final drop, therefore aims
+its tree at 54 ps. The 6 ps cover the general rise and the spread between
+layouts. The long nets that no aim covers are mended on the routed database:
+the ECO stage makes each clock buffer larger, a step at a time up to BUFx24,
+until its loads read within 54 ps at SS on the extracted wires. In the grade
+(run g2) that took one BUFx12 to a BUFx16f, on a 43 um trunk net whose far
+pins went from 56.3 to 50.4 ps. Gates and the macros' BUFx16f drivers are not
+resized, and a net left above the aim is named in the ECO summary. The first
+stepping keeps the tree that it was built with, aimed at the limit, because
+its base layers are frozen.
+
+The aim costs little in the grade. A trial from its placement (run a1) gave 1,304
+clock buffers against 1,302, 41 um2 of area and 16 ps more insertion at SS, and
+setup rose from +13.7 to +29.7 ps with the flow's own extraction. The same
+trial on the base's placement (run a2) took 553 more clock buffers and 0.85 mW of clock
+power at TT, which the first stepping does not pay.
+
 Spare cells
 -----------
 
@@ -310,3 +344,33 @@ spare flop is therefore a functional register that the scan test neither
 loads nor observes. Sign-off's structure check accepts the tied inputs and
 open outputs of the spares as they are (runs r10 and r11), so the sign-off
 configurations list none of them as allowed.
+
+Spares of the 1.0 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.000 ns the reach follows from the same rule. The tightest
+register-to-register path of the grade keeps 60.5 ps of setup slack at SS on
+sign-off's extraction (run r12, from ``u_event.u_core.record_q`` to
+``u_event.u_core.queue_q``), so a 35 ps gating term with a detour of 20 um
+each way at 0.6 ps per um (24 ps) still fits, and the reach, the 16 um grid
+and the cluster stay as in the base. The paths from the fabric and
+command-queue ports keep less, but a change on them would alter the port
+protocol, which spares are not meant for.
+
+The grade's spare flops are scan flops (SDFHx1). In the changed base the five
+``EVT_MASK`` flops stand outside the chains, which leaves between 213 and 860
+of its 445,202 stuck-at faults untestable by the scan test (integration
+notes, Scan). An SDFHx1 costs 0.073 um2 more than a DFFHQNx1, 15.0 um2 for the
+206 spare flops. A metal change that uses one as a register can join it to
+the nearest chain: its SI goes to the QN net of a chain flop, the SI of that
+flop's successor moves to the new flop's QN, SE joins the scan_en tree and
+CLK a leaf of the chain's clock. In the changed base every mask flop lies
+within 7.8 um of a chain flop. The chain grows by one flop and changes its
+inversion count, and the patterns are generated again for a new stepping in
+any case. Used as a plain register, an SDFHx1 needs 16 to 22 ps more setup at
+SS than a DFFHQNx1, which the change must allow for. Until a change uses them
+the spare scan flops have SE, SI, D and CLK on the tie net, the stitch step
+leaves them out of the chains, and our own scan check accepts a scan flop
+outside the chains only while it is such a spare. The first stepping and the
+final drop keep their plain spare flops, because the first stepping's layout
+is frozen and the final drop's moves only for the tree aim.

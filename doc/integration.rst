@@ -234,9 +234,28 @@ revision.
      - 32
      - 16,988 (r6)
      - 420 to 535 (r6)
+   * - 1.0 GHz grade
+     - 32
+     - 14,161 (r12)
+     - 420 to 444 (r12)
 
 Our own shift simulation of run r6 passed through all 32 chains of each
 revision's final netlist.
+
+The five ``EVT_MASK`` flops of the changed base are plain spare flops and stand
+outside the chains, so the scan test neither sets nor reads them. Counted on
+the changed base's netlist (run r11's layout) with the five flops taken as
+uncontrollable and unobservable, and the tie cells and free spares left out,
+119 stuck-at faults become unobservable (the write side of the mask: the
+flops' D and CLK pins, their load-or-hold, reset and hold cells and the
+write decode) and 94 uncontrollable (the mask bits, their buffers, and one
+value of the three gated event-valid terms). These 213 faults are 0.048% of
+the 445,202 counted, a lower bound. Up to 647 more need a known mask value at
+a gate on their way to a chain, in the read-back select, the address decode
+and the event-valid terms, which gives an upper bound of 860 faults (0.193%).
+Both bounds are structural, with no pattern generator run. The 1.0 GHz grade
+has spare scan flops, which a metal change can join to a chain (Jablonec-PRQ
+floorplan, Spares of the 1.0 GHz grade).
 
 Power
 -----
@@ -384,23 +403,29 @@ Final drop.
    * - Item
      - Base
      - Final drop
+     - 1.0 GHz grade
    * - ``ID``
      - 0x5052_5130
      - 0x5052_5131
+     - 0x5052_5130
    * - RTL
      - frozen at commit 14cf75d, with ``EVT_MASK`` from
        ``eco/evt_mask_rtl.patch``
      - the base with the patches in ``eco/``
+     - the base's, with ``EVT_MASK``
    * - Layout
      - the first stepping in ``build/flow``, changed in metal to
        ``build/evt/flow``
      - ``build/final/flow``
+     - ``build/grade/flow``
    * - Sign-off configuration
      - ``signoff/prq.toml``
      - ``signoff/prq_final.toml``
+     - ``signoff/prq_1ghz.toml``
    * - Views
      - ``make metal-views``, to ``build/evt/views``
      - ``make final-views``, to ``build/final/views``
+     - ``make grade-views``, to ``build/grade/views``
 
 The final drop is laid out by the same floorplan, grid and flow scripts as the
 base. Its sign-off configuration holds it to the base's layout through its
@@ -419,6 +444,56 @@ swapped together.
 
 Findings R17 to R20 of the Jablonec-PRQ design review are fixed in the
 final drop of run r6.
+
+The 1.0 GHz grade
+-----------------
+
+Quadrants whose fabric runs core_clk at 1.000 ns take the 1.0 GHz grade of
+the base. It has the base's function and register map, ``EVT_MASK``
+included, and its ``ID`` (0x5052_5130), and it fits the same place in the
+quadrant: the outline, ports, pins and pin order are the first stepping's,
+which its sign-off checks against the first stepping's DEF (run r12, 4 of 4
+items). The quadrant swaps in the grade's whole set of views, built by ``make
+grade-views`` to ``build/grade/views``, with its own constraints
+(``constraints/prq_1ghz_func.sdc`` and ``prq_1ghz_shift.sdc``).
+
+The quadrant must give the grade the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - At 1.0 GHz
+   * - core_clk
+     - 1.000 ns, 30 ps setup and 8 ps hold uncertainty, 5% derate, as the
+       block's constraints state
+   * - reg_clk and scan shift
+     - 5.0 ns and 10 ns, as in the base
+   * - Port budgets
+     - the base's absolute times: 450 ps on pr\_ and rp\_, 600 ps on fw\_,
+       500 ps on cq\_, 2.0 ns on reg\_ and evt\_, each counted from the mean
+       clock arrival at the block's registers, which is 349.6 ps at SS,
+       258.7 ps at TT and 206.8 ps at FF in run r12
+   * - Clock crossings and resets
+     - bounded to 1.0 ns without clock latency in both modes, no hold check
+   * - Reset
+     - each reset held low for at least 4 reg_clk cycles, which are 20
+       core_clk cycles at 1.0 GHz, and the sweep's 256 cycles after the
+       release
+   * - Power
+     - 139.4 mW on the bench's workload at TT (estimate, run r12), with the
+       macro power estimates of the grade's limits (3.34 mW for a 256x128
+       macro, 1.67 mW for a 128x64 or 64x64), and a static drop of 2.68% on
+       VDD and 1.86% on VSS over the block's M9 pins
+
+The grade leaves the quadrant less of each core_clk port path than the base,
+111 ps less inside the block for the same budget, so a quadrant that moves
+from the base to the grade keeps its own budgets and must meet them at the
+faster clock. The grade's tightest ports are ``fw_ready`` (+37.3 ps setup at
+SS and +4.3 ps hold at FF in run r12) and ``cq_valid``. The grade's spare
+flops are scan flops, so a metal change to the grade can join a new register
+to a scan chain (Jablonec-PRQ floorplan, Spares of the 1.0 GHz grade).
 
 Metal-only changes
 ------------------

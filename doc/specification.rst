@@ -490,7 +490,9 @@ tree balances both. Between the 20 ps of a leaf driving a few registers and
 the 60 ps limit, that term stays near 6 ps, on a tree whose hold margins are
 counted in single picoseconds. The macros' timing does not depend on their
 clock slew. With 60 ps at SS the typical corner reads under 48 ps (run r9), inside the
-sign-off command's 60 ps there.
+sign-off command's 60 ps there. Layouts built anew aim their tree at 54 ps,
+under the limit, because routing raises single pins by a few ps
+(Jablonec-PRQ floorplan, Clock tree aim).
 
 Scan
 ----
@@ -801,3 +803,68 @@ inputs (the count read, the guest compare and the limit mux) settle from
 registers of the cycle before, so the increment arrives late only as the
 carry into the add. In run r6 the loop takes 488 ps from the register's clock
 pin to its input and keeps 574 ps of slack at SS.
+
+Speed grade
+-----------
+
+Quadrants whose fabric runs at 1.0 GHz take a faster grade of the base. It
+has the base's function, ``EVT_MASK`` included, and is laid out anew at a
+core_clk period of 1.000 ns in the first stepping's outline, with the same
+ports, pins and pin order, so it fits the same place in the quadrant. Its RTL
+is the changed base's RTL without any change for the grade, because the base
+floorplan and flow close it at 1.000 ns (run r12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 0.9 GHz base
+     - 1.0 GHz grade
+   * - core_clk, functional mode
+     - 1.111 ns
+     - 1.000 ns
+   * - Bound on paths between the clocks and from the resets, both modes
+     - 1.111 ns
+     - 1.0 ns
+   * - Constraints
+     - ``constraints/prq_func.sdc``, ``prq_shift.sdc``
+     - ``constraints/prq_1ghz_func.sdc``, ``prq_1ghz_shift.sdc``
+   * - Macro power for the drop analysis (256x128, 128x64 and 64x64)
+     - 3.0, 1.5 and 1.5 mW
+     - 3.34, 1.67 and 1.67 mW
+   * - Layout
+     - first stepping, changed in metal
+     - laid out anew, tree aimed at 54 ps
+   * - Spare flops
+     - DFFHQNx1
+     - SDFHx1, out of the chains until used
+   * - Reset held low, at least
+     - 4 reg_clk cycles, 18 core_clk cycles
+     - 4 reg_clk cycles, 20 core_clk cycles
+
+Everything else is the base's. The port budgets are absolute times (450 ps on
+the west links, 600 ps on the fabric port, 500 ps on the command-queue link,
+2.0 ns on the north edge), so the block keeps 111 ps less of each core_clk
+port path than at 0.9 GHz. The uncertainties (30 ps setup, 8 ps hold), the 5%
+derate, reg_clk at 200 MHz, shift at 100 MHz, the outline, the grid, the
+floorplan and the 32 scan chains are the same. The testbench and its cases are
+the changed base's, run with core_clk at 1.000 ns and reg_clk at 5 ns. Throughput and latency are counted
+in cycles and stay as in the base: at least 0.9 requests and 0.45 responses a
+cycle and at most 12 cycles from ingest to descriptor issue, and both
+one-cycle loops close in one cycle. The sweep after a core reset still takes
+256 cycles, now 256 ns.
+
+The clock-path slew limit stays at 60 ps. What a slow edge costs is absolute
+time (Clock slew): about 5 ps of a register-to-register path at SS for every
+40 ps of slew, and a skew term near 6 ps that differs between corners. Neither
+grows as the period shrinks, and hold keeps its 8 ps uncertainty, so the limit
+that holds that term at 1.111 ns holds it at 1.000 ns. At 1.000 ns the 5 ps are
+0.5% of the period.
+
+The grade's worst setup path runs from ``fw_ready`` into the writer. The port
+budget leaves 400 ps of the cycle, and the path into the staging macros' read
+enable must also carry about 80 ps of delay for their 50 ps hold time, since
+``fw_ready`` may change right after the clock edge. In run r12 it keeps
++37.3 ps at SS and +4.3 ps of hold at FF. The register-to-register paths
+keep at least 60.5 ps at SS.
