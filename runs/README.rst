@@ -207,3 +207,48 @@ clock tree and from sign-off's own extraction once routed.
      - not read
      - 0
      - 9,338 and 11,539 placed
+   * - g0
+     - ae28a56 with the release 1.2 tree and spares
+     - 1.0 GHz grade, trial of the unchanged flow: GDS, whole sign-off
+     - +16.0
+     - 0
+     - +5.1 (FF)
+     - not read
+     - 0
+     - 9,377 placed
+   * - a1, a2
+     - ae28a56
+     - tree aimed at 54 ps from the placements of the grade and of the base: GDS, flow's extraction
+     - +29.7, +47.8 (flow)
+     - 0
+     - +7.3, +8.2 (FF, flow)
+     - not read
+     - not run
+     - not read
+   * - g1
+     - ae28a56
+     - 1.0 GHz grade, tree aimed at 54 ps, spare scan flops: GDS, whole sign-off, our own checks
+     - +36.4
+     - 0
+     - +4.3 (FF)
+     - not read
+     - 0
+     - 9,451 placed
+   * - g2
+     - 0258b33
+     - 1.0 GHz grade, clock buffers sized up at the ECO stage: GDS, whole sign-off, our own checks, views
+     - +37.3
+     - 0
+     - +4.3 (FF)
+     - not read
+     - 0
+     - 9,446 placed
+   * - f3
+     - 0258b33
+     - final drop laid out again with the tree aim: GDS, whole sign-off, our own checks
+     - +58.6
+     - 0
+     - +4.1 (FF)
+     - not read
+     - 0
+     - 11,621 placed
