@@ -252,3 +252,12 @@ clock tree and from sign-off's own extraction once routed.
      - not read
      - 0
      - 11,621 placed
+   * - r12
+     - a1c268d, recorded in 82db267
+     - release 1.3: the first stepping and the changed base as in r11, the final drop again with the tree aim, the 1.0 GHz grade; whole sign-offs, views, release runs
+     - +58.6, +58.6 (final drop), +37.3 (grade, 1.000 ns)
+     - 0
+     - +7.6, +4.1, +4.3 (FF)
+     - not read
+     - 0
+     - 9,338, 11,621 and 9,446 placed
