@@ -364,8 +364,8 @@ notes, Scan). An SDFHx1 costs 0.073 um2 more than a DFFHQNx1, 15.0 um2 for the
 206 spare flops. A metal change that uses one as a register can join it to
 the nearest chain: its SI goes to the QN net of a chain flop, the SI of that
 flop's successor moves to the new flop's QN, SE joins the scan_en tree and
-CLK a leaf of the chain's clock. In the changed base every mask flop lies
-within 7.8 um of a chain flop. The chain grows by one flop and changes its
+CLK a leaf of the chain's clock. In the changed base every spare flop lies
+within 7.8 um of a scan flop. The chain grows by one flop and changes its
 inversion count, and the patterns are generated again for a new stepping in
 any case. Used as a plain register, an SDFHx1 needs 16 to 22 ps more setup at
 SS than a DFFHQNx1, which the change must allow for. Until a change uses them
