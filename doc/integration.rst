@@ -473,8 +473,9 @@ The quadrant must give the grade the following:
    * - Port budgets
      - the base's absolute times: 450 ps on pr\_ and rp\_, 600 ps on fw\_,
        500 ps on cq\_, 2.0 ns on reg\_ and evt\_, each counted from the mean
-       clock arrival at the block's registers, which is 349.6 ps at SS,
-       258.7 ps at TT and 206.8 ps at FF in run r12
+       clock arrival at the block's registers of its clock, which for
+       core_clk is 349.6 ps at SS, 258.7 ps at TT and 206.8 ps at FF in run
+       r12 (reg_clk 258.7, 192.6 and 155.2 ps)
    * - Clock crossings and resets
      - bounded to 1.0 ns without clock latency in both modes, no hold check
    * - Reset
