@@ -159,8 +159,8 @@ $(VIEWS_DIR)/prq_FF.lib: $(FLOW_DIR)/6_final.gds flow/views.tcl
 		|| { tail -20 $(FLOW_DIR)/logs/7_views_fast.log; rm -f $@; exit 1; }
 	$(call check_pnr_log,$(FLOW_DIR)/logs/7_views_fast.log,$@)
 
-# Read-back of the timing models: port slack of the flat block and of a top that holds the SS or
-# FF model as its one instance, compared by port group (setup at SS, hold at FF)
+# Read-back of the timing models: port slack of the flat block and of a top that holds the SS, TT
+# or FF model as its one instance, compared by port group (setup at SS, both at TT, hold at FF)
 readback_corner = $(subst SS,slow,$(subst TT,typical,$(subst FF,fast,$(1))))
 
 $(REPORTS_DIR)/7_readback_block_%.txt: $(FLOW_DIR)/6_final.gds flow/readback.tcl $(CONSTRAINTS)_func.sdc
@@ -174,12 +174,13 @@ $(REPORTS_DIR)/7_readback_model_%.txt: $(REPORTS_DIR)/7_readback_block_%.txt $(V
 		> $(FLOW_DIR)/logs/7_readback_model_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/7_readback_model_$*.log; rm -f $@; exit 1; }
 	$(call check_pnr_log,$(FLOW_DIR)/logs/7_readback_model_$*.log,$@)
 
-READBACK_SLACK = $(foreach corner,SS FF,$(REPORTS_DIR)/7_readback_block_$(corner).txt $(REPORTS_DIR)/7_readback_model_$(corner).txt)
+READBACK_SLACK = $(foreach corner,SS TT FF,$(REPORTS_DIR)/7_readback_block_$(corner).txt $(REPORTS_DIR)/7_readback_model_$(corner).txt)
 
 $(VIEWS_DIR)/prq_readback.txt: $(READBACK_SLACK) scripts/readback.py
 	python3 scripts/readback.py --title "Read-back of $(VIEWS_DIR) against the layout in $(FLOW_DIR)" \
-		--setup $(REPORTS_DIR)/7_readback_block_SS.txt $(REPORTS_DIR)/7_readback_model_SS.txt \
-		--hold $(REPORTS_DIR)/7_readback_block_FF.txt $(REPORTS_DIR)/7_readback_model_FF.txt --out $@ \
+		--slow $(REPORTS_DIR)/7_readback_block_SS.txt $(REPORTS_DIR)/7_readback_model_SS.txt \
+		--typical $(REPORTS_DIR)/7_readback_block_TT.txt $(REPORTS_DIR)/7_readback_model_TT.txt \
+		--fast $(REPORTS_DIR)/7_readback_block_FF.txt $(REPORTS_DIR)/7_readback_model_FF.txt --out $@ \
 		|| { rm -f $@; exit 1; }
 
 # Picture of the floorplan for the README: macros by unit, standard-cell rows and pin edges, drawn

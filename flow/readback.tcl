@@ -70,7 +70,8 @@ if {$side eq "block"} {
         }
         dict set directions $name [string tolower [$term getIoType]]
     }
-    set netlist $reports/7_readback_top.v
+    # One netlist a corner, because make can run the corners' top sessions side by side
+    set netlist $reports/7_readback_top_$suffix.v
     set file [open $netlist w]
     puts $file "module prq_top ([join [dict keys $directions] {, }]);"
     dict for {name direction} $directions {
@@ -152,6 +153,7 @@ set sta_crpr_enabled 0
 set plain [lmap port $ports {list [get_property $port slack_max] [get_property $port slack_min]}]
 
 set file [open $reports/7_readback_${side}_$suffix.txt w]
+puts $file "corner $suffix"
 if {$side eq "block"} {
     foreach clock $clocks {
         set arrivals [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_min_rise}]
