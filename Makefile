@@ -14,6 +14,7 @@ include scripts/own.mk
 include eco/final.mk
 include eco/evt.mk
 include eco/grade.mk
+include eco/bank8.mk
 
 .PHONY: test function early cases signoff constraints check-constraints
 

@@ -15,7 +15,10 @@ LEF_FILES = [
     "lef/fakeregfile_128x64.lef",
     "lef/fakeregfile_64x64.lef",
 ]
-MACRO_COUNTS = {"fakeram_256x128": 8, "fakeregfile_128x64": 18, "fakeregfile_64x64": 4}
+
+def macro_counts(banks):
+    return {"fakeram_256x128": 8, "fakeregfile_128x64": 2 + banks, "fakeregfile_64x64": 4}
+
 EDGE_OF_PREFIX = [("pr_", "west"), ("rp_", "west"), ("fw_", "east"), ("cq_", "east")]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -28,6 +31,10 @@ def read_settings(path):
             value = match.group(2)
             if value.startswith("{") and value.endswith("}"):
                 value = value[1:-1]
+            # A setting that the environment can override, with its default last
+            override = re.match(r"\[expr \{\[info exists ::env\((\w+)\)\].*:\s*([0-9.]+)\}\]$", value)
+            if override:
+                value = os.environ.get(override.group(1)) or override.group(2)
             settings[match.group(1)] = value
     return settings
 
@@ -158,14 +165,15 @@ def check_utilization(design, sizes, boxes, synthesis_area, limits, placed_limit
                  f"at most {100 * placed_limit:.0f}%")
 
 
-def check_macros(design, sizes, boxes, settings, report):
+def check_macros(design, sizes, boxes, settings, banks, report):
     x1, y1, x2, y2 = design["die"]
     counts = defaultdict(int)
     for name in boxes:
         counts[design["components"][name]["master"]] += 1
-    report.check(dict(counts) == MACRO_COUNTS,
-                 f"{len(boxes)} macros placed: " + ", ".join(f"{counts[m]} x {m}" for m in sorted(MACRO_COUNTS))
-                 + f", {sum(MACRO_COUNTS.values())} expected")
+    expected = macro_counts(banks)
+    report.check(dict(counts) == expected,
+                 f"{len(boxes)} macros placed: " + ", ".join(f"{counts[m]} x {m}" for m in sorted(expected))
+                 + f", {sum(expected.values())} expected")
     illegal = []
     for name, box in sorted(boxes.items()):
         component = design["components"][name]
@@ -273,6 +281,30 @@ def check_pins(design, settings, report):
     report.check(not unordered, "bus bits in order along their edge" + ("" if not unordered else f": {unordered[0]}"))
 
 
+def check_pin_edges(design, expected, report):
+    """Pins of each edge against the floorplan's table: count, layers and the closest pins on one layer"""
+    x1, y1, x2, y2 = design["die"]
+    along = defaultdict(lambda: defaultdict(list))
+    for pin in design["pins"].values():
+        if pin["use"] in ("POWER", "GROUND") or pin["location"] is None:
+            continue
+        x, y = pin["location"]
+        edge = ("west" if abs(x - x1) < 0.5 else "east" if abs(x - x2) < 0.5
+                else "south" if abs(y - y1) < 0.5 else "north" if abs(y - y2) < 0.5 else "inside")
+        along[edge][pin["layer"]].append(y if edge in ("west", "east") else x)
+    for item in expected:
+        edge, count, pitch, layers = item.split(":")
+        found = along.pop(edge, {})
+        closest = min((b - a for places in found.values() for a, b in zip(sorted(places), sorted(places)[1:])),
+                      default=float("inf"))
+        total = sum(len(places) for places in found.values())
+        report.check(total == int(count) and sorted(found) == sorted(layers.split(",")) and closest >= float(pitch) - 1e-6,
+                     f"{edge} edge: {total} pins on {', '.join(sorted(found)) or 'no layer'}, {closest:.3f} um apart "
+                     f"on one layer at the closest; {count} pins on {layers.replace(',', ', ')}, "
+                     f"{float(pitch):.3f} um or more expected")
+    report.check(not along, "no pins on other edges" + ("" if not along else ": " + ", ".join(sorted(along))))
+
+
 def check_chains(design, settings, report):
     domain_of_chain = {int(chain): domain for domain, group in re.findall(r"(\w+)\s+\{([^}]*)\}", settings["scan_chains"])
                        for chain in group.split()}
@@ -349,8 +381,13 @@ def check_chains(design, settings, report):
     plan = ", ".join(f"{min(c)} to {max(c)} on {d}" if len(c) > 1 else f"{c[0]} on {d}" for d, c in groups.items())
     report.check(not mixed, f"chains {plan}, each with the flops of its clock"
                  + ("" if not mixed else f": {len(mixed)} flops elsewhere, such as {mixed[0]}"))
-    left_out = scan_flops - seen
-    report.check(not left_out, f"every one of {len(scan_flops)} scan flops on a chain"
+    # Spare scan flops stay out of the chains while SI is tied, until a metal change joins one.
+    ties = {n for n, c in design["components"].items() if c["master"].startswith("TIE")}
+    spares = {n for n in scan_flops - seen if n.startswith("spare_")
+              and any(component in ties for component, _ in design["nets"].get(pins_of[n].get("SI"), []))}
+    left_out = scan_flops - seen - spares
+    report.check(not left_out, f"every one of {len(scan_flops) - len(spares)} scan flops on a chain, "
+                 f"{len(spares)} spares with SI tied aside"
                  + ("" if not left_out else f": {len(left_out)} left out, such as {sorted(left_out)[0]}"))
     synchronizers = [n for n in seen if "u_sync" in n or "sync_stage" in n]
     report.check(not synchronizers, "no synchronizer stage on a chain")
@@ -372,6 +409,9 @@ def main():
     parser.add_argument("--synthesis", default="build/synth/summary.txt")
     parser.add_argument("--utilization", nargs=2, type=float, default=[0.47, 0.53], metavar=("LOW", "HIGH"))
     parser.add_argument("--placed-limit", type=float, default=0.70)
+    parser.add_argument("--banks", type=int, default=16, help="tracker banks")
+    parser.add_argument("--pins", nargs="*", default=[], metavar="EDGE:COUNT:PITCH:LAYERS",
+                        help="pins of each edge as the floorplan gives them")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -382,9 +422,11 @@ def main():
     check_outline(design, settings, report)
     synthesis_area = float(re.search(r"cell area \(um2\)\s+([0-9.]+)", open(args.synthesis).read()).group(1))
     check_utilization(design, sizes, boxes, synthesis_area, args.utilization, args.placed_limit, report)
-    check_macros(design, sizes, boxes, settings, report)
+    check_macros(design, sizes, boxes, settings, args.banks, report)
     check_taps(design, report)
     check_pins(design, settings, report)
+    if args.pins:
+        check_pin_edges(design, args.pins, report)
     check_chains(design, settings, report)
     check_layers(design, settings, report)
     print(f"{report.failures} failed")

@@ -6,7 +6,7 @@ export REPORTS_DIR = $(FLOW_DIR)/reports
 export NETLIST = $(SYNTH_DIR)/prq.v
 export NUM_CORES = 8
 
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl flow/macros.tcl \
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl flow/macros.tcl $(FLOORPLAN_EXTRA) \
 	flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(CONSTRAINTS)_func.sdc
 
 .PHONY: floorplan place check-floorplan place-image

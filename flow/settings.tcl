@@ -1,8 +1,9 @@
 # Floorplan and placement settings, in um (derived in the floorplan document)
 
 # Outline
-set core_width 200.772
-set core_height 160.65
+# The eight-bank derivative has an outline of its own (Jablonec-PRQ floorplan, The eight-bank derivative).
+set core_width [expr {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne "" ? $::env(CORE_WIDTH) : 200.772}]
+set core_height [expr {[info exists ::env(CORE_HEIGHT)] && $::env(CORE_HEIGHT) ne "" ? $::env(CORE_HEIGHT) : 160.65}]
 
 # Macro field and rows of banks
 set ram_channel 12.36

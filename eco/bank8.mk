@@ -1,0 +1,79 @@
+# The eight-bank derivative: the base with EVT_MASK at TRACK_BANKS = 8, laid out in an outline of its
+# own (Jablonec-PRQ floorplan, The eight-bank derivative), built in build/bank8. Included by the top
+# Makefile.
+
+BANK8_DIR = build/bank8
+BANK8_DESIGN = $(BANK8_DIR)/design.json
+BANK8_BANKS = 8
+BANK8_CASES = tests/cases_8bank
+# Outline, in um, and the utilization bounds derived with it
+BANK8_WIDTH = 183.924
+BANK8_HEIGHT = 147.15
+# Its tree is aimed below the slew limit as every layout built anew, and its spare flops are scan flops
+# (Jablonec-PRQ floorplan, Spare cells).
+BANK8_SPARE_FLOP = SDFHx1_ASAP7_75t_R
+BANK8_VARS = DESIGN_JSON=$(BANK8_DESIGN) SYNTH_DIR=$(BANK8_DIR)/synth FLOW_DIR=$(BANK8_DIR)/flow \
+	CORE_WIDTH=$(BANK8_WIDTH) CORE_HEIGHT=$(BANK8_HEIGHT) FLOORPLAN_EXTRA=eco/bank8.mk CLOCK_SLEW_AIM=$(NEW_LAYOUT_SLEW_AIM) \
+	SPARE_FLOP=$(BANK8_SPARE_FLOP) OWN_SPARE_KINDS=$(subst DFFHQNx1,SDFHx1,$(OWN_SPARE_KINDS))
+
+.PHONY: bank8-sources bank8-function bank8-synth bank8-place bank8-check-floorplan bank8-layout bank8-views \
+	bank8-signoff bank8-own bank8-hold-breakdown bank8-paths bank8-image bank8-final-synth
+
+# Sources: copies of the base with EVT_MASK at eight banks, with the bench on the eight-bank cases
+bank8-sources: $(BANK8_DESIGN)
+
+$(BANK8_DESIGN): $(EVT_DESIGN) eco/bank8_design.py $(wildcard $(BANK8_CASES)/*)
+	mkdir -p $(BANK8_DIR)
+	python3 eco/bank8_design.py $(EVT_DESIGN) $(EVT_DIR) $(BANK8_DIR) $(BANK8_BANKS) $(BANK8_CASES) > $@.new && mv $@.new $@
+
+bank8-function: $(BANK8_DESIGN)
+	signoff run signoff/prq_8bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out build/signoff/bank8_function
+
+bank8-synth: $(BANK8_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_VARS) synth
+
+bank8-place: $(BANK8_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_VARS) place
+
+# The floorplan's rules on the placed layout, or on the routed one with BANK8_STAGE=6_final
+BANK8_STAGE ?= 3_place
+bank8-check-floorplan:
+	CORE_WIDTH=$(BANK8_WIDTH) CORE_HEIGHT=$(BANK8_HEIGHT) python3 flow/check_floorplan.py $(BANK8_DIR)/flow/$(BANK8_STAGE).def \
+		--banks $(BANK8_BANKS) --synthesis $(BANK8_DIR)/synth/summary.txt --utilization 0.47 0.51 --pins $(BANK8_PINS)
+
+bank8-layout: $(BANK8_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_VARS) final
+
+bank8-views: $(BANK8_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_VARS) VIEWS_DIR=$(BANK8_DIR)/views views
+
+# Worst path of each class after placement and after the clock tree (scripts/path_classes.py)
+bank8-paths: $(BANK8_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_VARS) PATHS_DIR=$(BANK8_DIR)/paths path-classes
+
+# Sign-off of the derivative, held to the first stepping's ports and pin order, then our own checks
+bank8-signoff: $(FLOW_DIR)/6_final.def bank8-layout
+	status=0; signoff run signoff/prq_8bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bank8 || status=1; \
+	$(MAKE) --no-print-directory BANK8_STAGE=6_final bank8-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory bank8-own || status=1; \
+	$(MAKE) --no-print-directory bank8-hold-breakdown || status=1; exit $$status
+
+bank8-own: $(BANK8_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_VARS) OWN_DIR=build/own_bank8 OWN_SIGNOFF_DIR=build/signoff/bank8 \
+		OWN_FLOORPLAN_UTILIZATION="$(BANK8_UTILIZATION)" OWN_CASES=$(BANK8_CASES)/ own-checks
+
+bank8-hold-breakdown: $(BANK8_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_VARS) OWN_DIR=build/own_bank8 OWN_SIGNOFF_DIR=build/signoff/bank8 hold-breakdown
+
+bank8-image:
+	$(MAKE) --no-print-directory base-image LAYOUT_DEF=$(BANK8_DIR)/flow/6_final.def LAYOUT_IMAGE=runs/prq_8bank.png \
+		LAYOUT_TITLE="Eight-bank derivative, routed"
+
+# Trial synthesis of the final drop at eight banks, for its utilization in the derivative's outline
+BANK8_FINAL_DIR = build/bank8_final
+bank8-final-synth: $(FINAL_DESIGN)
+	mkdir -p $(BANK8_FINAL_DIR)
+	python3 eco/bank8_design.py $(FINAL_DESIGN) $(FINAL_DIR) $(BANK8_FINAL_DIR) $(BANK8_BANKS) tests/cases_final \
+		> $(BANK8_FINAL_DIR)/design.json
+	$(MAKE) --no-print-directory DESIGN_JSON=$(BANK8_FINAL_DIR)/design.json SYNTH_DIR=$(BANK8_FINAL_DIR)/synth synth
