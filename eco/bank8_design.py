@@ -18,8 +18,9 @@ source_design, source_dir, out_dir, banks, cases = sys.argv[1:6]
 source_dir, out_dir, banks = pathlib.Path(source_dir), pathlib.Path(out_dir), int(banks)
 design = json.loads(pathlib.Path(source_design).read_text())
 
-if banks not in (4, 8, 12, 16):
-    sys.exit(f"bank8_design.py: {banks} tracker banks is not an accepted count (4, 8, 12 or 16)")
+# The bank is the slot's low bits, so the count is a power of two within the accepted 4 to 16.
+if banks not in (4, 8, 16):
+    sys.exit(f"bank8_design.py: {banks} tracker banks is not a count the reference model and cases take (4, 8 or 16)")
 
 # Copies
 for folder in ("rtl", "tb"):

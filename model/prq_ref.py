@@ -98,9 +98,31 @@ def forward_key(guest, device, guest_pasid):
     return (guest & 0x7F) | ((device & 0xFFFF) << 7) | ((guest_pasid & 0xFFFFF) << 23)
 
 
-TRACK_BANKS = 16
-SLOT_BITS = (TRACK_BANKS - 1).bit_length() + 7
-TRACKER_ENTRIES = 1 << SLOT_BITS
+# Tracker geometry. TRACK_BANKS is the top parameter of the same name (16 in the shipping base). A slot is the
+# bank in its low BANK_BITS bits and the entry of the bank in the seven above, as in the RTL's track_slot_width.
+# Everything below follows the bank count through set_track_banks, which sets it before any model is built.
+TRACK_ENTRY_BITS = 7            # 128 entries a bank
+TRACK_BANK_COUNTS = (4, 8, 16)  # powers of two, since the bank is the slot's low bits, and from 4, so that a
+                                # slot holds the 9-bit group index, to 16, the shipping base
+
+
+def set_track_banks(banks):
+    """Set the tracker bank count and the sizes derived from it: bank bits, slot bits, tracker entries. Models built
+    before the call keep their own tracker size, and Prq checks that the count has not moved under it."""
+    global TRACK_BANKS, BANK_BITS, SLOT_BITS, TRACKER_ENTRIES
+    if banks not in TRACK_BANK_COUNTS:
+        raise ValueError(f"{banks} tracker banks is not a supported count {TRACK_BANK_COUNTS}")
+    TRACK_BANKS = banks
+    BANK_BITS = (banks - 1).bit_length()
+    SLOT_BITS = BANK_BITS + TRACK_ENTRY_BITS
+    TRACKER_ENTRIES = 1 << SLOT_BITS
+
+
+set_track_banks(16)
+
+
+def tracker_bank(slot):
+    return slot & (TRACK_BANKS - 1)
 
 
 def stream_fold(stream):
@@ -308,6 +330,7 @@ class Prq:
     def core_reset(self):
         self.reverse = [[0] * MAP_ENTRIES for _ in range(MAP_WAYS)]
         self.forward = [[0] * MAP_ENTRIES for _ in range(MAP_WAYS)]
+        self.banks = TRACK_BANKS
         self.tracker = [Entry() for _ in range(TRACKER_ENTRIES)]
         self.rings = [Ring() for _ in range(GUESTS)]
         self.counters = {name: 0 for name in self.counter_names}
@@ -376,6 +399,7 @@ class Prq:
         number = self.requests_seen
         self.requests_seen += 1
         self.count("requests")
+        assert self.banks == TRACK_BANKS, "the bank count changed under the model"
         slot = tracker_slot(pr.stream, pr.group)
         entry = self.tracker[slot]
         tag_equal = entry.state != FREE and entry.stream == pr.stream and entry.group == pr.group
@@ -509,6 +533,7 @@ class Prq:
             self.raise_event(CAUSE_UNEXPECTED, cq.guest, 0, cq.group, mask=MASK64 & ~(0xFFFF << 11))
             return "unmapped"
         stream, pasid = mapped
+        assert self.banks == TRACK_BANKS, "the bank count changed under the model"
         slot = tracker_slot(stream, cq.group)
         entry = self.tracker[slot]
         if (entry.state == LAST and entry.stream == stream and entry.group == cq.group
@@ -616,6 +641,24 @@ class HandValues(unittest.TestCase):
 
     def test_tracker_slot(self):
         self.assertEqual(tracker_slot(0xABCD, 0x155), 0x28D)
+
+    def test_bank_count(self):
+        self.addCleanup(set_track_banks, TRACK_BANKS)
+        set_track_banks(8)
+        self.assertEqual((BANK_BITS, SLOT_BITS, TRACKER_ENTRIES), (3, 10, 1024))
+        # stream[9:0] ^ stream[15:10] = 0x3CD ^ 0x2A, XOR the group
+        self.assertEqual(stream_fold(0xABCD), 0x3E7)
+        self.assertEqual(tracker_slot(0xABCD, 0x155), 0x2B2)
+        self.assertEqual(tracker_bank(0x2B2), 2)
+        self.assertEqual(len(Prq().tracker), 1024)
+        model = Prq()
+        set_track_banks(16)
+        with self.assertRaises(AssertionError):
+            model.request(PageRequest(1, 2, 3, 4, True))
+        for banks in (2, 12, 32):
+            with self.assertRaises(ValueError):
+                set_track_banks(banks)
+        self.assertEqual((TRACK_BANKS, SLOT_BITS, TRACKER_ENTRIES), (16, 11, 2048))
 
     def test_descriptor_layout(self):
         word = descriptor_word(0xBEEF, 0x12345, True, 0b1010, 0x1A5, True, 3, 1, 0xF_EDCB_A987_6543)

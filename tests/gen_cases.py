@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Build the stimulus and expected results of every bench run into tests/cases/, and of the final drop's
-runs into tests/cases_final/."""
+"""Build the stimulus and expected results of every bench run into tests/cases/, of the final drop's runs into
+tests/cases_final/, both at sixteen tracker banks, and of the eight-bank derivative's runs (the base with EVT_MASK at
+TRACK_BANKS = 8) into tests/cases_8bank/. With --banks, only the runs of the base with EVT_MASK (and with --final
+those of the final drop) are built, at that bank count."""
 
 import argparse
 import random
@@ -34,9 +36,15 @@ FW, RP, EVT = range(3)
 LOW, HIGH, RANDOM, BURST = range(4)
 
 CORE_RESET, REG_RESET, BOTH_RESETS = 1, 2, 3
+# Tracker banks of the shipping base, for which the cases name their banks, and of the eight-bank derivative
+BASE_BANKS = 16
+DERIVATIVE_BANKS = 8
 NONE24 = 0xFFFFFF
 FULL_MASK = (1 << 64) - 1
 
+# The bounds below do not depend on the tracker bank count: the 16 cycles are the longest that requests to one bank
+# can block a client (8 cycles of waiting, then a bubble from ingest), and the places are those of the root-port
+# queue, whatever the number of banks.
 # Response bound for one bank: 16 cycles of waiting plus the response pipeline and the port registers
 BANK_BOUND = 16 + 12
 # An automatic close counted from its request: ring stage, 16 cycles of waiting, tracker, queue and port
@@ -74,6 +82,29 @@ class Case:
         self.gate_cq = 0
         self.concurrent = False
         self.more = False   # another case's steps follow in the same run
+        self.named_banks = {}   # tracker bank named by the case -> bank at the bank count of the cases
+
+    # Tracker banks
+
+    def bank(self, named):
+        """A tracker bank that the case names, given as a bank of the sixteen-bank base and folded to the bank count
+        that the cases are built for: the named bank modulo the count or, where another bank that the case names
+        already folds there, the next bank up that none of them takes, so that banks that a case names apart stay
+        apart. At sixteen banks every named bank is its own."""
+        folded = self.named_banks.get(named)
+        if folded is None:
+            taken = set(self.named_banks.values())
+            if len(taken) >= ref.TRACK_BANKS:
+                sys.exit(f"{GENERATOR}: case {self.name} names tracker bank {named} besides banks "
+                         f"{sorted(self.named_banks)}, more than the {ref.TRACK_BANKS} banks hold apart")
+            folded = named % ref.TRACK_BANKS
+            while folded in taken:
+                folded = (folded + 1) % ref.TRACK_BANKS
+            self.named_banks[named] = folded
+        if not 0 <= folded < ref.TRACK_BANKS:
+            sys.exit(f"{GENERATOR}: case {self.name} names tracker bank {folded}, beyond the {ref.TRACK_BANKS} "
+                     f"banks (0 to {ref.TRACK_BANKS - 1})")
+        return folded
 
     # Stimulus
 
@@ -302,7 +333,8 @@ class Case:
     # Output files
 
     def write_files(self, folder):
-        head = f"// {GENERATOR}: {self.name}, {self.summary}\n"
+        banks = f" ({ref.TRACK_BANKS} tracker banks)" if ref.TRACK_BANKS != BASE_BANKS else ""
+        head = f"// {GENERATOR}: {self.name}, {self.summary}{banks}\n"
         lines = []
         for flags, kind, value, gap, data, repeat in self.compress_requests():
             lines.append(f"{flags:02x}{kind:02x}{value:06x}{gap:06x}{repeat:08x}{data:032x}")
@@ -455,6 +487,9 @@ class Groups:
 
     def pick(self, stream, avoid=(), bank=None):
         bank = self.bank if bank is None else bank
+        if bank is not None and not 0 <= bank < ref.TRACK_BANKS:
+            sys.exit(f"{GENERATOR}: case {self.case.name} picks a group in tracker bank {bank}, beyond the "
+                     f"{ref.TRACK_BANKS} banks")
         for _ in range(10000):
             group = self.case.rng.randrange(512)
             slot = ref.tracker_slot(stream, group)
@@ -463,7 +498,9 @@ class Groups:
             if slot in self.recent or slot in avoid:
                 continue
             self.recent.append(slot)
-            if len(self.recent) > 600:
+            # the last 600 slots, but never so many that few slots are left at a small tracker (512 entries at
+            # four banks, where every stream reaches the same slots)
+            if len(self.recent) > min(600, ref.TRACKER_ENTRIES - 256):
                 self.recent.pop(0)
             return group
         raise RuntimeError("no free group index")
@@ -908,7 +945,7 @@ def case_bank():
     ctx = contexts(case, 4, [1, 2])
     program(case, ctx, {1: (0x10_0000, 8, True), 2: (0x20_0000, 4, False)})
     case.quiet()
-    bank = 5
+    bank = case.bank(5)
     answered, flood = ctx[0], ctx[1]
     waiting = [g for g in range(512) if ref.tracker_slot(answered[0], g) % ref.TRACK_BANKS == bank][:12]
     taken = {ref.tracker_slot(answered[0], g) for g in waiting}
@@ -933,7 +970,7 @@ def case_bank():
     # cycle, so requests at full rate are taken in every cycle
     closing, filler = ctx[3], ctx[2]
     groups = Groups(case)
-    close_bank, other_bank = 9, 10
+    close_bank, other_bank = case.bank(9), case.bank(10)
     open_here = groups.pick(filler[0], bank=close_bank)
     open_there = groups.pick(filler[0], bank=other_bank)
     start = case.pr_count
@@ -1850,16 +1887,17 @@ def case_quota():
 
     assert m.open_groups[1] == m.open_groups[2] == 0
     case.quota(1, 1)
-    held = chosen(c1, 0x073, 3)
+    held = chosen(c1, 0x073, case.bank(3))
     held_last = send(c1, held, 0x520, last=True)
     assert held_last.kind == "posted"
     case.quiet()
-    marked = [chosen(c1, group, 5) for group in (0x185, 0x005, 0x095, 0x025, 0x0D5, 0x0B5, 0x0A5, 0x085, 0x145, 0x1E5)]
+    marked = [chosen(c1, group, case.bank(5))
+              for group in (0x185, 0x005, 0x095, 0x025, 0x0D5, 0x0B5, 0x0A5, 0x085, 0x145, 0x1E5)]
     for n, group in enumerate(marked):
         refused(send(c1, group, 0x530 + n), False)
-    flood = chosen(c2, 0x164, 5)
+    flood = chosen(c2, 0x164, case.bank(5))
     _, outcomes = case.burst(PageRequest(c2[0], c2[1], 0x4000, flood, False, 0b0011, True), 4)
-    posted_group = chosen(c2, 0x166, 7)
+    posted_group = chosen(c2, 0x166, case.bank(7))
     outcome = send(c2, posted_group, 0x540, last=True)
     outcomes += case.burst(PageRequest(c2[0], c2[1], 0x4004, flood, False, 0b0011, True), 40)[1] + [outcome]
     assert all(outcome.kind == "posted" for outcome in outcomes)
@@ -1899,7 +1937,7 @@ def case_quota():
             refused(send(c1, group, 0xD10 + n), False)
         if kind == "ring_full":
             assert m.rings[4].full() and m.open_groups[4] == 0
-        closed = send(context, spare(context, 11), 0xD1F, last=True)
+        closed = send(context, spare(context, case.bank(11)), 0xD1F, last=True)
         assert closed.kind == kind, closed.kind
         case.rp_bound[closed.response.number] = (FROM_REQUEST | (case.pr_count - 1), CLOSE_BOUND)
         _, outcomes = case.burst(PageRequest(c2[0], c2[1], 0x6000, flood, False, 0b0011, True), 4)
@@ -1929,11 +1967,16 @@ def case_quota():
     # pool fills, and no close is older than that group. The fills of 14, 18 and 22 marks are followed by guest 2's
     # posted group and flood as in the R19 step, so the youngest marks, which sit in other entries each time, still
     # wait when the bounded response arrives. The groups are found without drawing from the case's generator.
-    def free_in_bank(context, taken):
+    flooded = case.bank(5)
+
+    def free_in_bank(context, taken, count):
+        # The first count free groups, so that at fewer banks, where the entries of guest 4's stream in the bank may
+        # be guest 1's too, guest 1's openers leave guest 4 the few that it needs.
         found = []
         for group in range(512):
             slot = ref.tracker_slot(context[0], group)
-            if slot % ref.TRACK_BANKS == 5 and m.tracker[slot].state == ref.FREE and slot not in taken:
+            if len(found) < count and slot % ref.TRACK_BANKS == flooded and m.tracker[slot].state == ref.FREE \
+                    and slot not in taken:
                 found.append(group)
                 taken.add(slot)
         return found
@@ -1954,8 +1997,10 @@ def case_quota():
             assert posted.kind == "posted"
             case.quiet()
         taken = {ref.tracker_slot(c2[0], flood), ref.tracker_slot(c2[0], posted_group)}
-        openers = [(context, group) for context in (c1, c1b) for group in free_in_bank(context, taken)]
-        dropped = free_in_bank(c4, taken)
+        openers = free_in_bank(c1, taken, len(kinds))
+        openers = [(c1, group) for group in openers] + [(c1b, group) for group in
+                                                          free_in_bank(c1b, taken, len(kinds) - len(openers))]
+        dropped = free_in_bank(c4, taken, kinds.count("ring_full"))
         first = case.pr_count
         marks = []
         for n, kind in enumerate(kinds):
@@ -2018,19 +2063,19 @@ def case_quota():
     # has fallen, a new group with the same stream and group index must open, and the mark must leave it alone
     # (review finding R18).
     for late in (False, True):
-        held = groups.pick(c6[0], bank=3)
+        held = groups.pick(c6[0], bank=case.bank(3))
         held_last = send(c6, held, 0x560, last=True)
         assert held_last.kind == "posted"
         case.quiet()
-        waiting = [groups.pick(c6[0], bank=5) for _ in range(6)]
+        waiting = [groups.pick(c6[0], bank=case.bank(5)) for _ in range(6)]
         for n, group in enumerate(waiting):
             refused(send(c6, group, 0x570 + n), False)
-        freed = groups.pick(c6[0], bank=9)
+        freed = groups.pick(c6[0], bank=case.bank(9))
         refused(send(c6, freed, 0x578), False)
         unmapped = PageRequest(c6[0], 0xABCDE, 0x579, freed, True, 0b0011, True)
         if not late:
             assert case.request(unmapped)[1].kind == "unmapped"
-        flood = groups.pick(c8[0], bank=5)
+        flood = groups.pick(c8[0], bank=case.bank(5))
         first = case.pr_count
         _, outcomes = case.burst(PageRequest(c8[0], c8[1], 0x5000, flood, False, 0b0011, True), 30)
         assert all(outcome.kind == "posted" for outcome in outcomes)
@@ -2296,9 +2341,13 @@ def case_quota():
     case.check_counters()
 
     # every count and limit bit
-    # Four streams of guest 9 reach every tracker entry, so 2,047 groups can be held open at once.
-    wide = [(stream, 0x99, 9, 0x9000 + stream, 0x909) for stream in (0x1050, 0x1250, 0x1450, 0x1650)]
-    assert sorted(fold(context[0]) >> 9 for context in wide) == [0, 1, 2, 3]
+    # Four streams of guest 9 reach every tracker entry, so 2,047 groups can be held open at once. At fewer banks
+    # the first of them that reach each part of the smaller tracker do, and the count stops at its size.
+    quarters = ref.TRACKER_ENTRIES >> 9
+    streams = [next(stream for stream in (0x1050, 0x1250, 0x1450, 0x1650) if fold(stream) >> 9 == part)
+               for part in range(quarters)]
+    wide = [(stream, 0x99, 9, 0x9000 + stream, 0x909) for stream in streams]
+    assert sorted(fold(context[0]) >> 9 for context in wide) == list(range(quarters))
     program(case, wide, {9: (0x900_0000, 12, True)})
     case.quiet()
     entries = []
@@ -2310,18 +2359,18 @@ def case_quota():
         assert send(context, group, 0xB000 + n, last=True).kind == "posted"
     case.quiet()
     case.check_ring(9)
-    case.quota(9, 2047)
+    case.quota(9, ref.TRACKER_ENTRIES - 1)
     refused(send(*spare, 0xB800), False)
     refused(send(*spare, 0xB801, last=True), True)
     case.quiet()
     case.check_ring(9)
-    case.quota(9, 2048)
+    case.quota(9, ref.TRACKER_ENTRIES)
     outcome = send(*spare, 0xB802, last=True)
     assert outcome.kind == "posted"
     entries.append(spare)
     case.quiet()
     read = case.check_ring(9)
-    assert m.open_groups[9] == 2048
+    assert m.open_groups[9] == ref.TRACKER_ENTRIES
     for n, (context, group) in enumerate(entries):
         _, result = case.response(GuestResponse(context[2], context[3], context[4], group, n % 16),
                                   trigger=(T_CTL, read + 5) if n == 0 else (T_NONE, 0))
@@ -2495,7 +2544,7 @@ def case_evt_mask(case=None):
         elif cause == ref.CAUSE_UNMAPPED:
             outcome = case.request(PageRequest(unmapped[0], unmapped[1], page, page, False), trigger, gap)[1]
         elif cause == ref.CAUSE_REFUSED:
-            group = ref.tracker_slot(full[0], holders.pop()) ^ fold(refused[0])
+            group = colliding_group(full[0], holders.pop(), refused[0])
             outcome = case.request(PageRequest(refused[0], refused[1], page, group, False), trigger, gap)[1]
         elif cause == ref.CAUSE_UNEXPECTED:
             result = case.response(GuestResponse(unexpected_guest, 0x7E00, 0x1, page, 3), trigger, gap)[1]
@@ -2685,10 +2734,35 @@ FINAL_CASES = BASE_CASES[:-2] + [case_model, case_quota, case_evt_mask, case_mod
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to build (default: all)")
-    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
-    parser.add_argument("--final-out", default=str(ROOT / "tests" / "cases_final"))
+    parser.add_argument("--banks", type=int, choices=ref.TRACK_BANK_COUNTS,
+                        help="build only at this tracker bank count (default: the three folders)")
+    parser.add_argument("--final", action="store_true", help="with --banks, build the final drop's runs as well")
+    parser.add_argument("--out", help="folder of the base with EVT_MASK (default tests/cases at 16 banks, "
+                        "tests/cases_<N>bank at N)")
+    parser.add_argument("--final-out", help="folder of the final drop (default tests/cases_final at 16 banks, "
+                        "tests/cases_final_<N>bank at N)")
+    parser.add_argument("--bank8-out", default=str(ROOT / "tests" / "cases_8bank"),
+                        help="folder of the eight-bank derivative, without --banks")
     options = parser.parse_args()
-    for final, folder, builds in ((False, Path(options.out), CASES), (True, Path(options.final_out), FINAL_CASES)):
+
+    def folder_of(given, name, banks):
+        if given:
+            return Path(given)
+        return ROOT / "tests" / (name if banks == BASE_BANKS else f"{name}_{banks}bank")
+
+    if options.banks is None:
+        if options.final:
+            parser.error("--final goes with --banks")
+        runs = [(BASE_BANKS, False, folder_of(options.out, "cases", BASE_BANKS), CASES),
+                (BASE_BANKS, True, folder_of(options.final_out, "cases_final", BASE_BANKS), FINAL_CASES),
+                (DERIVATIVE_BANKS, False, Path(options.bank8_out), CASES)]
+    else:
+        runs = [(options.banks, False, folder_of(options.out, "cases", options.banks), CASES)]
+        if options.final:
+            runs.append((options.banks, True, folder_of(options.final_out, "cases_final", options.banks),
+                         FINAL_CASES))
+    for banks, final, folder, builds in runs:
+        ref.set_track_banks(banks)
         Case.final = final
         folder.mkdir(parents=True, exist_ok=True)
         written = set()
