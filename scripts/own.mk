@@ -163,3 +163,31 @@ own-spares:
 own-outputs:
 	@$(call own_record, mkdir -p $(OWN_OUT) && \
 		python3 scripts/output_ports.py $(OWN_DEF) --out $(OWN_OUT)/outputs.json,outputs)
+
+# Worst setup path of each one-cycle loop at SS, on a routed database with sign-off's SS extraction,
+# and the table of the lists in LOOP_TABLE. The loops are those of the Jablonec-PRQ specification
+# (One-cycle loops), with a wildcard over the banks, and the final drop adds its quota loop
+# (LOOP_SET=final). The database is no prerequisite, so that the table never starts a layout run.
+LOOP_DIR ?= build/loops
+LOOP_CONFIG ?= base
+LOOP_DB ?= $(METAL_DIR)/6_final.odb
+LOOP_SPEF ?= build/signoff/full/parasitics/SS.spef
+LOOP_OUT ?= $(LOOP_DIR)/$(LOOP_CONFIG).txt
+LOOP_TABLE ?= $(LOOP_OUT)
+LOOPS_base = tracker_bank {u_tracker.g_bank[*].u_bank.result_word_q[0][*]* u_tracker.g_bank[*].u_bank.result_valid_q[0]*} \
+	ring {u_ring.result_pointer_q[0][*]*}
+LOOPS_final = $(LOOPS_base) quota {u_ring.u_quota.over_q*}
+LOOP_SET ?= base
+LOOPS ?= $(LOOPS_$(LOOP_SET))
+
+.PHONY: loops
+
+loops: flow/loop_paths.tcl scripts/loop_table.py
+	mkdir -p $(LOOP_DIR) $(dir $(LOOP_OUT))
+	LOOP_CONFIG=$(LOOP_CONFIG) LOOP_DB=$(LOOP_DB) LOOP_SPEF=$(LOOP_SPEF) LOOP_OUT=$(LOOP_OUT) LOOP_LIST='$(LOOPS)' \
+		$(PINNED) $(PNR) flow/loop_paths.tcl > $(LOOP_DIR)/$(LOOP_CONFIG).log 2>&1 \
+		|| { grep -E '^(FAIL|parasitics|[a-z_]+: [0-9]+ registers)' $(LOOP_DIR)/$(LOOP_CONFIG).log || tail -20 $(LOOP_DIR)/$(LOOP_CONFIG).log; exit 1; }
+	$(call check_pnr_log,$(LOOP_DIR)/$(LOOP_CONFIG).log,$(LOOP_OUT))
+	@grep -E '^(parasitics|[a-z_]+: [0-9]+ registers)' $(LOOP_DIR)/$(LOOP_CONFIG).log
+	python3 scripts/loop_table.py $(LOOP_TABLE) --rst --out $(LOOP_DIR)/loops.rst
+	python3 scripts/loop_table.py $(LOOP_TABLE) | tee $(LOOP_DIR)/loops.txt
