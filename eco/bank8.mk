@@ -6,9 +6,15 @@ BANK8_DIR = build/bank8
 BANK8_DESIGN = $(BANK8_DIR)/design.json
 BANK8_BANKS = 8
 BANK8_CASES = tests/cases_8bank
-# Outline, in um, and the utilization bounds derived with it
+# Outline, in um, the utilization bounds derived with it, the pins of each edge (edge:pins:closest
+# pins on one layer in um:layers) and the spare share (Jablonec-PRQ floorplan, The eight-bank derivative).
+# The spare clusters follow the free rows at the 20 um reach, not the logic, so their share is bounded
+# by what the routed utilization can hold.
 BANK8_WIDTH = 183.924
 BANK8_HEIGHT = 147.15
+BANK8_UTILIZATION = --low 47 --high 51
+BANK8_PINS = west:196:0.57:M4,M6 east:420:0.128:M4,M6 north:219:1.6:M5,M7
+BANK8_SPARE_AREA = --area-low 1.5 --area-high 3.0
 # Its tree is aimed below the slew limit as every layout built anew, and its spare flops are scan flops
 # (Jablonec-PRQ floorplan, Spare cells).
 BANK8_SPARE_FLOP = SDFHx1_ASAP7_75t_R
@@ -61,7 +67,8 @@ bank8-signoff: $(FLOW_DIR)/6_final.def bank8-layout
 
 bank8-own: $(BANK8_DESIGN)
 	$(MAKE) --no-print-directory $(BANK8_VARS) OWN_DIR=build/own_bank8 OWN_SIGNOFF_DIR=build/signoff/bank8 \
-		OWN_FLOORPLAN_UTILIZATION="$(BANK8_UTILIZATION)" OWN_CASES=$(BANK8_CASES)/ own-checks
+		OWN_FLOORPLAN_UTILIZATION="$(BANK8_UTILIZATION)" OWN_SPARE_AREA="$(BANK8_SPARE_AREA)" \
+		OWN_CASES=$(BANK8_CASES)/ own-checks
 
 bank8-hold-breakdown: $(BANK8_DESIGN)
 	$(MAKE) --no-print-directory $(BANK8_VARS) OWN_DIR=build/own_bank8 OWN_SIGNOFF_DIR=build/signoff/bank8 hold-breakdown

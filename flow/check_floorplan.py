@@ -157,7 +157,7 @@ def check_utilization(design, sizes, boxes, synthesis_area, limits, placed_limit
         master = component["master"]
         if master not in sizes:
             unknown.add(master)
-        elif len(sizes[master]) == 2 and not master.startswith("TAPCELL"):
+        elif len(sizes[master]) == 2 and not master.startswith(("TAPCELL", "FILLER", "DECAP")):
             cells += sizes[master][0] * sizes[master][1]
     report.check(not unknown, "every cell has a LEF size" + ("" if not unknown else ": missing " + ", ".join(sorted(unknown))))
     report.check(cells / free <= placed_limit,
