@@ -14,7 +14,14 @@ Findings C1 to C4 came from reading the layouts of runs r5 and f2, and
 runs k0 to k3 and r6 cover them. Findings H1 to H5 came from reading release
 1.0 and a clean-checkout run of it, J1 to J4 from reading release 1.0.1
 and its run r7, K1 to K4 from reading release 1.1 and its run r9, and L1
-to L3 from reading release 1.2 and its runs r10 and r11.
+to L3 from reading release 1.2 and its runs r10 and r11. D1 to D4 came from a
+review of the plan for the eight-bank derivative, and M1 and M2 from reading
+release 1.3. D5 to D16 came from a review of the derivative with no part in
+it, given only the requirements, the specification with its section on the
+derivative and the floorplan's derivation, which worked a response and a
+request stream meeting at one bank of eight, the tracker at half capacity,
+the pins per edge against their pitch and the outline against the macros'
+footprint and channels.
 
 .. list-table::
    :header-rows: 1
@@ -499,3 +506,164 @@ to L3 from reading release 1.2 and its runs r10 and r11.
        its macros by unit, cell density, free and used spares and port
        edges, drawn by ``make base-image`` at the size it is shown.
      - README.
+   * - D1
+     - Floorplan. An outline sized for 50% synthesized utilization, as the
+       base's was, would be 183.17 x 146.53 um, narrower than the 183.2 um that
+       the four map pairs need in one row, and two 84 um macros cannot stack
+       in that height.
+     - moderate
+     - The derivative's outline is derived from the map row and the routed
+       bound instead, and the synthesized utilization that follows (49.1%)
+       is stated and held to 47% to 51% (Jablonec-PRQ floorplan, The
+       eight-bank derivative).
+     - Run e2, our own utilization check and floorplan check.
+   * - D2
+     - Floorplan. The base's routed cells came out 1.31 times its synthesized
+       ones and the grade's 1.32 times (run r12). At 50% synthesized the
+       derivative would route to 65.5% to 66%, over our 65% bound.
+     - moderate
+     - The width is the smallest on the base's track phase whose rows less
+       macros hold 1.32 times the synthesized cells within 65%, 183.924 um,
+       with a fallback outline stated for a layout that routes over.
+     - Run e2 (routed utilization in our own check).
+   * - D3
+     - Test. The bank case names banks 9 and 10, which no slot reaches at
+       eight banks, so the cases could not be generated at eight banks as
+       written.
+     - moderate
+     - The generator folds each bank that a case names to the bank count,
+       keeping named banks apart, and stops on a bank beyond the count. It
+       stopped on bank 9 before the fold was added. The sixteen-bank cases
+       come out byte for byte as before.
+     - ``make cases``, bench run ``bank`` on the eight-bank cases.
+   * - D4
+     - Floorplan. The owner of the quotas could not tell what the final drop
+       would take in the derivative's outline.
+     - minor
+     - A trial synthesis of the final drop at eight banks gives 7,535.2 um2,
+       62.6% of the derivative's rows less macros and about 81% once routed,
+       stated in the floorplan document and the integration notes. The drop
+       is not laid out at eight banks.
+     - Run e1 (``make bank8-final-synth``).
+   * - M1
+     - Hand-off. Every configuration hands off a TT timing model, and none had
+       been read back since release 1.0.1.
+     - minor
+     - The read-back compares setup at SS and TT and hold at TT and FF, and
+       fails on a missing corner or group. ``make signoff`` builds and reads
+       back the views of all four configurations.
+     - Run r13 (READBACK PASS on each configuration's views).
+   * - M2
+     - Record. The path classes group paths by start and end names, so each
+       one-cycle loop's slack was only bounded by its unit's class.
+     - minor
+     - Each loop is timed at SS from the registers that the specification
+       names for it back to them, on sign-off's extraction (``make
+       loop-table``, run at the end of ``make signoff``).
+     - Run r13, loop table in the Release 1.4 record.
+   * - D5
+     - Function. The slot hash changes which groups collide. Stream 0x0000 with
+       group 0x001 and stream 0x0400 with group 0x000 take slots 0x001 and
+       0x400 at sixteen banks, but both take slot 0x001 at eight, so the
+       second group is refused while the first is live. The documents said
+       that nothing at the ports changes.
+     - moderate
+     - The interface document gives the rule at both counts with this example,
+       and the specification's derivative section says that the two refuse
+       different pairs. The refusal itself is the same at any count.
+     - Bench run ``tracker`` on the eight-bank cases, whose colliding groups
+       the reference model picks at eight banks.
+   * - D6
+     - Function. The refusal rate at half capacity was neither stated nor
+       measured. With 90 live groups a new group meets a live one with about
+       8.8% probability against 4.4% in the base.
+     - moderate
+     - Stated in the specification (Eight-bank derivative, Throughput). No
+       bench run measures it, because the workload picks free slots, and a
+       run with random group indices would be a thirteenth run.
+     - Open: no run measures the refusal rate.
+   * - D7
+     - Build. Setting the default of ``TRACK_BANKS`` to 8 in ``rtl/`` would
+       rebuild the frozen base and the grade at eight banks.
+     - moderate
+     - ``rtl/`` keeps 16. The derivative's build writes a copy with the
+       default at 8, since sign-off reads the RTL with its defaults and the
+       bench may not override parameters. The specification now says so.
+     - Run r13: the first stepping rebuilt byte for byte, and sign-off of the
+       derivative proves its netlist against the copy.
+   * - D8
+     - Area. The spare clusters follow the free rows and the reach, not the
+       logic, so at 99 clusters with scan flops the spares were expected at
+       about 2.5% to 2.7% of the derivative's cell area, over the spare check's
+       2.5%.
+     - moderate
+     - The derivative keeps the base's spare rules, since fewer clusters would
+       leave cells beyond the 20 um reach. Its spares came to 2.64% (run e2),
+       and its own check bounds the share at 1.5% to 3%, the share at which
+       its routed cells still fit within 65% (Jablonec-PRQ floorplan, The
+       eight-bank derivative). Its tightest register-to-register path keeps
+       69.5 ps at SS, so the reach stands.
+     - Run e2, our own spare check.
+   * - D9
+     - Documents. The strip above the bank row was said to run the full width,
+       but the staging stack rises 22.4 um above the bank row at the east edge.
+     - minor
+     - Corrected: the strip runs 154.2 um, and 4.2 um of rows lie above the
+       stack.
+     - Floorplan document.
+   * - D10
+     - Floorplan. The base keeps the register file in the gap between the maps
+       and the event FIFO beside the upper bank row, and the derivative has
+       neither.
+     - minor
+     - No region sets them. Placement puts the register file's core side in
+       the first forward-map channel and the event FIFO in the north strip's
+       east part, and timing closes there (run e2). The floorplan document
+       says so.
+     - Run e2.
+   * - D11
+     - Documents. The pin table's steps did not follow from the spans (0.82
+       and 0.18 um against 0.83 and 0.19 um).
+     - minor
+     - The table gives mean steps, and the text the single steps in tracks.
+     - Floorplan document; the floorplan check on the routed layout.
+   * - D12
+     - Documents. The specification called the hold queue a two-entry queue,
+       and the slot registers of ``prq_resp`` count four hold entries.
+     - minor
+     - The queue has four entries and takes a cq\_ beat only while fewer than
+       two responses wait in it and an entry stays free. The specification's
+       response table now says so.
+     - Specification (Response path).
+   * - D13
+     - Documents. The inferred clock gates fell by 209, and 26 a bank gives
+       208.
+     - minor
+     - The other is one of ``prq_tracker``'s own, counted by unit in the
+       synthesized netlists (416 to 208 in the banks, 32 to 31 in the
+       tracker).
+     - Run e1.
+   * - D14
+     - Floorplan. The routed bound is reached at 1.325 times the synthesized
+       cells, so the margin is thin and no fallback was stated.
+     - minor
+     - The floorplan document gives the next outline on the track phase,
+       184.356 x 147.690 um, for a layout that routes over 65%.
+       The derivative routed to 64.6% (run e2), so the fallback was not needed.
+     - Run e2.
+   * - D15
+     - Software. ``ID`` reads as the base's, and no register gives the tracker
+       size.
+     - minor
+     - No change. The derivative has the base's function and needs nothing
+       different from a driver. The integration notes say that a quadrant
+       that must know which block it holds has to record it itself.
+     - Integration notes, The eight-bank derivative.
+   * - D16
+     - Power. The ungated flops stay while the gated tracker halves, so the
+       idle share and the gated share move against their bars.
+     - minor
+     - Measured on the derivative by our own checks and given in the Release
+       1.4 table: 96.5% of flops behind gates (base 97.1%) and an idle share
+       of 3.6% (base 4.2%) in run e2, so neither moved towards its bar.
+     - Run e2.

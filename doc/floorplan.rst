@@ -374,3 +374,219 @@ leaves them out of the chains, and our own scan check accepts a scan flop
 outside the chains only while it is such a spare. The first stepping and the
 final drop keep their plain spare flops, because the first stepping's layout
 is frozen and the final drop's moves only for the tree aim.
+
+The eight-bank derivative
+-------------------------
+
+The derivative for smaller server parts is the base with ``EVT_MASK`` at
+eight tracker banks. It keeps the base's macro pairs, channels, pin edges,
+power grid and flow, and has an outline of its own, derived here from its
+own synthesis (run e1) before its first layout. Its 22 macros take more
+than half of that outline, so the outline is set by the macro field and by
+the room the routed cells need, not by a synthesized utilization of 50%.
+
+Outline
+~~~~~~~
+
+Halving the banks halves the tracker and leaves the rest of the logic as it
+was. The synthesized cells by unit, with each unnamed cell counted in the
+unit of the registers that it drives (``scripts/unit_cells.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Base, 16 banks (um2)
+     - Derivative, 8 banks (um2)
+   * - Tracker (``u_tracker``)
+     - 2,937.3
+     - 1,574.5
+   * - Response path (``u_resp``)
+     - 1,444.6
+     - 1,431.2
+   * - Events (``u_event``)
+     - 825.9
+     - 844.0
+   * - Registers and counters (``u_csr``)
+     - 600.2
+     - 604.2
+   * - Rings (``u_ring``)
+     - 449.9
+     - 450.8
+   * - Ingest, maps, writer and output logic
+     - 1,049.2
+     - 1,000.1
+   * - Total
+     - 7,307.1 (44,398 cells)
+     - 5,904.8 (35,943 cells)
+
+The four map pairs must stand in one row along the south edge. A 256x128
+macro is 16.72 x 84 um, so two of them stacked would need 168 um of height
+and a die at least 210 um wide. One row of four pairs of 2 x 16.72 um with
+their 12.36 um channels is 183.2 um wide. The routed cells of the base came
+out 1.31 times its synthesized ones and those of the 1.0 GHz grade 1.32 times
+(run r12), so we allow 1.32 and size the rows less the macros for 65% with
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Macro footprints (8 x 1,404.5, 10 x 280.9, 4 x 234.1)
+     - 14,981.1 um2
+   * - Width of the map row
+     - 183.2 um
+   * - Routed cells expected: 1.32 x 5,904.8
+     - 7,794.3 um2
+   * - Rows less macros for 65%: 7,794.3 / 0.65
+     - 11,991.3 um2
+   * - Width W for that, from W x (W / 1.25 - 0.27) - 14,981.1
+     - 183.79 um
+   * - Width on the base's track phase: 200.772 - 39 x 0.432
+     - 183.924 um
+   * - Height: 183.924 / 1.25, rounded up to 545 rows of 0.27 um
+     - 147.150 um
+   * - Rows less macros, without the north row
+     - 12,033.6 um2
+   * - Synthesized utilization (5,904.8 um2)
+     - 49.1%
+   * - Routed utilization expected at 1.31 to 1.32 times
+     - 64.3% to 64.8%
+
+The 0.27 um term is the north row, which the derivative leaves out as the
+base does. Our own checks hold the synthesized cells to 47% to 51% of the
+rows less macros, the same two points either way that the base is held to
+around its 50%, and the routed cells to 65%. The margin under 65% is thin,
+because some cells do not shrink with the logic (the hold buffers of the map
+macros' inputs and the spares). Should a layout route above 65%, the next
+outline on the track phase below is 184.356 x 147.690 um (38 steps, 547 rows),
+with 12,196.7 um2 of rows less macros and 63.9% expected. The derivative
+routed to 64.6% (run e2), so it was not needed.
+
+The width must also keep the base's track phase. The forward map, the
+staging buffer and the ring tables are placed from the east edge, at fixed
+distances from it, and their pins reach the M4 and M5 tracks only where the
+base's positions put them. The first trial (run e0) took the smallest width
+on the site grid, 183.816 um, and the router left 267 violations on M4, every
+one at the pin edge of the right-hand ring macro, which stood 12 nm off its
+M5 track. The derivative's width therefore differs from the base's by a whole
+number of 0.432 um steps, eight sites of 0.054 um and nine tracks of
+0.048 um. That gives 183.924 um, 0.13 um more than the utilization asks.
+
+The final drop's logic at eight banks synthesizes to 7,535.2 um2
+(45,595 cells, run e1). In this outline that is 62.6% of the rows less
+macros, and with the final drop's own rise from synthesis to routing
+(1.29 times in run r12) about 81% once routed. The drop would not fit this
+outline under our 65% bound, and it is not laid out in this release.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The macro script places the derivative as it places the base. The map row
+fills the south edge, with 0.7 um left between the reverse and the forward
+map, where the base kept 17.6 um. The staging pairs stand against the east
+edge above the forward map, and the ring pair west of them. Four bank pairs
+need 118.7 um and the room west of the ring pair is 124.6 um, so the banks
+take one row, 2.7 um above the field, starting 5.6 um from the west edge. No
+crossbar band is needed, and the row is as wide as each of the base's two.
+
+Above the bank and ring row a strip of 26.6 um runs under the north pins
+from the west edge to the staging stack, 154.2 um, and 4.2 um of rows are left
+above the stack. The strip holds most of the logic that is not in a channel,
+the crossbar among it. The strip west of the banks is 5.6 um wide above the
+reverse map, against the 22.5 um that the base leaves there. Each channel
+holds as many rows as in the base, 948 um2 in a map channel and 399 um2
+beside a bank or ring pair. No placement region is set for any unit. With the
+gap between the maps gone, placement puts the core side of the register file
+in the channel of the first forward-map pair, and the event FIFO in the
+strip's east part, under the evt\_ pins (run e2).
+
+Pins
+~~~~
+
+The derivative keeps the base's ports on the same edges in the same order,
+placed by the same script. The west and east edges are 13.5 um shorter, so
+their pins are closer. Pins of one edge alternate between its two layers,
+except beside a macro flush with the edge, where M4 is blocked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span (um)
+     - Mean step (um)
+     - Layers
+     - Closest on one layer (um)
+   * - West
+     - pr\_, rp\_
+     - 196
+     - 86.2 to 145.0
+     - 0.30
+     - M4, M6
+     - 0.576
+   * - East, beside the forward map
+     - cq\_
+     - 98
+     - 2.4 to 81.6
+     - 0.82
+     - M6
+     - 0.768
+   * - East, beside and above the staging macros
+     - fw\_
+     - 322
+     - 86.1 to 145.0
+     - 0.18
+     - M6, 11 on M4
+     - 0.128
+   * - North
+     - scan, reg\_, evt\_, clocks and resets
+     - 219
+     - 2.4 to 181.5
+     - 0.82
+     - M5, M7
+     - 1.600
+
+Each pin stands on a track, so single steps are whole tracks on either side
+of the mean (0.768 or 0.832 um for cq\_, 0.128 to 0.228 um for fw\_). The
+base has the same counts with mean steps of 0.37, 0.82, 0.23 and 0.90 um, and
+its closest fw\_ pins on M6 lie 0.192 um apart. The derivative's 0.128 um is two
+M6 tracks, with one free track between neighbouring pins. The floorplan
+check (``make bank8-check-floorplan``) holds the placed and the routed
+layout to these counts, layers and closest spacings.
+
+Power grid, clock tree and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the base's pitches, and the smaller die has nine pairs of M9
+supply straps where the base has ten. The macro power of the specification
+falls from 57 mW to 45 mW (eight maps at 3.0 mW, ten 128x64 and four 64x64
+register files at 1.5 mW). The logic's power falls with the tracker, and
+the die's area by 16%. The static drop in run e2 is 1.17% on VDD and 1.70% on
+VSS, against 2.47% and 1.29% in the base (run r12). The worst points are of
+the same kind as the base's, VDD's at the staging macro
+``u_writer.g_staging[3]`` and VSS's at a clock buffer under the north edge,
+where the north row is left out.
+
+The tree is aimed at 54 ps, as every layout built anew. The spares follow the
+base's rules. Their flops are scan flops (SDFHx1), as in the 1.0 GHz grade,
+so that a metal change can join one to a chain. The 20 um reach holds where
+the tightest register-to-register path keeps the 59 ps that a gating term and
+its detour take at SS, and the derivative's keeps 69.5 ps on sign-off's
+extraction (run e2, from ``u_event.u_core.record_q`` to ``tail_q``), so the
+reach, the 16 um grid and the 15 um cover stay.
+
+The clusters follow the free rows at that reach, not the logic. The
+derivative's rows are 20% smaller than the base's and broken into more short
+pieces along the channels and the staging stack, so the cover needs 99
+clusters against the base's 103, while the logic is 19% smaller. The spares
+then take 196.3 um2, 2.64% of the standard-cell area (run e2) against 2.07%
+in the base, over the 2.5% that our own check holds the base to. Fewer
+clusters would leave cells beyond the reach, so the derivative's check keeps
+the base's rules and bounds the share by what its routed utilization can
+hold instead. The routed cells take 64.6% of the rows less macros with these
+spares (run e2). At 3% of the standard-cell area the spares would take
+26.6 um2 more, 0.2 points, which still routes within 65%. The derivative's
+spare share is therefore held to 1.5% to 3%.

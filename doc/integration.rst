@@ -6,7 +6,9 @@ quadrant. It is delivered as one flat ASAP7 hard block of 200.772 x 160.650 um
 with 30 SRAM macros inside, clocked by core_clk at 0.9 GHz and reg_clk at
 200 MHz. It comes in two revisions on the same outline and pin order, the
 base and the final drop, which adds per-guest quotas of open page groups.
-Either can stand in the same place of the quadrant.
+Either can stand in the same place of the quadrant. A 1.0 GHz grade of the
+base takes the same place, and an eight-bank derivative of the base has a
+smaller outline of its own (see their sections below).
 
 Outline and pins
 ----------------
@@ -496,6 +498,65 @@ SS and +4.3 ps hold at FF in run r12) and ``cq_valid``. The grade's spare
 flops are scan flops, so a metal change to the grade can join a new register
 to a scan chain (Jablonec-PRQ floorplan, Spares of the 1.0 GHz grade).
 
+The eight-bank derivative
+-------------------------
+
+Quadrants of smaller server parts take the eight-bank derivative. It has the
+shipping base's function and register map, ``EVT_MASK`` included, and its
+``ID`` (0x5052_5130), with half the tracker (Jablonec-PRQ specification,
+Eight-bank derivative). Software cannot tell it from the base by a register,
+and needs nothing different, since the tracker's size shows only in how often
+two live groups meet on one entry. A quadrant that must know which block it
+holds has to record that itself.
+
+The derivative is a smaller block, not a drop-in for the base. The quadrant
+must give it the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Eight-bank derivative
+   * - Outline
+     - 183.924 x 147.150 um, die and core the same rectangle (the base's is
+       200.772 x 160.650 um)
+   * - Pins
+     - the base's ports on the same edges in the same order and on the same
+       layers, placed by the same rules on the shorter edges: 196 on the west
+       edge from 86.2 to 145.0 um, 98 cq\_ pins on the east edge from 2.4 to
+       81.6 um and 322 fw\_ pins from 86.1 to 145.0 um, 219 on the north edge
+       from 2.4 to 181.5 um, none on the south edge (Jablonec-PRQ floorplan,
+       The eight-bank derivative). The quadrant's wires must reach the fw\_
+       pins at 0.128 um on M6 where they are closest
+   * - Supply
+     - nine VDD and nine VSS straps on M9, 1.6 um wide at a 21.6 um pitch from
+       5.4 um, which are the block's supply pins
+   * - core_clk, reg_clk, scan shift
+     - 1.111 ns, 5.0 ns and 10 ns with the base's uncertainties and derate
+   * - Port budgets
+     - the base's, each counted from the mean clock arrival at the block's
+       registers of its clock, which for core_clk is 332.9 ps at SS, 244.0 ps
+       at TT and 193.5 ps at FF in run e2 (reg_clk 225.2, 165.3 and 131.3 ps)
+   * - Resets and crossings
+     - as the base
+   * - Power
+     - 96.1 mW on the bench's workload at TT (estimate, run e2), with the
+       macro power of the specification, and a static drop of 1.17% on VDD
+       and 1.70% on VSS over the block's M9 pins
+
+The derivative's clock arrives about 17 ps earlier at SS than the base's
+(349.6 ps in run r12), because its tree is smaller, so a quadrant that moves
+from the base to the derivative must balance its own clock for the new
+latency. The views are built by ``make bank8-views`` to ``build/bank8/views``
+and read back like the others.
+
+The final drop is not delivered at eight banks. Its logic synthesizes to
+7,535.2 um2 at eight banks (run e1), 62.6% of the derivative's rows less
+macros, and would come to about 81% once routed, against our 65% bound. A
+derivative with quotas would need an outline of its own, about 193.7 um wide
+for the same bound, 5% wider and taller than this one.
+
 Metal-only changes
 ------------------
 
@@ -600,8 +661,8 @@ views hold copies written out on the final layout, which any timer can read.
 Read-back of the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` and ``make final-views`` end by reading the SS and FF models
-back at a top level. The top is a generated netlist that holds the block as
+``make views`` and the views targets of every configuration end by reading
+the SS, TT and FF models back at a top level. The top is a generated netlist that holds the block as
 its one instance, with every port wired to a top port of the same name. Each
 corner has a session of its own, which reads ``prq.lef`` and that corner's
 Liberty view, and beside it a flat session times the final layout with the
@@ -612,7 +673,18 @@ comparison writes ``prq_readback.txt`` into the views folder. It fails the
 target where a port that the block times has no arc in the model, or the
 other way round, and where the worst slack of a port group differs by more
 than its tolerance. The groups are those of the table in Port timing, with
-inputs and outputs apart, and each is compared for setup at SS and hold at FF.
+inputs and outputs apart, and each is compared for setup at SS and TT and for
+hold at TT and FF. Neither check is at its worst at TT, but a top level may
+time either one with the TT model, and a fault in its arcs would otherwise go
+unseen. That makes 50 group rows, 13 for setup at each of SS and TT and 12 for
+hold at each of TT and FF, since the resets have a setup bound only. The
+read-back fails where a corner's model or report is missing, where a report
+line cannot be read or comes from another corner, and where a group row is
+missing. It failed on a TT model with ``fw_ready``'s arcs removed and on one
+with ``cq_ready``'s delays 5 ps shorter. On the 1.0 GHz grade's layout of run
+r12, the TT rows differed from the flat block by at most 0.7 ps on outputs,
+9.0 ps for setup and 7.5 ps for hold on inputs (both on the scan inputs of
+reg_clk) and 7.1 ps on the resets, each within its tolerance.
 
 The models start every arc at the block's clock pin and carry the clock tree
 inside, while the budgets count from the reference register. At the top each
@@ -836,9 +908,8 @@ estimates:
 Not checked
 -----------
 
-The read-back covers the SS and FF timing models in the functional mode. It
-compares the worst slack of each port group, so an arc that is off but not the
-worst of its group goes unseen, unless the port loses its arc altogether. The
-TT model is not read back. The abstract's pin shapes, the netlist, the
+The read-back covers the SS, TT and FF timing models in the functional mode.
+It compares the worst slack of each port group, so an arc that is off but not
+the worst of its group goes unseen, unless the port loses its arc altogether. The abstract's pin shapes, the netlist, the
 parasitics and the written constraints are checked only through the sign-off
 of the layout that they are written from.

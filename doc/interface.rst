@@ -542,7 +542,13 @@ resource is given here. Where the order is free, the block may take either.
        it is never written into the entry, a non-last request is dropped and
        counted, and a last request is answered at once with an automatic
        response (reason 3). Later requests of the refused group may open the
-       entry once it is free.
+       entry once it is free. Two groups share an entry when their group
+       indices XORed with the folded host stream ID agree. The fold is
+       ``stream[10:0] ^ stream[15:11]`` over 2,048 entries in the base and
+       ``stream[9:0] ^ stream[15:10]`` over 1,024 entries in the eight-bank
+       derivative, so the two refuse different pairs of groups (for example
+       stream 0x0000 with group 0x001 against stream 0x0400 with group 0x000,
+       which collide only in the derivative).
    * - Guest response to an unknown, open or closed group
      - Dropped, counted as unexpected, and reported as cause 4. A response for a
        group whose last request has not been received is unexpected.

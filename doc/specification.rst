@@ -22,7 +22,8 @@ The plan had eight tracker banks. The first synthesis of the full RTL gave
 46,000, so ``TRACK_BANKS`` is 16 and the block has 30 macros (8 map, 16
 tracker, 2 ring and 4 staging). Sizes below are for sixteen banks. More banks
 only lower the chance that requests and responses meet at one bank, so the
-throughput targets stand as they were.
+throughput targets stand as they were. A derivative for smaller parts has
+eight banks (Eight-bank derivative).
 
 Request pipeline
 ----------------
@@ -288,8 +289,11 @@ response is matched by tag and guest:
      - The entry is freed and the response goes to the root-port queue
        (``CNT_RESPONSES``).
    * - last received, tag and guest equal, number in flight
-     - The response goes to the two-entry hold queue and retries later. The
-       hold queue is bounded because a guest only answers a group it has seen.
+     - The response goes to the hold queue and retries later. The queue has
+       four entries, and a new cq\_ beat is taken only while fewer than two
+       responses wait in it and the waiting and in-flight responses leave an
+       entry free. It is bounded because a guest only answers a group it has
+       seen.
    * - any other
      - Dropped, counted in ``CNT_UNEXPECTED``, cause 4.
 
@@ -868,3 +872,199 @@ enable must also carry about 80 ps of delay for their 50 ps hold time, since
 ``fw_ready`` may change right after the clock edge. In run r12 it keeps
 +37.3 ps at SS and +4.3 ps of hold at FF. The register-to-register paths
 keep at least 60.5 ps at SS.
+
+Eight-bank derivative
+---------------------
+
+Smaller server parts take a derivative with eight tracker banks. It has the
+base's function, ``EVT_MASK`` included. Its RTL is a copy of the changed
+base's in which the default of the top's ``TRACK_BANKS`` is 8, made by the
+derivative's build, so the sources of the base and the 1.0 GHz grade keep 16
+and rebuild unchanged. It runs at
+0.9 GHz and is laid out anew in an outline of its own, 183.924 x 147.150 um,
+with 22 macros: four reverse-map and four forward-map 256x128, eight tracker
+banks and two ring tables 128x64, and four staging 64x64. The eight banks
+stand in one row, so there is no crossbar band (Jablonec-PRQ floorplan, The
+eight-bank derivative). The ports stay on the same edges in the same order as
+in the first stepping. The final drop's quotas are not part of the
+derivative.
+
+Sizes
+~~~~~
+
+The sizes that follow from the bank count are given below. The flop, gate
+and cell counts come from the synthesis of each in run e1. Less the five
+``EVT_MASK`` flops, its flop totals are those of run s1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base, 16 banks
+     - Derivative, 8 banks
+   * - Tracker banks (``prq_track_bank``, one 128x64 two-port macro each)
+     - 16
+     - 8
+   * - Tracker entries, 128 a bank
+     - 2,048
+     - 1,024
+   * - Slot bits (``track_slot_width`` in ``prq_pkg``)
+     - 11: bank 3:0, entry 10:4
+     - 10: bank 2:0, entry 9:3
+   * - Stream fold XORed onto the group index
+     - ``stream[10:0] ^ stream[15:11]``
+     - ``stream[9:0] ^ stream[15:10]``
+   * - Bank macro ports
+     - 16 read, 16 write
+     - 8 read, 8 write
+   * - Bank compare of the request, the response slot and the next close
+       (``prq_tracker``, ``prq_resp``)
+     - 4-bit compares, 16 read enables
+     - 3-bit compares, 8 read enables
+   * - Read address and data of a bank
+     - 7 and 64 bits (52 used)
+     - 7 and 64 bits (52 used)
+   * - Stage 5 operands sent to every bank (request 51 bits, side operation
+       51 bits, window 20 bits)
+     - fan-out 16
+     - fan-out 8
+   * - Bank outcomes ORed in ``prq_tracker`` (request 10 bits, side 13 bits)
+     - fan-in 16
+     - fan-in 8
+   * - Macros
+     - 30
+     - 22
+   * - Root clock gates, 11 units and one a bank
+     - 27
+     - 19
+   * - Flops of the tracker banks, 319 a bank
+     - 5,104
+     - 2,552
+   * - Flops of ``prq_tracker``, ``prq_ingest`` and ``prq_resp``
+     - 374, 716 and 3,340
+     - 369, 713 and 3,316
+   * - Flops of the whole block
+     - 14,189
+     - 11,605
+   * - Inferred clock gates, 26 a bank
+     - 997
+     - 788 (one fewer in ``prq_tracker`` itself)
+   * - Standard cells after synthesis
+     - 44,398
+     - 35,943
+
+A bank writes its own macro from its result register, so only the read side
+passes through the crossbar. Each read address is a 2:1 choice between the
+entry bits of the request and those of the side operation. The other units
+keep their flops, except that every register holding a slot is one bit
+narrower.
+That is five registers in ``prq_tracker``, three in ``prq_ingest`` and 24 in
+``prq_resp`` (16 close queue entries, four hold entries, the response slot
+and three operations in flight).
+
+The slot follows the rule of Hashes at ten bits. ``track_slot`` in
+``prq_pkg`` folds the host stream ID to the slot width and XORs the group
+index onto it, as ``stream_fold`` and ``tracker_slot`` of the reference model
+do at eight banks. For example, stream 0xABCD with group index 0x155 gives slot
+0x2B2 (bank 2, entry 0x56) at eight banks and 0x28D at sixteen. The
+function returns 16 bits (``SLOT_MAX_W``), and the bits above the slot are 0
+at any count. ``prq_ingest`` and ``prq_resp`` keep only the slot's own bits.
+
+Waits and closes
+~~~~~~~~~~~~~~~~
+
+None of the wait bounds depends on the bank count. ``prq_resp`` counts the
+wait of the response slot and that of the next close to leave the close
+queue separately. After 8 cycles a client asks ingest for a bubble, which
+reaches the bank stage 4 cycles later, so neither a response nor a close is
+blocked for more than 16 cycles by requests to its bank. The bound already
+assumes that every request goes to the waiting client's bank, as in the bank
+arbitration model, so it holds at eight banks as at sixteen. The closes of all
+banks share one queue of 16 entries, with no queue per bank. Each close keeps
+the root-port place of its request, and requests hold at most 15 places (see
+Admission), so at most 15 closes wait at any bank count. The queue is in
+order, so the next close waits for its own bank and the closes behind it wait
+for that one. The close pool, marks and quota bits belong to the final drop.
+
+Throughput
+~~~~~~~~~~
+
+Requests keep their priority at the banks, so a meeting costs a request
+nothing and delays the response or close by a cycle. The slot's low three bits
+now select the bank. With slots spread evenly, the request at the tracker read
+takes the bank of a waiting client in about one cycle in eight at full rate,
+against one in sixteen, so responses and closes wait about twice as often.
+Group indices of one stream still spread over the banks, eight consecutive
+indices into eight different banks. A request is lost only when a client
+reaches the 8-cycle limit and ingest holds one back for the bubble, which
+takes requests that keep to one bank, as in the bench's ``bank`` run. The
+tracker also holds half as many entries, so two live groups meet on one entry
+twice as often, and the later one is refused (see Operations). With n live
+groups spread evenly, a new group meets one with a probability of about
+n/1,024, against n/2,048 in the base. At 0.45 groups a cycle that live for
+200 cycles, n is 90, and 8.8% of new groups would be refused against 4.4%.
+The bench's workload picks group indices whose slots no live group holds, so
+its figures leave refusals out, and no bench run measures the refusal rate.
+
+The hash also changes which pairs of groups collide. Stream bit 10 now folds
+onto slot bit 0. Stream 0x0000 with group 0x001 and stream 0x0400 with group
+0x000 take slots 0x001 and 0x400 at sixteen banks, so both groups open, but
+both take slot 0x001 at eight banks, where the second group is refused while
+the first is live. The refusal itself follows the rules of Operations, which
+are the same at any bank count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bench figure
+     - Limit
+     - Base, run r12
+     - Derivative
+   * - ``requests_per_cycle`` (``workload``)
+     - at least 0.9
+     - 0.9989
+     - 0.9989 (run e2)
+   * - ``responses_per_cycle`` (``workload``)
+     - at least 0.45
+     - 0.5061
+     - 0.5203 (run e2)
+   * - ``issue_latency_cycles`` (``latency``)
+     - at most 12
+     - 10
+     - 10 (run e2)
+
+The cases of the derivative are drawn at eight banks, so its workload is not
+the base's request for request, and its higher response rate comes from
+those draws, not from the bank count. The largest bounded wait that the
+bench reads is 22 cycles in the ``bank`` run and 25 in the ``model`` run,
+against the 28 cycles allowed, as in the base.
+
+Scan chains
+~~~~~~~~~~~
+
+The derivative keeps the 32 chains, 31 on core_clk and one on reg_clk, with
+no chain over 600 flops. In run e2 they hold 357 to 420
+flops. Because the derivative's RTL contains ``EVT_MASK``, its five mask flops
+are swapped and stitched like any other flop. The spare flops are SDFHx1 and
+stay out of the chains until they are used.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+The slot never reaches a port. The descriptor, the root-port response and the
+event record carry the host stream ID and the group index, never the slot, so
+no field at the ports changes at eight banks, and reserved bits are driven 0
+as in the base. The register map is the base's, ``EVT_MASK`` included. No
+register reports a tracker size or occupancy, and the counters count traffic
+only. ``ID`` reads 0x5052_5130 as in the base, so software cannot tell the
+derivative from the base by it.
+
+The clocks (core_clk at 1.111 ns, reg_clk at 200 MHz, shift at 100 MHz), the
+port budgets, the uncertainties and the derate are the base's. So are the
+request and response pipelines and their latency (10 cycles to ``fw_valid``
+and at most 28 cycles from cq\_ to rp\_), the group protocol and the 10-bit
+issue numbers. The 16-place root-port queue, the 64-entry staging buffer, the
+256-cycle sweep and the reset rules are unchanged too. Each bank is the base's
+``prq_track_bank`` without change, so the bank loop holds the same logic.

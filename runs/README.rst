@@ -261,3 +261,30 @@ clock tree and from sign-off's own extraction once routed.
      - not read
      - 0
      - 9,338, 11,621 and 9,446 placed
+   * - e0
+     - 089b645 with the outline setting
+     - eight-bank derivative, first trial at 183.816 um wide: through routing (record e0 to e2)
+     - +10.3 (global routes, flow's own)
+     - 0
+     - n/a
+     - 2 edges by 1 track before repair
+     - 267 router violations on M4 at the ring pointer macro's pins
+     - 7,380 placed
+   * - e1
+     - 089b645 with the outline setting
+     - eight-bank derivative at 183.924 um wide: GDS; synthesis of the final drop at eight banks
+     - +52.6 (flow's own)
+     - 0
+     - +9.9 (FF, flow's own)
+     - 2 edges by 1 track before repair, none after
+     - 0
+     - 7,625 placed
+   * - e2
+     - 18b6bb9, own checks 996e775
+     - eight-bank derivative, the layout of e1 with its cases: whole sign-off, our own checks, views, loop table
+     - +57.5
+     - 0
+     - +9.2 (FF)
+     - as e1
+     - 0
+     - 7,625 placed
