@@ -35,6 +35,24 @@ prq_1ghz,setup_slack_ns,0.037303
 prq_1ghz,synth_cells,44420
 prq_1ghz,timed_endpoints,63680
 prq_1ghz,wire_length_um,592543
+prq_8bank,bench_idle_end_ns,10759
+prq_8bank,bench_idle_start_ns,8535
+prq_8bank,bench_issue_latency_cycles,10
+prq_8bank,bench_requests_per_cycle,0.9989
+prq_8bank,bench_responses_per_cycle,0.5203
+prq_8bank,cell_area_um2,7624.77
+prq_8bank,core_area_um2,27014.8
+prq_8bank,die_area_um2,27064.4
+prq_8bank,excepted_endpoints,1292
+prq_8bank,exceptions,14
+prq_8bank,hold_slack_ns,0.009152
+prq_8bank,max_delays_ns,1.111
+prq_8bank,period_ns,1.111
+prq_8bank,power_mw,96.0675
+prq_8bank,setup_slack_ns,0.057462
+prq_8bank,synth_cells,35943
+prq_8bank,timed_endpoints,51822
+prq_8bank,wire_length_um,460805
 prq_final,bench_idle_end_ns,10799
 prq_final,bench_idle_start_ns,8575
 prq_final,bench_issue_latency_cycles,10
