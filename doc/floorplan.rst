@@ -241,8 +241,8 @@ wire, and run r10's final drop read 61.6 ps at the clock pins of
 flow the worst pin moved by 2.6 ps, and by 9.4 ps where one long wire made the
 difference.
 
-Every layout built anew, the 1.0 GHz grade and the final drop, therefore aims
-its tree at 54 ps. The 6 ps cover the general rise and the spread between
+Every layout built anew, the 1.0 GHz grade, the final drop and the eight-bank
+derivative, therefore aims its tree at 54 ps. The 6 ps cover the general rise and the spread between
 layouts. The long nets that no aim covers are mended on the routed database:
 the ECO stage makes each clock buffer larger, a step at a time up to BUFx24,
 until its loads read within 54 ps at SS on the extracted wires. In the grade

@@ -288,3 +288,12 @@ clock tree and from sign-off's own extraction once routed.
      - as e1
      - 0
      - 7,625 placed
+   * - r13
+     - 241d23e, recorded in 7e8285e
+     - release 1.4: the first stepping, the changed base, the final drop and the grade as in r12, the eight-bank derivative as in e2; whole sign-offs, views read back at SS, TT and FF, loop table, release runs
+     - +58.6, +58.6 (final drop), +37.3 (grade, 1.000 ns), +57.5 (derivative)
+     - 0
+     - +7.6, +4.1, +4.3, +9.2 (FF)
+     - not read
+     - 0
+     - 9,338, 11,621, 9,446 and 7,625 placed
