@@ -53,6 +53,12 @@ module prq #(
 
   localparam int TRACK_SLOT_W = track_slot_width(TRACK_BANKS);
 
+  // Bank count
+  if (!track_banks_served(TRACK_BANKS)) begin : g_bank_count
+    $fatal(1, "prq: TRACK_BANKS is %0d, and only powers of two from %0d to %0d are served",
+           TRACK_BANKS, TRACK_BANKS_MIN, TRACK_BANKS_MAX);
+  end
+
   // Resets
   logic core_rst_n_in;
   logic reg_rst_n_in;

@@ -73,6 +73,12 @@ module prq_ingest #(
 
   localparam int STAGING_COUNT_W = $clog2(STAGING_DEPTH + 1);
 
+  // Bank count
+  if (!track_banks_served(TRACK_BANKS)) begin : g_bank_count
+    $fatal(1, "prq_ingest: TRACK_BANKS is %0d, and only powers of two from %0d to %0d are served",
+           TRACK_BANKS, TRACK_BANKS_MIN, TRACK_BANKS_MAX);
+  end
+
   logic gated_clk;
   logic root_en_q;
 

@@ -2,9 +2,9 @@
 package prq_pkg;
 
   // Tracker geometry
-  // TRACK_BANKS is the default of the top parameter of the same name. A slot is the bank
-  // in its low bits and the entry in the next seven.
-  localparam int TRACK_BANKS = 8;
+  // TRACK_BANKS is the default of the units' parameter of the same name and equals the
+  // top's. A slot is the bank in its low bits and the entry in the next seven.
+  localparam int TRACK_BANKS = 16;
   localparam int TRACK_ENTRY_BITS = 7;
   localparam int SEQ_W = 10;
 
@@ -30,6 +30,17 @@ package prq_pkg;
   localparam int COUNT_W = 8;
   localparam int CODE_W = 4;
   localparam int CAUSE_W = 4;
+
+  // Bank counts served
+  // The bank is the slot's low bits, so the count is a power of two, or some slots would
+  // have no bank. The slot must hold the whole group index, which needs four banks, and
+  // counts above 16 are neither accepted nor verified.
+  localparam int TRACK_BANKS_MIN = 1 << (GROUP_W - TRACK_ENTRY_BITS);
+  localparam int TRACK_BANKS_MAX = 16;
+
+  function automatic bit track_banks_served(input int banks);
+    return banks >= TRACK_BANKS_MIN && banks <= TRACK_BANKS_MAX && (banks & (banks - 1)) == 0;
+  endfunction
 
   // Page request (pr_data)
   localparam int PR_STREAM_LSB = 0;

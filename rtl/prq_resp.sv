@@ -125,6 +125,12 @@ module prq_resp
   localparam logic [1:0] OUTCOME_FORWARD = 2'd1;
   localparam logic [1:0] OUTCOME_HOLD = 2'd2;
 
+  // Bank count
+  if (!track_banks_served(TRACK_BANKS)) begin : g_bank_count
+    $fatal(1, "prq_resp: TRACK_BANKS is %0d, and only powers of two from %0d to %0d are served",
+           TRACK_BANKS, TRACK_BANKS_MIN, TRACK_BANKS_MAX);
+  end
+
   typedef struct packed {
     logic [GUEST_W-1:0]  guest;
     logic [GROUP_W-1:0]  group;

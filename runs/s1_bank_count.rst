@@ -1,8 +1,8 @@
 Run s1: tracker bank count from the first synthesis
 ===================================================
 
-The first synthesis of the full RTL was repeated at every accepted bank count
-on commit 14cf75d, with the synthesis script as committed (slow corner,
+The first synthesis of the full RTL was repeated at 4, 8, 12 and 16 tracker
+banks on commit 14cf75d, with the synthesis script as committed (slow corner,
 registers kept, clock gates inferred, no scan). The plan asked for the count
 that comes nearest 46,000 cells.
 
@@ -27,7 +27,7 @@ that comes nearest 46,000 cells.
      - 11,600
      - 98.2%
      - 22
-   * - 12
+   * - 12 (does not work)
      - 40,703
      - 6,762.3
      - 12,908
@@ -49,3 +49,13 @@ the base or after the final drop's counters.
 
 Synthesis' own slack estimate (ideal clocks, wires by fan-out, before any
 repair) is about -300 ps at every count; placement with repair decides.
+
+The 12-bank figures are of a configuration that does not work, and they give
+only the cost of the logic. The bank is the slot's low bits, so at 12 banks
+the slot keeps four bank bits, and slots whose bank bits are 12 to 15 have no
+tracker bank. A request there is never accepted, and a guest response or
+automatic close sent there never gets a result from the tracker. Nothing in
+this run caught that, because synthesis built the twelve banks as asked. The
+RTL now stops elaboration at any count other than a power of two from 4 to 16
+(Jablonec-PRQ specification, Hashes), and synthesis at 12 banks no longer
+completes.
