@@ -15,12 +15,15 @@ include eco/final.mk
 include eco/evt.mk
 include eco/grade.mk
 include eco/bank8.mk
+include scripts/refusal.mk
+include scripts/unit_banks.mk
 
 .PHONY: test function early cases signoff constraints check-constraints
 
 # Landing checks
 test: check-constraints function place check-floorplan own-landing equivalence early final-function final-unit \
-	bank8-function bank8-place bank8-check-floorplan
+	bank8-function bank8-place bank8-check-floorplan bank8-final-function \
+	refusal-rate unit-banks
 
 function: $(EVT_DESIGN)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -44,8 +47,8 @@ cases:
 evt-synth: $(EVT_DESIGN)
 	$(MAKE) --no-print-directory DESIGN_JSON=$(EVT_DESIGN) SYNTH_DIR=$(EVT_DIR)/synth synth
 
-# Whole sign-off of both revisions, the 1.0 GHz grade and the eight-bank derivative, both modes and
-# every corner, each followed by our own checks and its hand-off views, read back at SS, TT and FF.
+# Whole sign-off of both revisions, the 1.0 GHz grade, the eight-bank derivative and its final drop,
+# both modes and every corner, each followed by our own checks and its hand-off views, read back at SS, TT and FF.
 # The base is the first stepping's layout with its spares, changed in metal to add EVT_MASK, and
 # is held to that layout. Its spares' reach was judged on the first stepping and is only measured
 # here, and its hold buffers are broken down on the first stepping's stages.
@@ -62,15 +65,23 @@ signoff: $(METAL_DIR)/6_final.gds evt-synth
 	$(MAKE) --no-print-directory grade-views || status=1; \
 	$(MAKE) --no-print-directory bank8-signoff || status=1; \
 	$(MAKE) --no-print-directory bank8-views || status=1; \
+	$(MAKE) --no-print-directory bank8-final-signoff || status=1; \
+	$(MAKE) --no-print-directory bank8-final-views || status=1; \
 	$(MAKE) --no-print-directory loop-table || status=1; exit $$status
 
-# One-cycle loops of the base, the 1.0 GHz grade and the eight-bank derivative at SS, on each
-# sign-off's own extraction
+# One-cycle loops of every configuration at SS, on each sign-off's own extraction
+LOOP_CONFIGS = base final grade bank8 bank8_final
+
 .PHONY: loop-table
 loop-table:
 	$(MAKE) --no-print-directory loops LOOP_CONFIG=base LOOP_DB=$(METAL_DIR)/6_final.odb \
 		LOOP_SPEF=build/signoff/full/parasitics/SS.spef
+	$(MAKE) --no-print-directory loops LOOP_CONFIG=final LOOP_SET=final LOOP_DB=$(FINAL_DIR)/flow/6_final.odb \
+		LOOP_SPEF=build/signoff/final/parasitics/SS.spef
 	$(MAKE) --no-print-directory loops LOOP_CONFIG=grade LOOP_DB=$(GRADE_DIR)/flow/6_final.odb \
 		LOOP_SPEF=build/signoff/grade/parasitics/SS.spef CONSTRAINTS=$(GRADE_CONSTRAINTS)
 	$(MAKE) --no-print-directory loops LOOP_CONFIG=bank8 LOOP_DB=$(BANK8_DIR)/flow/6_final.odb \
-		LOOP_SPEF=build/signoff/bank8/parasitics/SS.spef LOOP_TABLE="$(addprefix build/loops/,base.txt grade.txt bank8.txt)"
+		LOOP_SPEF=build/signoff/bank8/parasitics/SS.spef
+	$(MAKE) --no-print-directory loops LOOP_CONFIG=bank8_final LOOP_SET=final LOOP_DB=$(BANK8_FINAL_DIR)/flow/6_final.odb \
+		LOOP_SPEF=build/signoff/bank8_final/parasitics/SS.spef \
+		LOOP_TABLE="$(foreach config,$(LOOP_CONFIGS),build/loops/$(config).txt)"

@@ -77,10 +77,69 @@ bank8-image:
 	$(MAKE) --no-print-directory base-image LAYOUT_DEF=$(BANK8_DIR)/flow/6_final.def LAYOUT_IMAGE=runs/prq_8bank.png \
 		LAYOUT_TITLE="Eight-bank derivative, routed"
 
-# Trial synthesis of the final drop at eight banks, for its utilization in the derivative's outline
+# The derivative's final drop: the final drop's sources at eight banks on the derivative's outline and
+# pins, its bench on the cases written for it (Jablonec-PRQ floorplan, The eight-bank final drop). Its
+# synthesized cells are held to 51% to 55% of the rows less macros, 8% more logic than the derivative's
+# window as for the base's final drop.
 BANK8_FINAL_DIR = build/bank8_final
-bank8-final-synth: $(FINAL_DESIGN)
+BANK8_FINAL_DESIGN = $(BANK8_FINAL_DIR)/design.json
+BANK8_FINAL_CASES = tests/cases_8bank_final
+BANK8_FINAL_UTILIZATION = --low 51 --high 55
+BANK8_FINAL_VARS = $(subst $(BANK8_DIR)/,$(BANK8_FINAL_DIR)/,$(BANK8_VARS))
+
+.PHONY: bank8-final-sources bank8-final-function bank8-final-synth bank8-final-place bank8-final-check-floorplan \
+	bank8-final-layout bank8-final-views bank8-final-paths bank8-final-signoff bank8-final-own \
+	bank8-final-hold-breakdown bank8-final-image
+
+bank8-final-sources: $(BANK8_FINAL_DESIGN)
+
+$(BANK8_FINAL_DESIGN): $(FINAL_DESIGN) eco/bank8_design.py $(wildcard $(BANK8_FINAL_CASES)/*)
 	mkdir -p $(BANK8_FINAL_DIR)
-	python3 eco/bank8_design.py $(FINAL_DESIGN) $(FINAL_DIR) $(BANK8_FINAL_DIR) $(BANK8_BANKS) tests/cases_final \
-		> $(BANK8_FINAL_DIR)/design.json
-	$(MAKE) --no-print-directory DESIGN_JSON=$(BANK8_FINAL_DIR)/design.json SYNTH_DIR=$(BANK8_FINAL_DIR)/synth synth
+	python3 eco/bank8_design.py $(FINAL_DESIGN) $(FINAL_DIR) $(BANK8_FINAL_DIR) $(BANK8_BANKS) $(BANK8_FINAL_CASES) \
+		> $@.new && mv $@.new $@
+
+bank8-final-function: $(BANK8_FINAL_DESIGN)
+	signoff run signoff/prq_8bank_final.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out build/signoff/bank8_final_function
+
+bank8-final-synth: $(BANK8_FINAL_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) synth
+
+bank8-final-place: $(BANK8_FINAL_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) place
+
+BANK8_FINAL_STAGE ?= 3_place
+bank8-final-check-floorplan:
+	CORE_WIDTH=$(BANK8_WIDTH) CORE_HEIGHT=$(BANK8_HEIGHT) python3 flow/check_floorplan.py \
+		$(BANK8_FINAL_DIR)/flow/$(BANK8_FINAL_STAGE).def --banks $(BANK8_BANKS) \
+		--synthesis $(BANK8_FINAL_DIR)/synth/summary.txt --utilization 0.51 0.55 --pins $(BANK8_PINS)
+
+bank8-final-layout: $(BANK8_FINAL_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) final
+
+bank8-final-views: $(BANK8_FINAL_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) VIEWS_DIR=$(BANK8_FINAL_DIR)/views views
+
+bank8-final-paths: $(BANK8_FINAL_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) PATHS_DIR=$(BANK8_FINAL_DIR)/paths path-classes
+
+# Sign-off of the derivative's drop, held to the derivative's outline and pins, then our own checks
+bank8-final-signoff: $(BANK8_DIR)/flow/6_final.def bank8-final-layout
+	status=0; signoff run signoff/prq_8bank_final.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bank8_final \
+		|| status=1; \
+	$(MAKE) --no-print-directory BANK8_FINAL_STAGE=6_final bank8-final-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory bank8-final-own || status=1; \
+	$(MAKE) --no-print-directory bank8-final-hold-breakdown || status=1; exit $$status
+
+bank8-final-own: $(BANK8_FINAL_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) OWN_DIR=build/own_bank8_final OWN_SIGNOFF_DIR=build/signoff/bank8_final \
+		OWN_FLOORPLAN_UTILIZATION="$(BANK8_FINAL_UTILIZATION)" OWN_SPARE_AREA="$(BANK8_SPARE_AREA)" \
+		OWN_CASES=$(BANK8_FINAL_CASES)/ own-checks
+
+bank8-final-hold-breakdown: $(BANK8_FINAL_DESIGN)
+	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) OWN_DIR=build/own_bank8_final OWN_SIGNOFF_DIR=build/signoff/bank8_final \
+		hold-breakdown
+
+bank8-final-image:
+	$(MAKE) --no-print-directory base-image LAYOUT_DEF=$(BANK8_FINAL_DIR)/flow/6_final.def LAYOUT_IMAGE=runs/prq_8bank_final.png \
+		LAYOUT_TITLE="Eight-bank final drop, routed"

@@ -166,8 +166,8 @@ own-outputs:
 
 # Worst setup path of each one-cycle loop at SS, on a routed database with sign-off's SS extraction,
 # and the table of the lists in LOOP_TABLE. The loops are those of the Jablonec-PRQ specification
-# (One-cycle loops), with a wildcard over the banks, and the final drop adds its quota loop
-# (LOOP_SET=final). The database is no prerequisite, so that the table never starts a layout run.
+# (One-cycle loops), with a wildcard over the banks, and the final drop adds its quota and
+# refused-group loops (LOOP_SET=final). The database is no prerequisite, so that the table never starts a layout run.
 LOOP_DIR ?= build/loops
 LOOP_CONFIG ?= base
 LOOP_DB ?= $(METAL_DIR)/6_final.odb
@@ -176,7 +176,7 @@ LOOP_OUT ?= $(LOOP_DIR)/$(LOOP_CONFIG).txt
 LOOP_TABLE ?= $(LOOP_OUT)
 LOOPS_base = tracker_bank {u_tracker.g_bank[*].u_bank.result_word_q[0][*]* u_tracker.g_bank[*].u_bank.result_valid_q[0]*} \
 	ring {u_ring.result_pointer_q[0][*]*}
-LOOPS_final = $(LOOPS_base) quota {u_ring.u_quota.over_q*}
+LOOPS_final = $(LOOPS_base) quota {u_ring.u_quota.over_q*} refused_group {u_ring.listed_q*}
 LOOP_SET ?= base
 LOOPS ?= $(LOOPS_$(LOOP_SET))
 

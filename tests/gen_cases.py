@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Build the stimulus and expected results of every bench run into tests/cases/, of the final drop's runs into
 tests/cases_final/, both at sixteen tracker banks, and of the eight-bank derivative's runs (the base with EVT_MASK at
-TRACK_BANKS = 8) into tests/cases_8bank/. With --banks, only the runs of the base with EVT_MASK (and with --final
+TRACK_BANKS = 8) and its final drop's runs into tests/cases_8bank/ and tests/cases_8bank_final/. With --banks, only the runs of the base with EVT_MASK (and with --final
 those of the final drop) are built, at that bank count."""
 
 import argparse
@@ -2743,6 +2743,8 @@ def main():
                         "tests/cases_final_<N>bank at N)")
     parser.add_argument("--bank8-out", default=str(ROOT / "tests" / "cases_8bank"),
                         help="folder of the eight-bank derivative, without --banks")
+    parser.add_argument("--bank8-final-out", default=str(ROOT / "tests" / "cases_8bank_final"),
+                        help="folder of the eight-bank derivative's final drop, without --banks")
     options = parser.parse_args()
 
     def folder_of(given, name, banks):
@@ -2755,7 +2757,8 @@ def main():
             parser.error("--final goes with --banks")
         runs = [(BASE_BANKS, False, folder_of(options.out, "cases", BASE_BANKS), CASES),
                 (BASE_BANKS, True, folder_of(options.final_out, "cases_final", BASE_BANKS), FINAL_CASES),
-                (DERIVATIVE_BANKS, False, Path(options.bank8_out), CASES)]
+                (DERIVATIVE_BANKS, False, Path(options.bank8_out), CASES),
+                (DERIVATIVE_BANKS, True, Path(options.bank8_final_out), FINAL_CASES)]
     else:
         runs = [(options.banks, False, folder_of(options.out, "cases", options.banks), CASES)]
         if options.final:
