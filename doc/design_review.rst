@@ -21,7 +21,7 @@ it, given only the requirements, the specification with its section on the
 derivative and the floorplan's derivation, which worked a response and a
 request stream meeting at one bank of eight, the tracker at half capacity,
 the pins per edge against their pitch and the outline against the macros'
-footprint and channels.
+footprint and channels. N1 to N4 came from reading release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -542,9 +542,11 @@ footprint and channels.
      - minor
      - A trial synthesis of the final drop at eight banks gives 7,535.2 um2,
        62.6% of the derivative's rows less macros and about 81% once routed,
-       stated in the floorplan document and the integration notes. The drop
-       is not laid out at eight banks.
-     - Run e1 (``make bank8-final-synth``).
+       stated in the floorplan document and the integration notes. Release
+       1.5 lays the drop out on the derivative's outline, where it routes
+       with no violation and meets timing, at 62.6% synthesized and 80.4%
+       routed.
+     - Run e1 (synthesis), run e3 (``make bank8-final-layout``).
    * - M1
      - Hand-off. Every configuration hands off a TT timing model, and none had
        been read back since release 1.0.1.
@@ -561,6 +563,52 @@ footprint and channels.
        names for it back to them, on sign-off's extraction (``make
        loop-table``, run at the end of ``make signoff``).
      - Run r13, loop table in the Release 1.4 record.
+   * - N1
+     - Timing record. The loop table timed the base, the grade and the
+       derivative but not the final drop, whose ring loop the quota compare
+       lengthens, nor the drop's loop through ``u_ring.listed_q`` and the
+       refusal and mark logic, which the specification did not name.
+     - moderate
+     - The specification names the refused-group loop with its registers
+       (Final drop, One-cycle loops), and ``make loop-table`` times every loop of
+       both final drops, at sixteen and at eight banks, from their own
+       registers at SS.
+     - Run e3, the loop table of the Release 1.5 record.
+   * - N2
+     - Function. The accepted bank counts were 4 to 16, but the RTL serves
+       only powers of two: at 12 banks four of the sixteen slot banks have no
+       tracker bank, and run s1 synthesized 12.
+     - moderate
+     - The specification (Hashes) states that 4, 8 and 16 are served and
+       why. The top, ingest, tracker and response path stop elaboration at
+       any other count, seen to fail at 12 in synthesis and in the
+       simulator. The record of run s1 says that its 12-bank figures are of
+       a configuration that does not work. Every netlist is unchanged.
+     - Synthesis at 12 banks stops; run r14 (layouts byte for byte).
+   * - N3
+     - Test. The package default of ``TRACK_BANKS`` was 8 and the top's 16,
+       and the ingest and response-path unit benches built at 8 and checked
+       ``slot[9:0]`` only, so no unit bench checked the slot's top bit at
+       sixteen banks.
+     - minor
+     - The package default is 16. ``make unit-banks`` builds copies of both
+       benches whose slots follow the count, checks every slot bit and that
+       each bit is seen at 0 and 1, and runs them at 8 and 16 banks. It
+       failed on a copy of the RTL with the slot's top bit forced and on a
+       slot port of the wrong width. The locked unit runners, which build at
+       the package default, now fail their ingest and response-path benches,
+       which are written for eight banks (listed in the README).
+     - ``make unit-banks`` in ``make test``.
+   * - N4
+     - Function, open since D6. No run measured the refusal rate at half
+       capacity.
+     - moderate
+     - A bench of our own drives the RTL at 0.45 new groups a cycle with
+       random group indices, each group live 200 cycles, and counts the
+       groups refused: 4.09% at sixteen banks and 8.14% at eight, within
+       three binomial sigma of live groups over entries. The specification
+       gives the rates and why they lie under its first estimate.
+     - Run n4 (``make refusal-rate``).
    * - D5
      - Function. The slot hash changes which groups collide. Stream 0x0000 with
        group 0x001 and stream 0x0400 with group 0x000 take slots 0x001 and
@@ -578,10 +626,10 @@ footprint and channels.
        measured. With 90 live groups a new group meets a live one with about
        8.8% probability against 4.4% in the base.
      - moderate
-     - Stated in the specification (Eight-bank derivative, Throughput). No
-       bench run measures it, because the workload picks free slots, and a
-       run with random group indices would be a thirteenth run.
-     - Open: no run measures the refusal rate.
+     - Stated in the specification (Eight-bank derivative, Throughput), and
+       measured on the RTL at both counts by a bench of our own outside the
+       locked testbench (N4).
+     - Run n4 (``make refusal-rate``).
    * - D7
      - Build. Setting the default of ``TRACK_BANKS`` to 8 in ``rtl/`` would
        rebuild the frozen base and the grade at eight banks.

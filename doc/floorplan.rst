@@ -477,8 +477,9 @@ number of 0.432 um steps, eight sites of 0.054 um and nine tracks of
 The final drop's logic at eight banks synthesizes to 7,535.2 um2
 (45,595 cells, run e1). In this outline that is 62.6% of the rows less
 macros, and with the final drop's own rise from synthesis to routing
-(1.29 times in run r12) about 81% once routed. The drop would not fit this
-outline under our 65% bound, and it is not laid out in this release.
+(1.29 times in run r12) about 81% once routed, over our 65% bound. The drop
+was laid out in this outline before it was fixed, and the outline holds both
+revisions (see The eight-bank final drop).
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -590,3 +591,84 @@ hold instead. The routed cells take 64.6% of the rows less macros with these
 spares (run e2). At 3% of the standard-cell area the spares would take
 26.6 um2 more, 0.2 points, which still routes within 65%. The derivative's
 spare share is therefore held to 1.5% to 3%.
+
+The eight-bank final drop
+-------------------------
+
+The derivative takes the final drop as the base does, in its own outline and
+with its own pins, so that the quotas can follow in the next stepping without
+moving anything in the smaller quadrant. The drop's sources are the final
+drop's patches on the derivative's sources, and its layout uses the
+derivative's floorplan, grid, spares, tree aim of 54 ps and flow unchanged
+(``make bank8-final-layout``, in ``build/bank8_final``). Its sign-off keeps
+the derivative's outline, ports and pins.
+
+Outline decision
+~~~~~~~~~~~~~~~~
+
+The outline stands for both revisions if the drop routes with no router
+violation and meets setup at SS and hold at FF in it, with every check of our
+own passing but the two utilization checks. The first layout did (run e3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivative (run e2)
+     - Derivative's final drop (run e3)
+   * - Outline
+     - 183.924 x 147.150 um
+     - the same
+   * - Synthesized cells, area
+     - 35,943, 5,904.8 um2
+     - 45,595, 7,535.2 um2
+   * - Synthesized utilization of the rows less macros (12,033.6 um2)
+     - 49.1%
+     - 62.6%
+   * - Routed cells and taps, utilization
+     - 7,771.2 um2, 64.6%
+     - 9,673.5 um2, 80.4%
+   * - Router violations
+     - 0
+     - 0
+   * - Setup at SS, hold at FF
+     - +57.5 ps, +9.2 ps
+     - +31.4 ps, +10.3 ps
+
+No smaller outline was derived, because none was needed. The drop's cells
+rose 1.28 times from synthesis to routing, against 1.29 in the base's drop
+(run r13), and the estimate of about 81% routed came out at 80.4%. Our own
+checks hold the drop's synthesized cells to 51% to 55% of the rows less
+macros, 8% more logic than the derivative's window, as the base's drop is
+held to 52% to 56%, and its routed cells to 65%. Both miss, as in the base's
+drop, and stand as listed misses. The cause is the same, the quotas' 128 flop
+counts and their compare, which add 1,000 um2 to the ring stage at either bank
+count. The floorplan check, which reads the same two quantities on the placed
+and routed layout, fails on them in the same way and on nothing else.
+
+The base's drop routes at 79.0% (run r13). In the derivative's outline, with the
+quota logic in the north strip (see Quota counts), global routing left 5 gcell edges over capacity by one
+track before the routing stage's repair and 3 after it, all at the pin edge
+of the third forward-map macro (x = 154 um), and detailed routing finished
+with no violation.
+
+Quota counts
+~~~~~~~~~~~~
+
+The ring loop runs from the ring pointer registers through the room check and
+the quota refusal back to them, and the quota loop from ``over_q`` through
+the count add back to it (Jablonec-PRQ specification, Final drop). No region
+is set for the quota logic. Placement puts the 1,561 cells of ``u_ring.u_quota``
+(``scripts/unit_places.py``, run e3) in the north strip above the ring pair
+and in the channel between the staging pairs: their median stands at
+(150.2, 131.2) um, and the middle 80% lie within x = 130.0 to 172.2 um and
+y = 109.6 to 144.4 um. The ring pair stands at x = 124.6 to 154.2 um and
+y = 86.7 to 120.3 um at the east end of the bank row, which ends at 124.5 um,
+and the staging stack at x = 154.2 to 183.9 um. ``over_q`` stands at
+(143.7, 107.5) um between the ring macros, and the ring pointer registers
+below the ring pair at (163.6, 63.0) um, in the forward-map channel. Their
+loops keep 298.3 ps and 494.8 ps of slack at SS on sign-off's extraction,
+against 134.2 and 496.3 ps in the base's drop. The refused-group register
+``u_ring.listed_q`` stands at (53.2, 90.7) um near the response path, which
+reads it, and its loop keeps 621.5 ps.
+

@@ -551,11 +551,33 @@ from the base to the derivative must balance its own clock for the new
 latency. The views are built by ``make bank8-views`` to ``build/bank8/views``
 and read back like the others.
 
-The final drop is not delivered at eight banks. Its logic synthesizes to
-7,535.2 um2 at eight banks (run e1), 62.6% of the derivative's rows less
-macros, and would come to about 81% once routed, against our 65% bound. A
-derivative with quotas would need an outline of its own, about 193.7 um wide
-for the same bound, 5% wider and taller than this one.
+The derivative's final drop, with the per-guest quotas, replaces the
+derivative in the same place of the smaller quadrant, as the base's drop
+replaces the base. Its outline is the derivative's, 183.924 x 147.150 um, and
+its ports and pins are the derivative's, position for position, so the
+quadrant's outline and wiring hold both revisions (Jablonec-PRQ floorplan,
+The eight-bank final drop). Its sign-off holds it to that outline and those
+pins. The drop's cells take 62.6% of the rows less macros synthesized and
+80.4% routed (run e3), over our own bounds, as in the base's drop, and it
+routes with no violation and meets timing. Its other figures for the
+quadrant:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivative's final drop (run e3)
+   * - Port budgets
+     - the base's, counted from the mean core_clk arrival at its registers,
+       349.1 ps at SS, 254.7 ps at TT and 201.4 ps at FF (reg_clk 216.0,
+       158.8 and 126.1 ps), about 16 ps later than the derivative's at SS
+   * - Power
+     - 97.2 mW on the bench's workload at TT (estimate), and a static drop of
+       1.16% on VDD and 1.05% on VSS over the block's M9 pins
+   * - Views
+     - ``make bank8-final-views`` to ``build/bank8_final/views``, read back
+       at SS, TT and FF (READBACK PASS, 50 group rows)
 
 Metal-only changes
 ------------------

@@ -114,6 +114,21 @@ bits select the bank and the upper seven the entry in the bank, which gives
 indices of one stream therefore fall into different banks, which is what the
 throughput target assumes.
 
+The bank is the slot's low bits, so ``TRACK_BANKS`` must be a power of two.
+At any other count some values of the bank bits name no bank. At 12 banks the
+slot still has four bank bits, and slots whose bank bits are 12 to 15 have no
+tracker bank, so a request there is never accepted and a response or close
+sent there never gets a result. The slot must also hold the whole 9-bit group
+index that is XORed onto it, or two groups that differ only in the index bits
+above the slot would share an entry. With seven entry bits that needs at least
+four banks. Counts above 16 are outside the accepted range and are not
+verified. The RTL therefore serves 4, 8 and 16 banks (``TRACK_BANKS_MIN`` and
+``TRACK_BANKS_MAX`` in ``prq_pkg``), and the top, ``prq_ingest``,
+``prq_tracker`` and ``prq_resp`` each stop elaboration at any other count.
+``TRACK_BANKS`` in ``prq_pkg`` is 16, the top's default, and the units take it
+when they are built on their own. ``make unit-banks`` runs the ingest and
+response-path unit benches at 8 and at 16 banks, with every slot bit checked.
+
 Tracker
 -------
 
@@ -779,7 +794,7 @@ entry is in the window when it is valid and is not a mark.
 One-cycle loops
 ~~~~~~~~~~~~~~~
 
-The final drop keeps the two one-cycle loops of the base and adds one of its
+The final drop keeps the two one-cycle loops of the base and adds two of its
 own:
 
 .. list-table::
@@ -800,6 +815,12 @@ own:
        request in the ring loop opens a group, and that increment enters the
        12-bit add of the next request's count when both have the same guest.
        The sum is compared with the limit and registered as the next result.
+   * - Refused group
+     - ``u_ring.listed_q`` refuses the request in the ring loop. A refused
+       opener that is not its group's last request raises ``mark_now``, and
+       when the request one stage behind has the same stream and group index,
+       that sets the next ``listed_q`` for it through a 16-bit and a 9-bit
+       compare.
 
 The quota loop must close in one cycle, because an opener right behind an
 accepted opener of the same guest has to see the first one counted. Its other
@@ -807,6 +828,14 @@ inputs (the count read, the guest compare and the limit mux) settle from
 registers of the cycle before, so the increment arrives late only as the
 carry into the add. In run r6 the loop takes 488 ps from the register's clock
 pin to its input and keeps 574 ps of slack at SS.
+
+The refused-group loop closes in one cycle for the same reason. The mark of a
+refused opener reaches ``prq_resp`` a cycle later, where ``listed_hit`` finds
+it for every later request of the group, so only the request right behind
+the opener needs the direct term. Both compares settle from the stage 5 and
+stage 6 registers, so the loop's own part is the refusal, the mark term and
+one AND into ``listed_d``. ``make loop-table`` times every loop of each
+configuration from its own registers at SS on sign-off's extraction.
 
 Speed grade
 -----------
@@ -886,8 +915,11 @@ with 22 macros: four reverse-map and four forward-map 256x128, eight tracker
 banks and two ring tables 128x64, and four staging 64x64. The eight banks
 stand in one row, so there is no crossbar band (Jablonec-PRQ floorplan, The
 eight-bank derivative). The ports stay on the same edges in the same order as
-in the first stepping. The final drop's quotas are not part of the
-derivative.
+in the first stepping. The derivative takes the final drop as the base does:
+the final drop's RTL at eight banks, laid out on the derivative's outline and
+pins (Jablonec-PRQ floorplan, The eight-bank final drop). The quotas count
+by guest and do not depend on the bank count, and the bench cases are the
+final drop's, generated at eight banks.
 
 Sizes
 ~~~~~
@@ -998,14 +1030,53 @@ against one in sixteen, so responses and closes wait about twice as often.
 Group indices of one stream still spread over the banks, eight consecutive
 indices into eight different banks. A request is lost only when a client
 reaches the 8-cycle limit and ingest holds one back for the bubble, which
-takes requests that keep to one bank, as in the bench's ``bank`` run. The
-tracker also holds half as many entries, so two live groups meet on one entry
-twice as often, and the later one is refused (see Operations). With n live
-groups spread evenly, a new group meets one with a probability of about
-n/1,024, against n/2,048 in the base. At 0.45 groups a cycle that live for
-200 cycles, n is 90, and 8.8% of new groups would be refused against 4.4%.
-The bench's workload picks group indices whose slots no live group holds, so
-its figures leave refusals out, and no bench run measures the refusal rate.
+takes requests that keep to one bank, as in the bench's ``bank`` run.
+
+The tracker also holds half as many entries, so two live groups meet on one
+entry twice as often, and the later one is refused (see Operations). With n
+live groups spread evenly, a new group meets one with a probability of about
+n/1,024, against n/2,048 in the base. A refused group holds no entry, so at
+0.45 new groups a cycle that live for 200 cycles, n is 90 x (1 - r) for a
+refused share r. With r = n/1,024 about 8.1% of new groups are refused,
+against 4.2% in the base (90/1,114 and 90/2,138). The bench's workload picks
+group indices whose slots no live group holds, so its figures leave refusals
+out. Run n4 measures the refused share on the RTL at both counts with a
+testbench of its own (``make refusal-rate``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run n4, seed 1
+     - Base, 16 banks
+     - Derivative, 8 banks
+   * - New groups offered
+     - 45,035
+     - 45,037
+   * - Refused
+     - 1,842
+     - 3,668
+   * - Refused share
+     - 4.09%
+     - 8.14%
+   * - Live groups, mean
+     - 86.81
+     - 83.15
+   * - Live groups over entries
+     - 4.24%
+     - 8.12%
+   * - Band, three binomial sigma
+     - 3.95% to 4.52%
+     - 7.73% to 8.51%
+
+The testbench offers single-request groups at 0.45 a cycle with random group
+indices over 256 host streams and four guests, answers each opened group 200
+cycles after its request was taken, and counts the automatic responses with
+reason 3 over 100,000 cycles. Over seeds 1 to 20 the refused share is 4.20%
+at sixteen banks and 8.16% at eight, within 1% of live groups over entries.
+A new group never meets a group of its own stream, and an entry stays held
+for up to 4 cycles after its guest response, and these two pull the rate by
+about that much in opposite directions (run n4).
 
 The hash also changes which pairs of groups collide. Stream bit 10 now folds
 onto slot bit 0. Stream 0x0000 with group 0x001 and stream 0x0400 with group

@@ -297,3 +297,21 @@ clock tree and from sign-off's own extraction once routed.
      - not read
      - 0
      - 9,338, 11,621, 9,446 and 7,625 placed
+   * - n4
+     - f5ccd03
+     - refusal rate of new groups on the RTL at sixteen and eight banks, 100,000 cycles (record n4)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - e3
+     - e307303 with the drop's sources, cases and configuration of 104efdc
+     - eight-bank derivative's final drop on the derivative's outline: GDS, whole sign-off, our own checks, views, path classes, loop table (record e3)
+     - +31.4
+     - 0
+     - +10.3 (FF)
+     - 5 edges by 1 track before repair, 3 after
+     - 0
+     - 9,527 placed
