@@ -53,6 +53,24 @@ prq_8bank,setup_slack_ns,0.057462
 prq_8bank,synth_cells,35943
 prq_8bank,timed_endpoints,51822
 prq_8bank,wire_length_um,460805
+prq_8bank_final,bench_idle_end_ns,10799
+prq_8bank_final,bench_idle_start_ns,8575
+prq_8bank_final,bench_issue_latency_cycles,10
+prq_8bank_final,bench_requests_per_cycle,0.9989
+prq_8bank_final,bench_responses_per_cycle,0.5203
+prq_8bank_final,cell_area_um2,9527.07
+prq_8bank_final,core_area_um2,27014.8
+prq_8bank_final,die_area_um2,27064.4
+prq_8bank_final,excepted_endpoints,1292
+prq_8bank_final,exceptions,14
+prq_8bank_final,hold_slack_ns,0.010284
+prq_8bank_final,max_delays_ns,1.111
+prq_8bank_final,period_ns,1.111
+prq_8bank_final,power_mw,97.2087
+prq_8bank_final,setup_slack_ns,0.031353
+prq_8bank_final,synth_cells,45595
+prq_8bank_final,timed_endpoints,62472
+prq_8bank_final,wire_length_um,547268
 prq_final,bench_idle_end_ns,10799
 prq_final,bench_idle_start_ns,8575
 prq_final,bench_issue_latency_cycles,10
