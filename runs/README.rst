@@ -315,3 +315,12 @@ clock tree and from sign-off's own extraction once routed.
      - 5 edges by 1 track before repair, 3 after
      - 0
      - 9,527 placed
+   * - r14
+     - 104efdc, recorded in 2281e92
+     - release 1.5: the first stepping, the changed base, the final drop, the grade and the derivative as in r13, the derivative's final drop as in e3; whole sign-offs, views read back at SS, TT and FF, loop table of all five, release runs
+     - +58.6, +58.6 (final drop), +37.3 (grade, 1.000 ns), +57.5 (derivative), +31.4 (derivative's final drop)
+     - 0
+     - +7.6, +4.1, +4.3, +9.2, +10.3 (FF)
+     - not read
+     - 0
+     - 9,338, 11,621, 9,446, 7,625 and 9,527 placed
