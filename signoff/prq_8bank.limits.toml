@@ -99,3 +99,10 @@ min = 0.45
 [[goal]]
 figure = "bench_max_issue_latency_cycles"
 max = 12
+
+# Outline of the eight-bank derivative, held by both of its revisions:
+# 183.924 x 147.150 um
+[[goal]]
+figure = "die_area_um2"
+min = 27060
+max = 27070
