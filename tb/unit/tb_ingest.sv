@@ -1,8 +1,11 @@
 // Ingest: the sweep after reset, every beat through the skid buffer in order with its map
 // indices and tracker slot, staging and root-port admission, bubbles, and table command
-// dispatch with the acknowledgement of unknown codes.
+// dispatch with the acknowledgement of unknown codes, at any served bank count.
 `timescale 1ns / 1ps
-module tb_ingest;
+module tb_ingest #(
+  parameter int TRACK_BANKS = prq_pkg::TRACK_BANKS,
+  localparam int SLOT_W = prq_pkg::track_slot_width(TRACK_BANKS)
+);
   import prq_pkg::*;
 
   logic clk;
@@ -45,7 +48,7 @@ module tb_ingest;
   logic [57:0]      cmd_wdata;
   logic             stage2_active;
   logic             trk_req_valid;
-  logic [9:0]       trk_req_slot;
+  logic [SLOT_W-1:0] trk_req_slot;
   logic [15:0]      trk_req_stream;
   logic [8:0]       trk_req_group;
   logic [19:0]      trk_req_pasid;
@@ -57,7 +60,9 @@ module tb_ingest;
   logic             ring_cmd_head;
   logic             ring_cmd_read;
 
-  prq_ingest dut (
+  prq_ingest #(
+    .TRACK_BANKS (TRACK_BANKS)
+  ) dut (
     .clk               (clk),
     .rst               (rst),
     .scan_en           (1'b0),
@@ -118,6 +123,8 @@ module tb_ingest;
   int           cycle = 0;
   int           outstanding = 0;
   int           admitted = 0;
+  logic [SLOT_W-1:0] slot_ones = '0;
+  logic [SLOT_W-1:0] slot_zeros = '0;
   int           max_outstanding = 0;
   int           bubbles_seen = 0;
   int           starved_cycles = 0;
@@ -143,10 +150,16 @@ module tb_ingest;
   // table command in progress, as the register agent runs it
   logic       command_active = 1'b0;
   logic [3:0] command_op;
+  logic       command_tagged = 1'b0;
   int         command_tags = 0;
   int         command_age = 0;
+  int         commands_cut = 0;
+  int         issued_at = 0;
   int         answer_at = -1;
   int         stage3_tag_at = -1;
+  int         valid_low_edges = 0;
+  logic       valid_q1 = 1'b0;
+  logic       valid_q2 = 1'b0;
 
   function automatic logic routed(input logic [3:0] op);
     return op == OP_RMAP_WRITE || op == OP_RMAP_READ || op == OP_RING_BASE || op == OP_RING_HEAD ||
@@ -162,6 +175,8 @@ module tb_ingest;
     if (rst) begin
       if ((pr_ready && rst_q) || core_ready)
         fail("ready during reset");
+      valid_q1 = 1'b0;
+      valid_q2 = 1'b0;
     end else begin
       cycle++;
 
@@ -207,12 +222,14 @@ module tb_ingest;
         logic [127:0] beat;
         logic [15:0]  slot;
         beat = stage1_beats.pop_front();
-        slot = track_slot(beat[96:88], beat[15:0]);
+        slot = track_slot(beat[96:88], beat[15:0], SLOT_W);
         checks++;
         if (trk_req_stream !== beat[15:0] || trk_req_pasid !== beat[35:16] || req_page !== beat[87:36] ||
             trk_req_group !== beat[96:88] || trk_req_last !== beat[97] || req_flags !== beat[101:98] ||
-            req_pasid_present !== beat[102] || trk_req_slot !== slot[9:0])
+            req_pasid_present !== beat[102] || trk_req_slot !== slot[SLOT_W-1:0] || slot >> SLOT_W != '0)
           fail("request fields at stage 3");
+        slot_ones  = slot_ones | trk_req_slot;
+        slot_zeros = slot_zeros | ~trk_req_slot;
         if (ring_cmd_base || ring_cmd_head || ring_cmd_read)
           fail("request and ring command together");
       end
@@ -221,6 +238,9 @@ module tb_ingest;
       if (map_cmd_valid) begin
         command_tags++;
         checks++;
+        if (command_tagged)
+          fail("second tag for one command");
+        command_tagged = 1'b1;
         if (!command_active || !(command_op == OP_RMAP_WRITE || command_op == OP_RMAP_READ))
           fail("map command without a map operation");
         else if (map_cmd_write !== (command_op == OP_RMAP_WRITE) || map_cmd_way !== tbl_way ||
@@ -235,6 +255,9 @@ module tb_ingest;
         checks++;
         if (32'(ring_cmd_base) + 32'(ring_cmd_head) + 32'(ring_cmd_read) != 1)
           fail("two ring tags");
+        if (command_tagged)
+          fail("second tag for one command");
+        command_tagged = 1'b1;
         if (!command_active || command_op != op)
           fail("ring tag without its operation");
         else if (cmd_guest !== tbl_guest || cmd_wdata !== tbl_wdata[57:0])
@@ -250,6 +273,24 @@ module tb_ingest;
         unknown_done++;
       end
       done_seen = tbl_done;
+
+      // Ingest clears its busy flag only at a gated edge that sees tbl_valid low, and its
+      // root gate asks for that edge a cycle late, so the agent keeps a gap of two cycles.
+      if (valid_q2 && !valid_q1) begin
+        checks++;
+        if (tbl_valid)
+          fail("tbl_valid rose the cycle after it fell");
+      end
+      valid_q2 = valid_q1;
+      valid_q1 = tbl_valid;
+
+      // A routed command is taken at the latest at the second edge after it rises, once the
+      // root gate has opened, and its tag follows at stage 1 (map) or stage 3 (ring).
+      if (command_active && routed(command_op) && !command_tagged &&
+          cycle >= issued_at + (command_op == OP_RMAP_WRITE || command_op == OP_RMAP_READ ? 3 : 5)) begin
+        fail($sformatf("no tag for operation %0d, issued in cycle %0d", command_op, issued_at));
+        finish_run();
+      end
 
       map_wake_q  = map_wake;
       rp_credit_q = rp_credit_ok;
@@ -295,7 +336,12 @@ module tb_ingest;
             wr_release = 1'b1;
         end
 
-      // register agent: one command at a time, valid held until done
+      // register agent: one command at a time, valid held until done and then low for
+      // at least two edges, as the register unit's core side keeps it
+      if (tbl_valid)
+        valid_low_edges = 0;
+      else if (valid_low_edges < 2)
+        valid_low_edges++;
       if (command_active) begin
         command_age++;
         if (done_seen || answer_at == cycle) begin
@@ -310,10 +356,13 @@ module tb_ingest;
           command_active = 1'b0;
           commands_done++;
         end
-      end else if (!tbl_valid && core_ready && $urandom_range(1, 100) <= command_rate) begin
+      end else if (!tbl_valid && core_ready && $urandom_range(1, 100) <= command_rate &&
+                   valid_low_edges == 2) begin
         logic [3:0] ops [10] = '{4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7, 4'd0, 4'd9, 4'd15};
         command_active = 1'b1;
+        command_tagged = 1'b0;
         command_age    = 0;
+        issued_at      = cycle;
         command_op     = ops[$urandom_range(0, 9)];
         if (routed(command_op))
           routed_issued++;
@@ -326,6 +375,15 @@ module tb_ingest;
       end
     end
   end
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("tb_ingest: %0d passed, 0 failed (%0d requests, %0d commands, %0d unknown, %0d bubbles)",
+               checks, admitted, commands_done, unknown_done, bubbles_seen);
+    else
+      $error("tb_ingest: %0d passed, %0d failed", checks - errors, errors);
+    $finish;
+  endtask
 
   task automatic phase(input int cycles, input int rate, input int hold, input int off);
     beat_rate    = rate;
@@ -390,6 +448,8 @@ module tb_ingest;
     stage1_beats.delete();
     release_at.delete();
     outstanding = 0;
+    if (command_active && routed(command_op) && !command_tagged)
+      commands_cut++;
     tbl_valid = 1'b0;
     command_active = 1'b0;
     sweep_cycles = 0;
@@ -418,19 +478,19 @@ module tb_ingest;
 
     if (accepted_beats.size() != 0 || stage1_beats.size() != 0)
       fail($sformatf("%0d beats never reached stage 3", accepted_beats.size() + stage1_beats.size()));
-    if (command_tags != routed_issued)
-      fail($sformatf("%0d routed commands, %0d tags", routed_issued, command_tags));
+    if (command_tags != routed_issued - commands_cut)
+      fail($sformatf("%0d routed commands, %0d cut by the reset, %0d tags", routed_issued, commands_cut,
+                     command_tags));
     if (max_outstanding != STAGING_DEPTH)
       fail($sformatf("reservations peaked at %0d", max_outstanding));
     if (bubbles_seen < 100 || commands_done < 50 || unknown_done < 10 || starved_cycles < 100)
       fail($sformatf("coverage: %0d bubbles, %0d commands, %0d unknown, %0d cycles not ready",
                      bubbles_seen, commands_done, unknown_done, starved_cycles));
-    if (errors == 0)
-      $display("tb_ingest: %0d passed, 0 failed (%0d requests, %0d commands, %0d unknown, %0d bubbles)",
-               checks, admitted, commands_done, unknown_done, bubbles_seen);
+    if (slot_ones != '1 || slot_zeros != '1)
+      fail($sformatf("slot bits that never toggled: %b", ~(slot_ones & slot_zeros)));
     else
-      $error("tb_ingest: %0d passed, %0d failed", checks - errors, errors);
-    $finish;
+      $display("tb_ingest: slot of %0d bits at %0d banks, every bit seen at 0 and 1", SLOT_W, TRACK_BANKS);
+    finish_run();
   end
 
 endmodule

@@ -2,9 +2,14 @@
 // the reverse map, the ring stage and the writer played by the bench. Covers guest
 // responses, held responses, unexpected and unmapped responses, automatic responses
 // for unmapped, refused and ring-full last requests, a duplicate response, responses
-// under full-rate requests to their bank, and bursts against rp_ready stalls.
+// under full-rate requests to their bank, and bursts against rp_ready stalls, at any
+// served bank count.
 `timescale 1ns / 1ps
-module tb_resp;
+module tb_resp #(
+  parameter int TRACK_BANKS = prq_pkg::TRACK_BANKS,
+  localparam int SLOT_W = prq_pkg::track_slot_width(TRACK_BANKS),
+  localparam int BANK_W = prq_pkg::track_bank_bits(TRACK_BANKS)
+);
   import prq_pkg::*;
 
   logic clk;
@@ -21,7 +26,7 @@ module tb_resp;
   logic              core_ready;
   logic              stage2_active;
   logic              trk_req_valid;
-  logic [9:0]        trk_req_slot;
+  logic [SLOT_W-1:0] trk_req_slot;
   logic [15:0]       trk_req_stream;
   logic [8:0]        trk_req_group;
   logic [19:0]       trk_req_pasid;
@@ -41,7 +46,7 @@ module tb_resp;
   logic              resp_wake;
   logic              drop_valid;
   logic              drop_last;
-  logic [9:0]        drop_slot;
+  logic [SLOT_W-1:0] drop_slot;
   logic [15:0]       drop_stream;
   logic [8:0]        drop_group;
   logic [19:0]       drop_pasid;
@@ -56,7 +61,7 @@ module tb_resp;
   logic              side_valid;
   logic              side_close;
   logic              side_held;
-  logic [9:0]        side_slot;
+  logic [SLOT_W-1:0] side_slot;
   logic [15:0]       side_stream;
   logic [8:0]        side_group;
   logic [6:0]        side_guest;
@@ -115,7 +120,9 @@ module tb_resp;
 
   assign core_ready = !rst && !sweep_active;
 
-  prq_tracker u_tracker (
+  prq_tracker #(
+    .TRACK_BANKS (TRACK_BANKS)
+  ) u_tracker (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (1'b0),
@@ -175,7 +182,9 @@ module tb_resp;
     .ev_group         (trk_ev_group)
   );
 
-  prq_resp u_resp (
+  prq_resp #(
+    .TRACK_BANKS (TRACK_BANKS)
+  ) u_resp (
     .clk                   (clk),
     .rst                   (rst),
     .scan_en               (1'b0),
@@ -346,10 +355,16 @@ module tb_resp;
   int exp_trk_events;
   int exp_resp_events;
 
-  function automatic logic [9:0] slot_of(input logic [15:0] stream, input logic [8:0] group);
+  function automatic logic [SLOT_W-1:0] slot_of(input logic [15:0] stream, input logic [8:0] group);
     logic [SLOT_MAX_W-1:0] slot;
-    slot = track_slot(group, stream);
-    return slot[9:0];
+    slot = track_slot(group, stream, SLOT_W);
+    return slot[SLOT_W-1:0];
+  endfunction
+
+  function automatic logic [BANK_W-1:0] bank_of(input logic [15:0] stream, input logic [8:0] group);
+    logic [SLOT_W-1:0] slot;
+    slot = slot_of(stream, group);
+    return slot[BANK_W-1:0];
   endfunction
 
   function automatic logic [63:0] rp_word(input logic [15:0] stream, input logic [19:0] pasid,
@@ -466,7 +481,11 @@ module tb_resp;
 
     // pipeline invariants
     check(side_res_valid == u_resp.flight_valid_q[3], "side result three cycles after the take");
-    check(!(side_valid && trk_req_valid && side_slot[2:0] == trk_req_slot[2:0]), "side slot offers a free bank");
+    check(!(side_valid && trk_req_valid && side_slot[BANK_W-1:0] == trk_req_slot[BANK_W-1:0]),
+          "side slot offers a free bank");
+    check(!side_valid || side_slot == slot_of(side_stream, side_group), "side slot of its stream and group");
+    if (side_valid)
+      side_top_seen[side_slot[SLOT_W-1]] = 1'b1;
     check((|u_tracker.loop_request) == u_tracker.req6_valid_q, "one bank loop holds the stage 6 request");
     check(!(|(u_tracker.bank_req_here & u_tracker.bank_side_here)), "one operation per bank");
     check(!(u_resp.result_hold && !u_resp.flight_q[3].held && &u_resp.hold_valid_q), "hold queue room");
@@ -608,7 +627,8 @@ module tb_resp;
     check(posted_at.exists({stream, group}), $sformatf("group %0d posted", group));
   endtask
 
-  logic [9:0]  slot;
+  logic [SLOT_W-1:0] slot;
+  logic [1:0]  side_top_seen = '0;
   int          flood_groups [$];
   logic [15:0] s3;
   logic [15:0] s4;
@@ -743,13 +763,13 @@ module tb_resp;
     // Full-rate requests to one bank while responses for that bank arrive
     slot = slot_of(s5, 9'd20);
     for (int g = 0; g < 512 && flood_groups.size() < 6; g++)
-      if (slot_of(s4, 9'(g)) % 8 == slot % 8 && slot_of(s4, 9'(g)) != slot)
+      if (bank_of(s4, 9'(g)) == slot[BANK_W-1:0] && slot_of(s4, 9'(g)) != slot)
         flood_groups.push_back(g);
     for (int k = 0; k < 4; k++) begin
-      request(s5, 9'd20 + 9'(8 * k), 1'b1, 1'b1, 7'd5, 1'b0, 1'b1, 8'd1);
-      check(slot_of(s5, 9'd20 + 9'(8 * k)) % 8 == slot % 8, "response groups in the flooded bank");
+      request(s5, 9'd20 + 9'(TRACK_BANKS * k), 1'b1, 1'b1, 7'd5, 1'b0, 1'b1, 8'd1);
+      check(bank_of(s5, 9'd20 + 9'(TRACK_BANKS * k)) == slot[BANK_W-1:0], "response groups in the flooded bank");
     end
-    wait_posted(s5, 9'd44);
+    wait_posted(s5, 9'd20 + 9'(3 * TRACK_BANKS));
     bubbles = 0;
     longest_response = 0;
     measure = 1'b1;
@@ -758,7 +778,7 @@ module tb_resp;
         request(s4, 9'(flood_groups[k]), 1'b0, 1'b1, 7'd4, 1'b0, 1'b1, 8'(n + 1));
     run(30);
     for (int k = 0; k < 4; k++) begin
-      respond(7'd5, 9'd20 + 9'(8 * k), 4'd9, 1);
+      respond(7'd5, 9'd20 + 9'(TRACK_BANKS * k), 4'd9, 1);
       run(30);
     end
     settle();
@@ -791,6 +811,8 @@ module tb_resp;
     check(resp_events == exp_resp_events, $sformatf("response events %0d, expected %0d", resp_events, exp_resp_events));
     check(oldest_seq == next_seq, "window empty at the end");
     check(rp_credit_ok, "root-port places returned");
+    check(side_top_seen == 2'b11, $sformatf("slot bit %0d at 0 and 1 on the side slot", SLOT_W - 1));
+    $display("tb_resp: slot of %0d bits at %0d banks", SLOT_W, TRACK_BANKS);
 
     if (errors == 0)
       $display("tb_resp: %0d passed, 0 failed (%0d responses, %0d automatic, %0d unexpected, %0d bubbles, longest wait %0d)",
