@@ -81,11 +81,15 @@ global_route -start_incremental
 # Routing and extraction raise single clock pins by up to 15 ps over the tree's estimate,
 # mostly at the far end of long trunk nets, which the aim alone does not cover. In a layout
 # built anew, the buffer that drives such a pin is made larger, a step at a time, until its
-# loads read within the aim at SS on the extracted wires or it is a BUFx24.
+# loads read within the aim at SS on the extracted wires or it is a BUFx24. A clock gate that
+# drives such a net is made larger the same way, up to an ICGx5, because the tree builder can
+# leave a long wire from a fine gate to one of its leaf buffers (59.8 ps at SS in the eight-bank
+# final drop, run r14).
 set slew_upsized 0
 set slew_left {}
 if {$clock_slew_aim ne ""} {
     set buffer_steps {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+    set gate_steps {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
     set clock_nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] eq "CLOCK"} {
@@ -105,16 +109,20 @@ if {$clock_slew_aim ne ""} {
             }
             if {$worst <= $clock_slew_aim} break
             set master [[$inst getMaster] getName]
-            if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+            if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+                set steps $buffer_steps
+            } elseif {[regexp {^(ICGx[0-9]+)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+                set steps $gate_steps
+            } else {
                 lappend slew_left [format "%s %.1f ps" [$net getName] $worst]
                 break
             }
-            set step [lsearch $buffer_steps $size]
-            if {$step < 0 || $step == [llength $buffer_steps] - 1} {
+            set step [lsearch $steps $size]
+            if {$step < 0 || $step == [llength $steps] - 1} {
                 lappend slew_left [format "%s %.1f ps" [$net getName] $worst]
                 break
             }
-            $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_steps $step+1]_ASAP7_75t_$vt]
+            $inst swapMaster [[ord::get_db] findMaster [lindex $steps $step+1]_ASAP7_75t_$vt]
             incr slew_upsized
         }
     }
