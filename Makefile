@@ -15,15 +15,17 @@ include eco/final.mk
 include eco/evt.mk
 include eco/grade.mk
 include eco/bank8.mk
+include eco/late.mk
 include scripts/refusal.mk
 include scripts/unit_banks.mk
+include scripts/close_pool.mk
 
 .PHONY: test function early cases signoff constraints check-constraints
 
 # Landing checks
 test: check-constraints function place check-floorplan own-landing equivalence early final-function final-unit \
 	bank8-function bank8-place bank8-check-floorplan bank8-final-function \
-	refusal-rate unit-banks
+	refusal-rate unit-banks table-gap close-pool
 
 function: $(EVT_DESIGN)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -76,12 +78,12 @@ LOOP_CONFIGS = base final grade bank8 bank8_final
 loop-table:
 	$(MAKE) --no-print-directory loops LOOP_CONFIG=base LOOP_DB=$(METAL_DIR)/6_final.odb \
 		LOOP_SPEF=build/signoff/full/parasitics/SS.spef
-	$(MAKE) --no-print-directory loops LOOP_CONFIG=final LOOP_SET=final LOOP_DB=$(FINAL_DIR)/flow/6_final.odb \
+	$(MAKE) --no-print-directory loops LOOP_CONFIG=final LOOP_SET=final LOOP_DB=$(FINAL_LATE_DIR)/flow/6_final.odb \
 		LOOP_SPEF=build/signoff/final/parasitics/SS.spef
 	$(MAKE) --no-print-directory loops LOOP_CONFIG=grade LOOP_DB=$(GRADE_DIR)/flow/6_final.odb \
 		LOOP_SPEF=build/signoff/grade/parasitics/SS.spef CONSTRAINTS=$(GRADE_CONSTRAINTS)
 	$(MAKE) --no-print-directory loops LOOP_CONFIG=bank8 LOOP_DB=$(BANK8_DIR)/flow/6_final.odb \
 		LOOP_SPEF=build/signoff/bank8/parasitics/SS.spef
-	$(MAKE) --no-print-directory loops LOOP_CONFIG=bank8_final LOOP_SET=final LOOP_DB=$(BANK8_FINAL_DIR)/flow/6_final.odb \
+	$(MAKE) --no-print-directory loops LOOP_CONFIG=bank8_final LOOP_SET=final LOOP_DB=$(BANK8_FINAL_LATE_DIR)/flow/6_final.odb \
 		LOOP_SPEF=build/signoff/bank8_final/parasitics/SS.spef \
 		LOOP_TABLE="$(foreach config,$(LOOP_CONFIGS),build/loops/$(config).txt)"

@@ -86,6 +86,9 @@ BANK8_FINAL_DESIGN = $(BANK8_FINAL_DIR)/design.json
 BANK8_FINAL_CASES = tests/cases_8bank_final
 BANK8_FINAL_UTILIZATION = --low 51 --high 55
 BANK8_FINAL_VARS = $(subst $(BANK8_DIR)/,$(BANK8_FINAL_DIR)/,$(BANK8_VARS))
+# What ships: the routed layout with the late changes made in place (eco/late.mk)
+BANK8_FINAL_LATE_DIR = build/bank8_final_late
+BANK8_FINAL_LATE_VARS = $(subst $(BANK8_DIR)/,$(BANK8_FINAL_LATE_DIR)/,$(BANK8_VARS))
 
 .PHONY: bank8-final-sources bank8-final-function bank8-final-synth bank8-final-place bank8-final-check-floorplan \
 	bank8-final-layout bank8-final-views bank8-final-paths bank8-final-signoff bank8-final-own \
@@ -98,7 +101,7 @@ $(BANK8_FINAL_DESIGN): $(FINAL_DESIGN) eco/bank8_design.py $(wildcard $(BANK8_FI
 	python3 eco/bank8_design.py $(FINAL_DESIGN) $(FINAL_DIR) $(BANK8_FINAL_DIR) $(BANK8_BANKS) $(BANK8_FINAL_CASES) \
 		> $@.new && mv $@.new $@
 
-bank8-final-function: $(BANK8_FINAL_DESIGN)
+bank8-final-function: $(BANK8_FINAL_LATE_DIR)/design.json
 	signoff run signoff/prq_8bank_final.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out build/signoff/bank8_final_function
 
@@ -108,38 +111,41 @@ bank8-final-synth: $(BANK8_FINAL_DESIGN)
 bank8-final-place: $(BANK8_FINAL_DESIGN)
 	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) place
 
+# The routed check reads the changed layout and the changed RTL's synthesis.
 BANK8_FINAL_STAGE ?= 3_place
+BANK8_FINAL_CHECK_DIR = $(if $(filter 6_final,$(BANK8_FINAL_STAGE)),$(BANK8_FINAL_LATE_DIR),$(BANK8_FINAL_DIR))
 bank8-final-check-floorplan:
 	CORE_WIDTH=$(BANK8_WIDTH) CORE_HEIGHT=$(BANK8_HEIGHT) python3 flow/check_floorplan.py \
-		$(BANK8_FINAL_DIR)/flow/$(BANK8_FINAL_STAGE).def --banks $(BANK8_BANKS) \
-		--synthesis $(BANK8_FINAL_DIR)/synth/summary.txt --utilization 0.51 0.55 --pins $(BANK8_PINS)
+		$(BANK8_FINAL_CHECK_DIR)/flow/$(BANK8_FINAL_STAGE).def --banks $(BANK8_BANKS) \
+		--synthesis $(BANK8_FINAL_CHECK_DIR)/synth/summary.txt --utilization 0.51 0.55 --pins $(BANK8_PINS)
 
 bank8-final-layout: $(BANK8_FINAL_DESIGN)
 	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) final
 
-bank8-final-views: $(BANK8_FINAL_DESIGN)
-	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) VIEWS_DIR=$(BANK8_FINAL_DIR)/views views
+bank8-final-views: bank8-final-late
+	rm -rf $(BANK8_FINAL_LATE_DIR)/views $(BANK8_FINAL_LATE_DIR)/flow/reports/7_readback_*
+	$(MAKE) --no-print-directory $(BANK8_FINAL_LATE_VARS) -o $(BANK8_FINAL_LATE_DIR)/flow/6_final.gds \
+		-o $(BANK8_FINAL_LATE_DIR)/flow/6_final.def VIEWS_DIR=$(BANK8_FINAL_LATE_DIR)/views views
 
 bank8-final-paths: $(BANK8_FINAL_DESIGN)
 	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) PATHS_DIR=$(BANK8_FINAL_DIR)/paths path-classes
 
 # Sign-off of the derivative's drop, held to the derivative's outline and pins, then our own checks
-bank8-final-signoff: $(BANK8_DIR)/flow/6_final.def bank8-final-layout
+bank8-final-signoff: $(BANK8_DIR)/flow/6_final.def bank8-final-late
 	status=0; signoff run signoff/prq_8bank_final.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bank8_final \
 		|| status=1; \
 	$(MAKE) --no-print-directory BANK8_FINAL_STAGE=6_final bank8-final-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory bank8-final-own || status=1; \
 	$(MAKE) --no-print-directory bank8-final-hold-breakdown || status=1; exit $$status
 
-bank8-final-own: $(BANK8_FINAL_DESIGN)
-	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) OWN_DIR=build/own_bank8_final OWN_SIGNOFF_DIR=build/signoff/bank8_final \
+bank8-final-own: bank8-final-late
+	$(MAKE) --no-print-directory $(BANK8_FINAL_LATE_VARS) OWN_DIR=build/own_bank8_final OWN_SIGNOFF_DIR=build/signoff/bank8_final \
 		OWN_FLOORPLAN_UTILIZATION="$(BANK8_FINAL_UTILIZATION)" OWN_SPARE_AREA="$(BANK8_SPARE_AREA)" \
 		OWN_CASES=$(BANK8_FINAL_CASES)/ own-checks
 
 bank8-final-hold-breakdown: $(BANK8_FINAL_DESIGN)
-	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) OWN_DIR=build/own_bank8_final OWN_SIGNOFF_DIR=build/signoff/bank8_final \
-		hold-breakdown
+	$(MAKE) --no-print-directory $(BANK8_FINAL_VARS) OWN_DIR=build/own_bank8_final OWN_SPEF= hold-breakdown
 
 bank8-final-image:
-	$(MAKE) --no-print-directory base-image LAYOUT_DEF=$(BANK8_FINAL_DIR)/flow/6_final.def LAYOUT_IMAGE=runs/prq_8bank_final.png \
+	$(MAKE) --no-print-directory base-image LAYOUT_DEF=$(BANK8_FINAL_LATE_DIR)/flow/6_final.def LAYOUT_IMAGE=runs/prq_8bank_final.png \
 		LAYOUT_TITLE="Eight-bank final drop, routed"

@@ -1,11 +1,11 @@
-# Jablonec-PRQ eight-bank derivative's final drop: the final drop at TRACK_BANKS = 8, on the derivative's outline
+# Jablonec-PRQ eight-bank derivative's final drop: the final drop at TRACK_BANKS = 8, on the derivative's outline, as changed late on its routed layout
 include = "signoff/prq_8bank.limits.toml"
-design = "build/bank8_final/design.json"
+design = "build/bank8_final_late/design.json"
 
 [files]
-synth = "build/bank8_final/synth/prq.v"
-def = "build/bank8_final/flow/6_final.def"
-gds = "build/bank8_final/flow/6_final.gds"
+synth = "build/bank8_final_late/synth/prq.v"
+def = "build/bank8_final_late/flow/6_final.def"
+gds = "build/bank8_final_late/flow/6_final.gds"
 
 # One outline and pin order for both revisions of the derivative
 [frozen]
@@ -123,5 +123,5 @@ reason = "reserved bits of the page request and the guest response are ignored, 
 # Root clock gates, read by hierarchy around the main testbench
 [[extra_bench]]
 top = "prq_gates_tb"
-files = ["build/bank8_final/tb/prq_tb_pkg.sv", "build/bank8_final/tb/prq_tb.sv", "build/bank8_final/tb/prq_gates_tb.sv"]
+files = ["build/bank8_final_late/tb/prq_tb_pkg.sv", "build/bank8_final_late/tb/prq_tb.sv", "build/bank8_final_late/tb/prq_gates_tb.sv"]
 plusargs = ["+test=workload +cases=tests/cases_8bank_final/", "+test=regs +cases=tests/cases_8bank_final/"]

@@ -1,11 +1,11 @@
-# Jablonec-PRQ final drop, with per-guest quotas
+# Jablonec-PRQ final drop, with per-guest quotas, as changed late on its routed layout
 include = "signoff/prq.limits.toml"
-design = "build/final/design.json"
+design = "build/final_late/design.json"
 
 [files]
-synth = "build/final/synth/prq.v"
-def = "build/final/flow/6_final.def"
-gds = "build/final/flow/6_final.gds"
+synth = "build/final_late/synth/prq.v"
+def = "build/final_late/flow/6_final.def"
+gds = "build/final_late/flow/6_final.gds"
 
 # One outline and pin order for both revisions
 [frozen]
@@ -123,5 +123,5 @@ reason = "reserved bits of the page request and the guest response are ignored, 
 # Root clock gates, read by hierarchy around the main testbench
 [[extra_bench]]
 top = "prq_gates_tb"
-files = ["build/final/tb/prq_tb_pkg.sv", "build/final/tb/prq_tb.sv", "build/final/tb/prq_gates_tb.sv"]
+files = ["build/final_late/tb/prq_tb_pkg.sv", "build/final_late/tb/prq_tb.sv", "build/final_late/tb/prq_gates_tb.sv"]
 plusargs = ["+test=workload +cases=tests/cases_final/", "+test=regs +cases=tests/cases_final/"]
