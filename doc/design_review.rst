@@ -21,7 +21,8 @@ it, given only the requirements, the specification with its section on the
 derivative and the floorplan's derivation, which worked a response and a
 request stream meeting at one bank of eight, the tracker at half capacity,
 the pins per edge against their pitch and the outline against the macros'
-footprint and channels. N1 to N4 came from reading release 1.4.
+footprint and channels. N1 to N4 came from reading release 1.4, and P1 to P3
+from reading release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -323,11 +324,19 @@ footprint and channels. N1 to N4 came from reading release 1.4.
        counts them a cycle late, so at most 15 closes are queued and entry 15
        is never used. The specification now gives that bound, and corrects
        its sentence on ``pr_ready``, which follows the skid buffer's room.
-       A pool of 15 entries would do. It keeps 16, since no RTL changes
-       after release 1.0, so mutant 28 in entry 15 could never be seen.
+       A pool of 15 entries would do. It kept 16 until release 1.6, since no
+       RTL changed after release 1.0, so mutant 28 in entry 15 could never
+       be seen. Release 1.6 synthesized the pool at 15 entries in both final
+       drops: the response unit came out 265 cells and 48.1 um2 smaller in
+       the final drop and 274 cells and 55.2 um2 in the eight-bank one, and
+       the whole netlist 34.0 and 73.2 um2 smaller. So the pool has 15
+       entries, made as a late change on each drop's routed layout.
      - Bench run ``quota`` (entries 0 to 14 used, at most 17 requests taken
        with ``rp_ready`` low), failing on mutant 27 and on mutant 28 in each
-       of entries 0 to 14.
+       of entries 0 to 14. The close pool bench (``make close-pool``)
+       checks in ``quota`` on both final drops that no close is pushed into
+       a full pool and that 15 closes are queued at once. It fails on a
+       14-entry copy, which the main bench passes (run x1).
    * - H2
      - Bench. Mutants 5 (base) and 8 (final drop) keep the root clock gates
        of ingest, the tracker, its banks and the ring open at all times. No
@@ -591,13 +600,12 @@ footprint and channels. N1 to N4 came from reading release 1.4.
        ``slot[9:0]`` only, so no unit bench checked the slot's top bit at
        sixteen banks.
      - minor
-     - The package default is 16. ``make unit-banks`` builds copies of both
-       benches whose slots follow the count, checks every slot bit and that
-       each bit is seen at 0 and 1, and runs them at 8 and 16 banks. It
-       failed on a copy of the RTL with the slot's top bit forced and on a
-       slot port of the wrong width. The locked unit runners, which build at
-       the package default, now fail their ingest and response-path benches,
-       which are written for eight banks (listed in the README).
+     - The package default is 16. The ingest and response-path benches take
+       the bank count as a parameter, check every slot bit and that each bit
+       is seen at 0 and 1, and the unit runners build them at 8 and 16 banks
+       (``make unit-banks``, since release 1.6, see P2). The runners failed
+       on a copy of the RTL with the slot's top bit forced and on a bench
+       whose unit kept another count.
      - ``make unit-banks`` in ``make test``.
    * - N4
      - Function, open since D6. No run measured the refusal rate at half
@@ -609,6 +617,47 @@ footprint and channels. N1 to N4 came from reading release 1.4.
        three binomial sigma of live groups over entries. The specification
        gives the rates and why they lie under its first estimate.
      - Run n4 (``make refusal-rate``).
+   * - P1
+     - Test. The ingest unit bench failed one check at seeds 3, 4 and 8 ("84
+       routed commands, 83 tags" at seed 3), counted at the end of the run;
+       the runner's seed 1 hid it.
+     - serious until its cause was known
+     - The waveform shows a bench fault. Ingest clears its command flag only
+       at a gated edge that sees ``tbl_valid`` low, one cycle after its root
+       enable sees the fall. The bench's register agent raised ``tbl_valid``
+       for the next command one cycle after the fall, and when the gate was
+       shut there the command was never taken. The block's core agent keeps
+       ``tbl_valid`` low for two cycles, proved by ``make table-gap``, so the
+       RTL is not at fault. The bench keeps the gap, checks it, and fails at
+       once on a command without its tag. The specification states the gap.
+     - Run u1 (waveform cycles, the proof, failing on two mutated agents);
+       ``make unit-seeds``.
+   * - P2
+     - Test. The unit runners built at the package default of 16 banks, and
+       the ingest and response-path benches, written for eight banks and a
+       10-bit slot, failed there while ``make unit-banks`` ran edited copies.
+     - moderate
+     - Both benches take the bank count as a parameter with the slot width
+       from it and keep every check. The runners take the count and the seed,
+       run both counts by default and make an elaboration stop an error. They
+       replace the copies in the landing test. Every unit bench ran at 20
+       seeds at each count that it serves. The misses are ``tb_prq_smoke``
+       at seeds 9, 10 and 15, where the ring's simulation assertion trips at
+       the first edge of a random start, before the reset synchronizer has
+       been cleared. The RTL is unchanged, so they are listed misses.
+     - Run u1 (``make unit-banks``, ``make unit-seeds``).
+   * - P3
+     - Margin. The eight-bank final drop's worst clock pin at SS was 59.4 ps
+       against the 60 ps limit (run r14), at a leaf buffer input that the
+       ECO stage left above the tree's 54 ps aim.
+     - moderate
+     - The ECO stage had added nothing on that net. It named the net and
+       left it, because its driver was a fine clock gate 46 um away and the
+       stage sized only buffers. The stage now sizes such a gate up to an
+       ICGx5. That changes the derivative's layout as well, whose own gate
+       drove a 59.0 ps net. The worst pins of every configuration are in the
+       Release 1.6 table.
+     - Runs e4 and r15.
    * - D5
      - Function. The slot hash changes which groups collide. Stream 0x0000 with
        group 0x001 and stream 0x0400 with group 0x000 take slots 0x001 and

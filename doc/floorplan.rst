@@ -247,8 +247,16 @@ layouts. The long nets that no aim covers are mended on the routed database:
 the ECO stage makes each clock buffer larger, a step at a time up to BUFx24,
 until its loads read within 54 ps at SS on the extracted wires. In the grade
 (run g2) that took one BUFx12 to a BUFx16f, on a 43 um trunk net whose far
-pins went from 56.3 to 50.4 ps. Gates and the macros' BUFx16f drivers are not
-resized, and a net left above the aim is named in the ECO summary. The first
+pins went from 56.3 to 50.4 ps. A clock gate that drives such a net is made
+larger the same way, up to an ICGx5. Before that, the eight-bank final drop
+(run e3) kept 59.8 ps at SS on the flow's extraction, and 59.4 ps on sign-off's,
+at a leaf buffer 46 um from the fine gate that drives it, because the stage
+named the net and left it. The ECO stage had not added a cell, a load or a
+wire there. The tree builder left the wire and the stage did not size gates.
+With gates sized, that gate became an ICGx5 and the net read within the aim,
+and the derivative's own gate on a 59.0 ps net as well (run e4). The macros'
+BUFx16f drivers are not resized, and a net left above the aim is named in the
+ECO summary. The first
 stepping keeps the tree that it was built with, aimed at the limit, because
 its base layers are frozen.
 
@@ -672,3 +680,55 @@ against 134.2 and 496.3 ps in the base's drop. The refused-group register
 ``u_ring.listed_q`` stands at (53.2, 90.7) um near the response path, which
 reads it, and its loop keeps 621.5 ps.
 
+
+Late changes
+------------
+
+The final drop is the second revision, so its RTL may still change after its
+layout is done. Such a change is made on the routed database of each final
+drop as it is built from the committed files (``make final-late``,
+``make bank8-final-late``, in ``build/final_late`` and
+``build/bank8_final_late``), and that is what sign-off reads and what ships.
+The drop's own layout stays as the reference from which the change starts.
+The changes are kept as diffs on the drop's sources (``eco/late/``) and each
+names its reason in the design review.
+
+The stage synthesizes the changed RTL with the script of every synthesis and
+writes its netlist in the layout's terms. Registers keep the layout's cells,
+scan pins and chain order, and a flop that the change removes leaves its chain
+with its neighbours joined. Synthesis numbers its inferred clock gates afresh,
+so each gate takes the name of the layout's gate that drives the same
+registers. A gate that synthesis leaves out while its registers stay keeps its
+place in the tree with its enable tied high, since those registers keep their
+hold multiplexers in both netlists. The router's own netlist change then pairs
+registers, blocks and ports by name, proves which signals stay the same and
+brings in only the gates that differ. Scan, clock tree, hold and repair cells
+stay, and so does every clock net that loses no load to the change.
+
+The change is placed and routed in one of two ways:
+
+- The local way places the new cells beside their connections, routes only the
+  nets whose pins changed and then repairs only what the change left below the
+  layout's own aims after its ECO stage, 50 ps of setup at SS and 3 ps of
+  hold at FF on the flow's extraction, and slew on any pin.
+- If the local way still misses the clock, it is taken back, and the change is
+  made again with setup repaired on the global routes before the change is
+  routed. There the router sizes every cell whose end fails, most of them on
+  paths that met, so the change costs more resizing and rerouting than the
+  local way.
+
+The stage's report (``reports/7_eco_report.txt`` in the stage's folder) gives
+cells added, removed, resized, reconnected and moved with the largest move,
+the nets rerouted out of all nets, setup at SS and hold at FF before, after the
+change and after repair, the worst paths at each point, and the worst clock
+pin at SS, TT and FF before and after, from our own clock tree measurement on
+the flow's extraction.
+
+The first late change is the 15-entry close pool (Jablonec-PRQ design review,
+H1). On the final drop the local way closed it (run x1): setup fell to
+-72.6 ps at SS after the change, on the window pick into the tracker's
+oldest number, and the repair resized 90 cells for +48.0 ps. On the eight-bank
+final drop the local way left the same path at -568 ps and its repair gained
+1 ps, so the second way made the change (run x2), with 1,219 cells resized
+and 9.6% of the nets rerouted, for +38.6 ps. The clock trees kept their worst
+pins within 0.6 ps in both drops.

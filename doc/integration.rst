@@ -413,12 +413,13 @@ Final drop.
    * - RTL
      - frozen at commit 14cf75d, with ``EVT_MASK`` from
        ``eco/evt_mask_rtl.patch``
-     - the base with the patches in ``eco/``
+     - the base with the patches in ``eco/``, and the late changes in
+       ``eco/late/``
      - the base's, with ``EVT_MASK``
    * - Layout
      - the first stepping in ``build/flow``, changed in metal to
        ``build/evt/flow``
-     - ``build/final/flow``
+     - ``build/final/flow``, changed late to ``build/final_late/flow``
      - ``build/grade/flow``
    * - Sign-off configuration
      - ``signoff/prq.toml``
@@ -426,7 +427,7 @@ Final drop.
      - ``signoff/prq_1ghz.toml``
    * - Views
      - ``make metal-views``, to ``build/evt/views``
-     - ``make final-views``, to ``build/final/views``
+     - ``make final-views``, to ``build/final_late/views``
      - ``make grade-views``, to ``build/grade/views``
 
 The final drop is laid out by the same floorplan, grid and flow scripts as the
@@ -576,8 +577,23 @@ quadrant:
      - 97.2 mW on the bench's workload at TT (estimate), and a static drop of
        1.16% on VDD and 1.05% on VSS over the block's M9 pins
    * - Views
-     - ``make bank8-final-views`` to ``build/bank8_final/views``, read back
-       at SS, TT and FF (READBACK PASS, 50 group rows)
+     - ``make bank8-final-views`` to ``build/bank8_final_late/views``, read
+       back at SS, TT and FF
+
+Late changes
+------------
+
+Since release 1.6 both final drops ship their routed layouts with the late
+changes made in place (Jablonec-PRQ floorplan, Late changes), so the views,
+netlists and SPEF of the final drop and of the eight-bank final drop come from
+``build/final_late`` and ``build/bank8_final_late``. The first late change
+shrinks the close pool to 15 entries (Jablonec-PRQ design review, H1). No port,
+pin, register map or timing budget changes. Five clock gates of the response
+skid buffer keep their places in the tree with their enables tied high, because
+synthesis of the changed RTL gated those 56 flops no more and kept their hold
+multiplexers, so those flops are clocked in every cycle. Our own count of
+gated flops reads the netlist's clock gates and does not look at their
+enables, so it still counts these 56 flops as gated, 0.3 points of its share.
 
 Metal-only changes
 ------------------
@@ -636,8 +652,8 @@ Hand-off views
 
 ``make metal-views`` writes the base's views to ``build/evt/views`` from the
 changed layout in ``build/evt/flow``, and ``make final-views`` writes the final
-drop's to ``build/final/views`` from its own final layout in
-``build/final/flow``. ``make views`` still writes the first stepping's views to
+drop's to ``build/final_late/views`` from its layout with the late changes in
+``build/final_late/flow`` (Jablonec-PRQ floorplan, Late changes). ``make views`` still writes the first stepping's views to
 ``build/views``, which only a stepping without ``EVT_MASK`` would use. The file
 names are the same in every folder.
 

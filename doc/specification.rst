@@ -126,8 +126,9 @@ verified. The RTL therefore serves 4, 8 and 16 banks (``TRACK_BANKS_MIN`` and
 ``TRACK_BANKS_MAX`` in ``prq_pkg``), and the top, ``prq_ingest``,
 ``prq_tracker`` and ``prq_resp`` each stop elaboration at any other count.
 ``TRACK_BANKS`` in ``prq_pkg`` is 16, the top's default, and the units take it
-when they are built on their own. ``make unit-banks`` runs the ingest and
-response-path unit benches at 8 and at 16 banks, with every slot bit checked.
+when they are built on their own. The ingest and response-path unit benches
+take the bank count as a parameter, and their runners build them at 8 and at
+16 banks with every slot bit checked (``make unit-banks``).
 
 Tracker
 -------
@@ -335,6 +336,14 @@ the toggle, carries the access out, captures the read data in held registers
 and flips the acknowledge toggle, which the register side synchronizes before
 it raises ``reg_ack``. The held data is stable from one toggle to the next, so
 only the toggles pass through synchronizers.
+
+A table command holds ``tbl_valid`` until its ``tbl_done``, and ``tbl_valid``
+then stays low for at least two core_clk cycles before the next command.
+Ingest needs the two cycles, because it clears its command flag only at an
+edge of its gated clock that sees ``tbl_valid`` low, and its root gate passes
+that edge one cycle after the fall. The core agent takes a new access at one
+edge and runs it at a later one, so it never drives a shorter gap
+(``make table-gap`` proves this).
 
 The core agent runs table commands through the pipelines. Reverse map writes
 and reads use a request bubble at the map read stage. Forward map writes and
@@ -716,11 +725,11 @@ the register costs less than that array.
 Marks and the in-flight window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The close queue is a pool of 16 entries. A close takes a free entry when it is
+The close queue is a pool of 15 entries. A close takes a free entry when it is
 pushed and keeps it until its bank has run it. The bank operation carries the
 entry number, so its result frees that entry, together with its mark and quota
 bits, in whatever order the closes ran. For each pair of entries an age bit
-records which one was pushed first (120 flops), and every pick below takes the
+records which one was pushed first (105 flops), and every pick below takes the
 oldest entry of a set.
 
 In each cycle the oldest waiting close whose bank the request at the tracker
@@ -754,14 +763,17 @@ response. The mark and quota bits belong to an entry and are cleared by that
 entry's result, or by an unmapped last request of the same stream and group
 as before. Each automatic response is released by the result of its own close.
 Every entry still holds the root-port place of its request, and requests hold
-at most 15 places (see Admission), so at most 15 closes are queued and a push
-always finds a free entry. A close takes the lowest free entry, so it is
-pushed into entry 15 only when entries 0 to 14 hold closes, which would make
-16 with its own. Entry 15 is therefore never used, and 15 entries would do.
-The pool keeps 16, since the RTL is not changed after release 1.0
-(Jablonec-PRQ design review, H1). The ``quota`` run of the bench fills entries
-0 to 14, and it checks the bound at the ports: with ``rp_ready`` at 0 the
-block may take no more than 17 requests.
+at most 15 places (see Admission), so at most 15 closes are queued, counting
+the one being pushed, and a push always finds a free entry among 15. Until
+release 1.6 the pool had 16 entries and entry 15 was never used. Release 1.6
+made it 15 as a late change on both final drops' routed layouts
+(Jablonec-PRQ design review, H1). The ``quota`` run of the bench fills every
+entry, and it checks the bound at the ports: with ``rp_ready`` at 0 the block
+may take no more than 17 requests. On a pool of 14 entries the bench still
+passes, because in each of the three cycles of that run that reach 15 closes
+the close in entry 0 ends as the push overwrites it. A bench of our own
+therefore checks the pool itself, and it fails on 14 entries
+(``make close-pool``).
 
 The oldest number in flight is taken over the writer and the ring-full and
 quota closes only. A mark answers nothing and protects no response, so its
@@ -1013,7 +1025,7 @@ reaches the bank stage 4 cycles later, so neither a response nor a close is
 blocked for more than 16 cycles by requests to its bank. The bound already
 assumes that every request goes to the waiting client's bank, as in the bank
 arbitration model, so it holds at eight banks as at sixteen. The closes of all
-banks share one queue of 16 entries, with no queue per bank. Each close keeps
+banks share one queue of 15 entries, with no queue per bank. Each close keeps
 the root-port place of its request, and requests hold at most 15 places (see
 Admission), so at most 15 closes wait at any bank count. The queue is in
 order, so the next close waits for its own bank and the closes behind it wait
