@@ -148,4 +148,5 @@ bank8-final-hold-breakdown: $(BANK8_FINAL_DESIGN)
 
 bank8-final-image:
 	$(MAKE) --no-print-directory base-image LAYOUT_DEF=$(BANK8_FINAL_LATE_DIR)/flow/6_final.def LAYOUT_IMAGE=runs/prq_8bank_final.png \
-		LAYOUT_TITLE="Eight-bank final drop, routed"
+		LAYOUT_TITLE="Eight-bank final drop with its late changes, routed" \
+		LAYOUT_CHANGED=$(BANK8_FINAL_LATE_DIR)/flow/reports/7_eco_added.txt

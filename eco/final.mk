@@ -10,7 +10,7 @@ FINAL_LATE_DIR = build/final_late
 FINAL_LATE_VARS = DESIGN_JSON=$(FINAL_LATE_DIR)/design.json SYNTH_DIR=$(FINAL_LATE_DIR)/synth FLOW_DIR=$(FINAL_LATE_DIR)/flow \
 	CLOCK_SLEW_AIM=$(NEW_LAYOUT_SLEW_AIM)
 
-.PHONY: final-sources final-function final-unit final-synth final-layout final-route-image final-views final-signoff \
+.PHONY: final-sources final-function final-unit final-synth final-layout final-image final-route-image final-views final-signoff \
 	final-hold-breakdown
 
 # Sources
@@ -45,6 +45,10 @@ final-views: final-late
 	rm -rf $(FINAL_LATE_DIR)/views $(FINAL_LATE_DIR)/flow/reports/7_readback_*
 	$(MAKE) --no-print-directory $(FINAL_LATE_VARS) -o $(FINAL_LATE_DIR)/flow/6_final.gds -o $(FINAL_LATE_DIR)/flow/6_final.def \
 		VIEWS_DIR=$(FINAL_LATE_DIR)/views views
+
+final-image:
+	$(MAKE) --no-print-directory base-image LAYOUT_DEF=$(FINAL_LATE_DIR)/flow/6_final.def LAYOUT_IMAGE=runs/prq_final.png \
+		LAYOUT_TITLE="Final drop with its late changes, routed" LAYOUT_CHANGED=$(FINAL_LATE_DIR)/flow/reports/7_eco_added.txt
 
 final-route-image: final-late
 	$(MAKE) --no-print-directory $(FINAL_LATE_VARS) -o $(FINAL_LATE_DIR)/flow/6_final.def ROUTE_IMAGE=runs/prq_final_route.png \

@@ -216,6 +216,7 @@ for name, label in stages:
     lines += [f"Worst hold paths at FF, {label}"] + [f"  {line}" for line in worst_paths(hold, 3)]
 
 args.out.write_text("\n".join(lines) + "\n")
+(reports / "7_eco_added.txt").write_text("".join(name + "\n" for name in added))
 json.dump({"added": len(added), "removed": len(removed), "resized": len(resized), "reconnected": len(reconnected),
            "moved": len(moves), "largest_move_um": round(max(moves.values()), 3) if moves else 0.0,
            "nets_rerouted": len(rerouted), "nets": len(after_routes),

@@ -207,7 +207,8 @@ LAYOUT_IMAGE_DIR ?= $(patsubst %/,%,$(dir $(LAYOUT_DEF)))
 base-image: flow/layout_image.py
 	test -f $(LAYOUT_DEF) || { echo "base-image: no layout $(LAYOUT_DEF)"; exit 1; }
 	mkdir -p $(dir $(LAYOUT_IMAGE)) $(LAYOUT_IMAGE_DIR)
-	$(PYTHON_EXE) flow/layout_image.py $(LAYOUT_DEF) $(LAYOUT_IMAGE_DIR)/$(notdir $(LAYOUT_IMAGE)) --title "$(LAYOUT_TITLE)"
+	$(PYTHON_EXE) flow/layout_image.py $(LAYOUT_DEF) $(LAYOUT_IMAGE_DIR)/$(notdir $(LAYOUT_IMAGE)) --title "$(LAYOUT_TITLE)" \
+		$(if $(LAYOUT_CHANGED),--changed $(LAYOUT_CHANGED))
 	command -v pngquant >/dev/null || { apt-get update -q && apt-get install -y -q pngquant; }
 	pngquant --force --speed 1 --output $(LAYOUT_IMAGE) 32 -- $(LAYOUT_IMAGE_DIR)/$(notdir $(LAYOUT_IMAGE))
 

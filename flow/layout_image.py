@@ -1,5 +1,6 @@
 """Draws a routed layout for the README: macros by unit, cell density, spare cells and pin edges."""
 import argparse
+import sys
 import os
 import re
 
@@ -39,6 +40,7 @@ PIN_SHADES = ["#2f3f4f", "#8796a5"]
 DENSITY = [(0.4, "#f4f4f4"), (0.6, "#e2e2e2"), (0.8, "#cdcdcd"), (9.9, "#b4b4b4")]
 FREE_SPARE = "#1f4e9c"
 USED_SPARE = "#e8251f"
+CHANGED = "#f08c00"
 
 # Spares by the names that the spare script gives them. A spare is in use once one of its pins
 # has left its cluster's tie net.
@@ -123,7 +125,14 @@ def main():
     parser.add_argument("def_path")
     parser.add_argument("png_path")
     parser.add_argument("--title", default="")
+    parser.add_argument("--changed", help="file of the cells that a late change placed, one name a line")
     args = parser.parse_args()
+    changed_names = set()
+    if args.changed:
+        with open(args.changed) as handle:
+            changed_names = {line.strip() for line in handle if line.strip()}
+        if not changed_names:
+            sys.exit(f"layout_image.py: no cells in {args.changed}")
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     sizes = read_sizes([os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
@@ -142,7 +151,7 @@ def main():
         return top.shapes(index)
 
     # Sort the instances
-    macros, free, used = [], [], []
+    macros, free, used, changed = [], [], [], []
     cell_area = {}
     for name, master, x, y, orient in components:
         if master.startswith("fake"):
@@ -153,6 +162,8 @@ def main():
         w, h = sizes[master]
         key = ((x + w // 2) // BIN, (y + h // 2) // BIN)
         cell_area[key] = cell_area.get(key, 0) + w * h
+        if name.replace("\\", "") in changed_names:
+            changed.append(db.Box(x, y, x + w, y + h))
         if SPARE.match(name):
             box = db.Box(x, y, x + w, y + h)
             if any(not TIE_NET.match(net) for net in on_nets.get(name, ())):
@@ -202,6 +213,9 @@ def main():
     # Spares, each grown to a dot that shows at this scale, a used one to a larger dot
     layer(FREE_SPARE, FREE_SPARE).insert(db.Region(free).sized(350).merged())
     layer(USED_SPARE, "#7a0000").insert(db.Region(used).sized(1300).merged())
+    if args.changed and not changed:
+        sys.exit(f"layout_image.py: none of the cells in {args.changed} is in {args.def_path}")
+    layer(CHANGED, "#8a4b00").insert(db.Region(changed).sized(350).merged())
 
     # Pin edges: a bar for each run of one group's pins, labelled outside it
     runs = {"W": [], "E": [], "N": [], "S": []}
@@ -268,6 +282,8 @@ def main():
     entries.append((FREE_SPARE, "free spare ({:,})".format(len(free))))
     if used:
         entries.append((USED_SPARE, "spare in use ({:,})".format(len(used))))
+    if changed:
+        entries.append((CHANGED, "placed by the late change ({:,})".format(len(changed))))
     swatches = {}
     x = 45.0
     for colour, label in entries:
