@@ -699,8 +699,10 @@ scan pins and chain order, and a flop that the change removes leaves its chain
 with its neighbours joined. Synthesis numbers its inferred clock gates afresh,
 so each gate takes the name of the layout's gate that drives the same
 registers. A gate that synthesis leaves out while its registers stay keeps its
-place in the tree with its enable tied high, since those registers keep their
-hold multiplexers in both netlists. The router's own netlist change then pairs
+place in the tree. It also keeps its own enable where that comes through
+buffers from a port or a kept register, because the layout's gate and the hold
+multiplexer behind it were proved together, and it is held open otherwise.
+The router's own netlist change then pairs
 registers, blocks and ports by name, proves which signals stay the same and
 brings in only the gates that differ. Scan, clock tree, hold and repair cells
 stay, and so does every clock net that loses no load to the change.
@@ -725,10 +727,11 @@ pin at SS, TT and FF before and after, from our own clock tree measurement on
 the flow's extraction.
 
 The first late change is the 15-entry close pool (Jablonec-PRQ design review,
-H1). On the final drop the local way closed it (run x1): setup fell to
--72.6 ps at SS after the change, on the window pick into the tracker's
-oldest number, and the repair resized 90 cells for +48.0 ps. On the eight-bank
-final drop the local way left the same path at -568 ps and its repair gained
-1 ps, so the second way made the change (run x2), with 1,219 cells resized
-and 9.6% of the nets rerouted, for +38.6 ps. The clock trees kept their worst
-pins within 0.6 ps in both drops.
+H1). Synthesis of the changed RTL left the response skid buffer's 56 flops
+without their five clock gates in both drops, so those gates kept their
+enable, ``cq_valid``. The figures of each drop are in its run record (runs
+x1 and x2). On the final drop the local way closed the change, with setup
+at SS on the window pick into the tracker's oldest number as the path that
+the repair mended. On the eight-bank final drop the local way left the same
+path more than 500 ps short and its repair gained about 1 ps, so the second
+way made the change, with far more resizing and rerouting.

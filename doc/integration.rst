@@ -588,12 +588,10 @@ changes made in place (Jablonec-PRQ floorplan, Late changes), so the views,
 netlists and SPEF of the final drop and of the eight-bank final drop come from
 ``build/final_late`` and ``build/bank8_final_late``. The first late change
 shrinks the close pool to 15 entries (Jablonec-PRQ design review, H1). No port,
-pin, register map or timing budget changes. Five clock gates of the response
-skid buffer keep their places in the tree with their enables tied high, because
-synthesis of the changed RTL gated those 56 flops no more and kept their hold
-multiplexers, so those flops are clocked in every cycle. Our own count of
-gated flops reads the netlist's clock gates and does not look at their
-enables, so it still counts these 56 flops as gated, 0.3 points of its share.
+pin, register map or timing budget changes. Synthesis of the changed RTL
+left the response skid buffer's 56 flops without their five clock gates. The
+layout keeps the gates on their leaves of the tree with their enable,
+``cq_valid``, so those flops are gated as before.
 
 Metal-only changes
 ------------------

@@ -52,11 +52,14 @@ final-late-sources: $(FINAL_LATE_DIR)/design.json
 bank8-final-late-sources: $(BANK8_FINAL_LATE_DIR)/design.json
 
 # The layouts are built first, by their own rules, so that the change starts from them as committed.
-# The changed sources are synthesized by the rules of every synthesis.
+# The changed sources are synthesized by the rules of every synthesis, and floorplanned as the drop
+# was, so that our own checks measure the changed synthesis on the same floorplan.
 final-late: final-layout $(FINAL_LATE_DIR)/design.json
 	$(MAKE) --no-print-directory DESIGN_JSON=$(FINAL_LATE_DIR)/design.json SYNTH_DIR=$(FINAL_LATE_DIR)/synth synth
+	$(MAKE) --no-print-directory $(FINAL_LATE_VARS) floorplan
 	$(MAKE) --no-print-directory $(FINAL_LATE_DIR)/flow/reports/7_eco_report.txt
 
 bank8-final-late: bank8-final-layout $(BANK8_FINAL_LATE_DIR)/design.json
 	$(MAKE) --no-print-directory DESIGN_JSON=$(BANK8_FINAL_LATE_DIR)/design.json SYNTH_DIR=$(BANK8_FINAL_LATE_DIR)/synth synth
+	$(MAKE) --no-print-directory $(BANK8_FINAL_LATE_VARS) floorplan
 	$(MAKE) --no-print-directory $(BANK8_FINAL_LATE_DIR)/flow/reports/7_eco_report.txt

@@ -6,7 +6,8 @@
 LAYOUT.v is the routed layout's netlist and SYNTH.v the synthesis of the changed RTL. Registers keep
 the layout's cells, scan pins and chain order, with the flops that the change removes taken out of
 their chains. Clock gates take the layout's names by the registers that they drive, so that the
-tree stays. A gate that synthesis left out stays in the layout with its enable tied high."""
+tree stays. A gate that synthesis left out stays in the layout, with its own enable where that can be
+named in the changed netlist and held open otherwise."""
 import argparse
 import collections
 import json
@@ -184,9 +185,11 @@ for name, cell in synth.items():
 report["gates_renamed"] = sum(1 for name, gate in paired.items() if name != gate)
 
 # Gates that synthesis left out
-# Their registers keep the gate's leaf of the tree, with the gate held open, and the enable that
-# synthesis gave them in their data path.
+# Their registers keep the gate's leaf of the tree and the enable that synthesis gave them in their
+# data path. The gate keeps its own enable where that comes through buffers from a port or a kept
+# register, since the layout's gate and multiplexer were proved together; else it is held open.
 kept_open = []
+kept_enable = []
 extra = []
 wires = []
 for gate, registers in sorted(layout_gates.items()):
@@ -204,10 +207,21 @@ for gate, registers in sorted(layout_gates.items()):
     for register in surviving:
         master, name, pins = edits[register]
         pins["CLK"] = gated
-    extra.append(f"  {layout[gate]['master']} {gate} (\n    .CLK({clocks.pop()}),\n    .ENA(1'b1),\n"
+    enable = "1'b1"
+    try:
+        name, pin = source(layout[gate]["pins"]["ENA"])
+    except SystemExit:
+        name, pin = "", ""
+    if name is None:
+        enable = pin
+    elif name in synth and is_register(synth[name]["master"]):
+        enable = synth_net(name, pin)
+    extra.append(f"  {layout[gate]['master']} {gate} (\n    .CLK({clocks.pop()}),\n    .ENA({enable}),\n"
                  f"    .SE(scan_en),\n    .GCLK({gated})\n  );\n")
     wires.append(f"  wire {gated};\n")
-    kept_open.append({"gate": gate.lstrip(chr(92)), "registers": len(surviving)})
+    entry = {"gate": gate.lstrip(chr(92)), "registers": len(surviving), "enable": enable}
+    (kept_open if enable == "1'b1" else kept_enable).append(entry)
+report["gates_kept_with_their_enable"] = len(kept_enable)
 report["gates_held_open"] = len(kept_open)
 
 # Rewrite
@@ -239,6 +253,7 @@ with open(args.out + ".removed", "w") as file:
     file.write("".join(name.lstrip(chr(92)) + "\n" for name in removed))
 
 summary = dict(report)
+summary["gates_kept_with_their_enable_list"] = kept_enable
 summary["gates_held_open_list"] = kept_open
 json.dump(summary, open(args.report, "w"), indent=2)
 print(json.dumps(summary))

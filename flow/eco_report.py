@@ -171,8 +171,10 @@ lines = [
     "Netlist change, in the layout's terms",
 ]
 for key, value in change.items():
-    if key != "gates_held_open_list":
+    if not key.endswith("_list"):
         lines.append(f"  {key.replace('_', ' ')}: {value}")
+for gate in change.get("gates_kept_with_their_enable_list", []):
+    lines.append(f"  kept with its enable: {gate['gate']} ({gate['registers']} registers, enable {gate['enable']})")
 for gate in change.get("gates_held_open_list", []):
     lines.append(f"  held open: {gate['gate']} ({gate['registers']} registers)")
 lines += [
@@ -200,6 +202,12 @@ lines += ["", "Worst clock pin slew (all modes)"]
 for corner in ("SS", "TT", "FF"):
     old, new = clock_before[corner], clock_after[corner]
     lines.append(f"  {corner}: before {old[0]:.1f} ps ({old[1]}, {old[2]}), after {new[0]:.1f} ps ({new[1]}, {new[2]})")
+for label, path in (("before", args.before_clock), ("after", args.after_clock)):
+    report = json.loads(read(path))
+    unclocked = {corner: summary.get("core_clk_unclocked_sinks", ["?"])[0]
+                 for corner, summary in report.get("corners", {}).items()}
+    lines.append(f"  clock tree check {label}: {report.get('verdict', 'no verdict')}, core_clk sinks without "
+                 f"arrival: {', '.join(f'{count} at {corner}' for corner, count in unclocked.items())}")
 lines += ["", "core_clk skew (func)"]
 for corner in ("SS", "TT", "FF"):
     if corner in skews[args.before_clock] and corner in skews[args.after_clock]:
