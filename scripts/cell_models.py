@@ -6,7 +6,7 @@ import re
 from design_files import InputError, fail, liberty_files, read_netlist, read_text
 
 # Cells with models of our own in models/, and cells with no logic
-OWN_MODELS = {"ICGx1_ASAP7_75t_R", "ICGx4_ASAP7_75t_R"}
+OWN_MODELS = {"ICGx1_ASAP7_75t_R", "ICGx4_ASAP7_75t_R", "ICGx5_ASAP7_75t_R"}
 SKIPPED = ("fakeram_", "fakeregfile_", "TAPCELL", "FILLER", "DECAP")
 
 

@@ -37,7 +37,7 @@ OWN_SPARE_DISTANCE = --max-distance 20
 OWN_SPARE_REACH ?= $(OWN_SPARE_DISTANCE)
 OWN_SPARE_KINDS = DFFHQNx1,AOI22xp5,AND2x2,AO22x1,NAND2xp5,NOR2xp33,NOR3xp33,INVx2,BUFx2,HB1xp67
 
-OWN_MODELS = models/ICGx1_ASAP7_75t_R.v models/ICGx4_ASAP7_75t_R.v models/fakeram_256x128.v models/fakeregfile_128x64.v \
+OWN_MODELS = models/ICGx1_ASAP7_75t_R.v models/ICGx4_ASAP7_75t_R.v models/ICGx5_ASAP7_75t_R.v models/fakeram_256x128.v models/fakeregfile_128x64.v \
 	models/fakeregfile_64x64.v
 OWN_CHECKS = utilization slvt gated hold clock scan reset power spares outputs
 OWN_LANDING = utilization slvt gated scan spares
