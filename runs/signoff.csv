@@ -40,7 +40,7 @@ prq_8bank,bench_idle_start_ns,8535
 prq_8bank,bench_issue_latency_cycles,10
 prq_8bank,bench_requests_per_cycle,0.9989
 prq_8bank,bench_responses_per_cycle,0.5203
-prq_8bank,cell_area_um2,7624.77
+prq_8bank,cell_area_um2,7624.79
 prq_8bank,core_area_um2,27014.8
 prq_8bank,die_area_um2,27064.4
 prq_8bank,excepted_endpoints,1292
@@ -49,43 +49,43 @@ prq_8bank,hold_slack_ns,0.009152
 prq_8bank,max_delays_ns,1.111
 prq_8bank,period_ns,1.111
 prq_8bank,power_mw,96.0675
-prq_8bank,setup_slack_ns,0.057462
+prq_8bank,setup_slack_ns,0.054817
 prq_8bank,synth_cells,35943
 prq_8bank,timed_endpoints,51822
-prq_8bank,wire_length_um,460805
+prq_8bank,wire_length_um,460810
 prq_8bank_final,bench_idle_end_ns,10799
 prq_8bank_final,bench_idle_start_ns,8575
 prq_8bank_final,bench_issue_latency_cycles,10
 prq_8bank_final,bench_requests_per_cycle,0.9989
 prq_8bank_final,bench_responses_per_cycle,0.5203
-prq_8bank_final,cell_area_um2,9527.07
+prq_8bank_final,cell_area_um2,9510.49
 prq_8bank_final,core_area_um2,27014.8
 prq_8bank_final,die_area_um2,27064.4
 prq_8bank_final,excepted_endpoints,1292
 prq_8bank_final,exceptions,14
-prq_8bank_final,hold_slack_ns,0.010284
+prq_8bank_final,hold_slack_ns,0.003932
 prq_8bank_final,max_delays_ns,1.111
 prq_8bank_final,period_ns,1.111
-prq_8bank_final,power_mw,97.2087
-prq_8bank_final,setup_slack_ns,0.031353
-prq_8bank_final,synth_cells,45595
-prq_8bank_final,timed_endpoints,62472
-prq_8bank_final,wire_length_um,547268
+prq_8bank_final,power_mw,97.2428
+prq_8bank_final,setup_slack_ns,0.041376
+prq_8bank_final,synth_cells,45276
+prq_8bank_final,timed_endpoints,62112
+prq_8bank_final,wire_length_um,555807
 prq_final,bench_idle_end_ns,10799
 prq_final,bench_idle_start_ns,8575
 prq_final,bench_issue_latency_cycles,10
 prq_final,bench_requests_per_cycle,0.9989
 prq_final,bench_responses_per_cycle,0.5061
-prq_final,cell_area_um2,11621.4
+prq_final,cell_area_um2,11576.3
 prq_final,core_area_um2,32199.8
 prq_final,die_area_um2,32254
 prq_final,excepted_endpoints,1292
 prq_final,exceptions,14
-prq_final,hold_slack_ns,0.004092
+prq_final,hold_slack_ns,0.003852
 prq_final,max_delays_ns,1.111
 prq_final,period_ns,1.111
-prq_final,power_mw,129.131
-prq_final,setup_slack_ns,0.058644
-prq_final,synth_cells,55801
-prq_final,timed_endpoints,75704
-prq_final,wire_length_um,671934
+prq_final,power_mw,129.111
+prq_final,setup_slack_ns,0.056787
+prq_final,synth_cells,55919
+prq_final,timed_endpoints,75340
+prq_final,wire_length_um,676284
