@@ -657,7 +657,7 @@ from reading release 1.5.
        ICGx5. That changes the derivative's layout as well, whose own gate
        drove a 59.0 ps net. The worst pins of every configuration are in the
        Release 1.6 table.
-     - Runs e4 and r15.
+     - Runs e4 and r16.
    * - D5
      - Function. The slot hash changes which groups collide. Stream 0x0000 with
        group 0x001 and stream 0x0400 with group 0x000 take slots 0x001 and

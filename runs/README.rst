@@ -324,3 +324,57 @@ clock tree and from sign-off's own extraction once routed.
      - not read
      - 0
      - 9,338, 11,621, 9,446, 7,625 and 9,527 placed
+   * - u1
+     - 93695f8
+     - the ingest bench's seed-3 failure traced on a waveform, the table command gap proved, the unit benches at both bank counts and at 20 seeds (record u1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - e4
+     - 64f6833
+     - ECO stage sizes clock gates: the derivative and the derivative's final drop laid out again (record e4)
+     - +54.8 (derivative, in r16)
+     - 0
+     - +9.2 (FF)
+     - not read
+     - 0
+     - 7,625 placed
+   * - x1
+     - 4c510cf
+     - the 15-entry close pool made on the final drop's routed layout, the local way (record x1)
+     - +56.8 (in r16)
+     - 0
+     - +3.9 (FF)
+     - not read
+     - 0
+     - 11,576 placed
+   * - x2
+     - 4c510cf
+     - the 15-entry close pool made on the eight-bank final drop's routed layout, the second way (record x2)
+     - +41.4 (in r16)
+     - 0
+     - +3.9 (FF)
+     - not read
+     - 0
+     - 9,510 placed
+   * - r15
+     - 60261f6
+     - clean-checkout sign-off of all five, stopped after the final drop's own checks: the late change had held five clock gates open and our own skew check found 56 flops without a clock arrival (fixed in 4c510cf)
+     - +58.6 (base), +51.2 (final drop)
+     - 0
+     - +7.6, +4.6 (FF)
+     - not read
+     - 0
+     - n/a
+   * - r16
+     - 4c510cf, recorded in 81fa8f0
+     - release 1.6: the first stepping, the changed base, the final drop's layout and the grade as in r14, the final drops with their late changes (x1, x2), the derivative as in e4; whole sign-offs, views read back at SS, TT and FF, loop table of all five, release runs
+     - +58.6, +56.8 (final drop), +37.3 (grade, 1.000 ns), +54.8 (derivative), +41.4 (derivative's final drop)
+     - 0
+     - +7.6, +3.9, +4.3, +9.2, +3.9 (FF)
+     - not read
+     - 0
+     - 9,338, 11,576, 9,446, 7,625 and 9,510 placed
