@@ -60,13 +60,8 @@ gates of the response skid buffer have no twin in the changed netlist, which
 gates those 56 flops no more and keeps their hold multiplexers. They stay in
 the tree with their own enable, ``cq_valid``. Run r15 had held them open with
 a tied enable instead, and timing then found no clock arrival at the 56 flops,
-so our own skew check failed there. From the stage's log::
-
-    [INFO ECO-0020] Of 76172 inputs of registers, blocks and output ports 56 get another signal.
-      314 gates of the new netlist come, 0 signals are mended by a few gates, 1252 inputs of gates
-      move. The solver proved 5183 nets equal and gave up on 1.
-    [INFO ECO-0022] Registers, blocks and cells that pair by name: 0 come, 94 go, 0 change their
-      kind, 0 their name, 0 hold the inverse. Ports: 0 come, 0 go.
+so our own skew check failed there. The router's own counts of the change
+are in the tool notes (Layout).
 
 Placement, routing and repair
 -----------------------------

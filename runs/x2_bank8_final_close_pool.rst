@@ -41,11 +41,8 @@ Synthesis
 
 The response unit is 55.2 um2 smaller, the whole netlist 73.2 um2. The
 netlist change removed 87 flops and 6 clock gates and kept the skid buffer's
-5 gates with their enable, as in run x1::
-
-    [INFO ECO-0020] Of 62736 inputs of registers, blocks and output ports 81 get another signal.
-      425 gates of the new netlist come, 1 signals are mended by a few gates, 941 inputs of gates
-      move. The solver proved 3984 nets equal and gave up on 1.
+5 gates with their enable, as in run x1. The router's own counts of the change
+are in the tool notes (Layout).
 
 The local way
 -------------
@@ -60,7 +57,7 @@ over long wires (an OR5x1 at 216 ps of slew, an AND5x1 on 13.6 fF). In this
 outline the close pool stands in the west channels of the map row and the
 tracker's oldest number in the bank row above, so the new logic spans the
 distance between them. Repair on the routed change gained 5.9 ps: the router
-set these ends apart as far behind all others (RSZ-9934) and closed the rest.
+set these ends apart as far behind all others and closed the rest.
 A trial that first placed each new cell at the centre of its connections
 still read -431 ps on global routes. The stage therefore took the change
 back.
