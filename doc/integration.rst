@@ -108,12 +108,16 @@ clock gate enables and three reg_clk edges for the register side.
      - Clears the register file, the register port and the register side of
        both crossings. An access in progress is abandoned without an
        acknowledge. Core tables, counters and traffic run on. Events raised
-       meanwhile are dropped and counted, and software must re-arm every
-       event pair afterwards.
+       meanwhile are dropped and counted, and their pairs stay armed.
+       Software must still re-arm every event pair afterwards, because
+       events that were still queued are lost with their pairs disarmed
+       (Jablonec-PRQ interface, Event record).
    * - both
      - Both of the above.
 
-No port accepts a transfer while the logic behind it is in reset.
+The ports stop while the logic behind them is in reset. ``pr_ready`` and
+``cq_ready`` are 0 from the first core_clk edge of a core reset until the
+sweep has ended. A beat taken at that edge is cleared with the pipeline.
 ``fw_valid`` and ``rp_valid`` are 0 from the fourth core_clk edge of a core
 reset, and ``evt_valid`` from the fourth reg_clk edge of either reset. While
 test_mode is 1 the synchronized resets are held inactive, so a reset pulse

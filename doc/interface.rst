@@ -14,7 +14,8 @@ Every input is captured by a flop and every output is driven by a flop. On the
 receiving links (``pr_``, ``cq_``) a beat is transferred in a cycle in which
 valid and ready are both 1 at the rising edge of core_clk. On the sending links
 (``fw_``, ``rp_``, ``evt_``) the same holds, and valid with its data stays
-stable until the beat is taken.
+stable until the beat is taken. The block does not need ``pr_`` and ``cq_``
+beats to stay stable until they are taken.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +130,8 @@ Page request (``pr_data``)
    * - 101:98
      - Access flags: read (98), write (99), execute (100), privileged (101)
    * - 102
-     - PASID present
+     - PASID present, copied into the descriptor. The lookup uses bits 35:16
+       whatever this bit is.
    * - 127:103
      - Reserved
 
@@ -260,8 +262,9 @@ sets. An event is sent only while its pair is armed, and sending it clears the
 bit, so software sees the first occurrence and re-arms the pair with
 ``EVT_REARM`` once it has handled it. An event that finds the event queue full
 is dropped and counted in ``EVT_DROPPED``, and its pair stays armed. Causes
-can be masked in ``EVT_MASK`` (see Event mask). A re-arm and an event of the
-same pair in one cycle leave the pair armed and send the event. Events still
+can be masked in ``EVT_MASK`` (see Event mask). An event in the cycle of a
+re-arm of its pair counts as before the re-arm. It is sent only if the pair was
+armed, and the pair is left armed. Events still
 queued when either reset is asserted are lost uncounted and their pairs stay
 disarmed, so software re-arms every pair (bit 31 of ``EVT_REARM``) after a
 reset of the register domain alone. A core reset arms every pair.
@@ -322,7 +325,8 @@ registers read as 0, and ``RDATA`` bits that a table read does not fill are 0.
      - ``CNT_REQUESTS``
      - WC
      - core_clk
-     - Requests accepted on pr\_
+     - Requests taken from pr\_ into the pipeline (counted as ingest takes
+       them from the skid buffer)
    * - 0x0144
      - ``CNT_POSTED``
      - WC
@@ -433,7 +437,9 @@ command has then placed its result in ``RDATA0`` to ``RDATA3``.
    * - 30:24
      - Guest (operations 5 to 7)
 
-Other operation codes are acknowledged and do nothing.
+Other operation codes are acknowledged and do nothing. Other bits of
+``TABLE_CMD`` (7:4, 23:18 and 31), and fields that an operation does not use,
+are ignored.
 
 A map entry is 80 bits, in ``WDATA`` and ``RDATA`` bits 79:0:
 
@@ -462,7 +468,9 @@ A map entry is 80 bits, in ``WDATA`` and ``RDATA`` bits 79:0:
      - Guest PASID (result)
      -
 
-The reverse key is 36 bits and the forward key 43. Software places an entry at
+The reverse key is 36 bits and the forward key 43. The key is bits 36:1 of a
+reverse entry and bits 43:1 of a forward entry, the same bits as ``pr_data``
+bits 35:0 and ``cq_data`` bits 42:0. Software places an entry at
 the index that the way's hash gives for its key. The key, padded with zeros to
 48 bits, is cut into bytes b0 (bits 7:0) to b5 (bits 47:40), and way w has the
 index XOR over j of rotl(b_j, (w * j) mod 8), where rotl rotates a byte left.
@@ -504,8 +512,11 @@ and then reads memory below it finds every descriptor written.
 Event link
 ----------
 
-``evt_valid`` and ``evt_data`` come from a register on reg_clk whose load
-enable is ``evt_ready``. Events leave in the order in which they were raised.
+``evt_valid`` and ``evt_data`` come from a register on reg_clk that takes the
+next record while it is empty or ``evt_ready`` is 1. With ``evt_ready`` at 0
+the block keeps 13 events (four in the event queue, eight in the clock-crossing
+FIFO behind it and one in the output register) and drops later ones. Events
+leave in the order in which they were raised.
 
 Where requests meet
 -------------------
@@ -559,6 +570,11 @@ resource is given here. Where the order is free, the block may take either.
      - The group is closed by an automatic close, and the one automatic response
        (reason 1) leaves after the close is written. A guest response that
        arrives first is held until then, and is then dropped as unexpected.
+   * - A request of a group whose last request still waits for its automatic
+       close (ring full, or over quota in the final drop)
+     - Refused as a request after the last while the entry holds the group, as
+       on a tracker collision. Once the close has freed the entry, the request
+       opens a new group. Which side a request falls on is free.
    * - Unmapped last request
      - Answered at once with an automatic response (reason 2, invalid request).
        The tracker entry is freed if it held that group.

@@ -316,9 +316,21 @@ response is matched by tag and guest:
 A response that has waited 8 cycles for its bank asks ingest for a bubble,
 which reaches the bank stage 4 cycles later, so a response is never blocked for
 more than 16 cycles by requests to one bank. When the hold queue is full, the
-response pipeline stops taking cq\_ beats. With ``rp_ready`` at 1 and the hold
-queue empty, a guest response to a posted group leaves on rp\_ within 28
-cycles of its cq\_ handshake.
+response pipeline stops taking cq\_ beats. When every response is held, the
+number of beats taken before ``cq_ready`` falls is free.
+
+With ``rp_ready`` at 1 and the hold queue empty, a guest response to a posted
+group leaves on rp\_ within 28 cycles of its cq\_ handshake if no other guest
+response is ahead of it in the response pipeline and the group's last-request
+number lies outside the window (see Issue sequence numbers). The response slot
+takes one response at a time, so each guest response ahead of it adds its own
+wait in the slot to the bound. For example, under requests at one a cycle to
+one tracker bank, two responses to posted groups in that bank that arrive 3
+cycles apart leave 22 and 31 cycles after their cq\_ handshakes, because the
+second waits 9 cycles for the first to leave the slot. The number of a posted
+group still lies in the window while an older automatic close waits to be
+written, or when it is a stale number after the numbers wrap. Its response is
+then held until the window moves on, and the bound does not apply to it.
 
 The root-port queue holds 16 responses. A guest response takes a place before
 its tracker read, and every request in flight holds one until the ring stage,
@@ -422,21 +434,25 @@ or a FIFO pointer unequal across the crossing.
        both crossings, and holds the core side of both crossings idle. An
        access in progress is abandoned, and its core side finishes without an
        acknowledge. Core tables, counters and traffic are not affected. Events
-       raised in the meantime are dropped and counted.
+       raised in the meantime are dropped and counted, and their pairs stay
+       armed.
    * - both
      - Both of the above.
 
 Each reset must be held low for at least 4 reg_clk cycles (20 ns, 18 core_clk
 cycles). This covers the synchronizers of both domains, the root gate enable
 flops, which the synchronized reset forces to 1 so that synchronously reset
-flops get clock edges, and three reg_clk edges for the register side. No port
-accepts a transfer while the logic behind it is in reset: ``pr_ready`` and
-``cq_ready`` are 0 from the reset until the sweep has ended, ``reg_ack`` stays
-0 for a core register until the core is ready, ``fw_valid`` and ``rp_valid``
-are 0 from the fourth core_clk edge of a core reset, and ``evt_valid`` is 0
-from the fourth reg_clk edge of either reset, since the register side of the
-event FIFO is held in both. The sweep's 256 cycles count from the release of
-the synchronized core reset.
+flops get clock edges, and three reg_clk edges for the register side.
+
+The ports stop while the logic behind them is in reset. ``pr_ready`` and
+``cq_ready`` are 0 from the first core_clk edge of a core reset until the
+sweep has ended. They are flops, so a beat can still be taken at that edge,
+and it is then cleared with the pipeline. ``reg_ack`` stays 0 for a core
+register until the core is ready, ``fw_valid`` and ``rp_valid`` are 0 from the
+fourth core_clk edge of a core reset, and ``evt_valid`` is 0 from the fourth
+reg_clk edge of either reset, since the register side of the event FIFO is
+held in both. The sweep's 256 cycles count from the release of the
+synchronized core reset.
 
 Floorplan
 ---------
@@ -778,11 +794,11 @@ therefore checks the pool itself, and it fails on 14 entries
 The oldest number in flight is taken over the writer and the ring-full and
 quota closes only. A mark answers nothing and protects no response, so its
 number must not hold the window back. Otherwise a guest response to a group
-that is already posted is held as if its descriptor were still on its way, and
-marks waiting for a flooded bank keep it past the 28 cycles that the response
-pipeline allows (Jablonec-PRQ design review, R19). Closes are pushed in issue
-order, so the oldest queued ring-full or quota close holds the oldest number of
-the queue, and a second pick over the age bits finds it.
+that is already posted is held as if its descriptor were still on its way, for
+as long as marks wait for a flooded bank, and leaves far past the bound of 28
+cycles given in Response pipeline (Jablonec-PRQ design review, R19). Closes
+are pushed in issue order, so the oldest queued ring-full or quota close holds
+the oldest number of the queue, and a second pick over the age bits finds it.
 
 The close wait counter runs while any close waits, and is cleared only when a
 close goes in a cycle in which the request blocks none of the waiting closes.
@@ -1122,7 +1138,8 @@ The cases of the derivative are drawn at eight banks, so its workload is not
 the base's request for request, and its higher response rate comes from
 those draws, not from the bank count. The largest bounded wait that the
 bench reads is 22 cycles in the ``bank`` run and 25 in the ``model`` run,
-against the 28 cycles allowed, as in the base.
+against the bound of 28 cycles for a response with no other response ahead of
+it (see Response pipeline), as in the base.
 
 Scan chains
 ~~~~~~~~~~~
@@ -1146,8 +1163,9 @@ derivative from the base by it.
 
 The clocks (core_clk at 1.111 ns, reg_clk at 200 MHz, shift at 100 MHz), the
 port budgets, the uncertainties and the derate are the base's. So are the
-request and response pipelines and their latency (10 cycles to ``fw_valid``
-and at most 28 cycles from cq\_ to rp\_), the group protocol and the 10-bit
-issue numbers. The 16-place root-port queue, the 64-entry staging buffer, the
-256-cycle sweep and the reset rules are unchanged too. Each bank is the base's
-``prq_track_bank`` without change, so the bank loop holds the same logic.
+request and response pipelines and their latency (10 cycles to ``fw_valid``,
+and 28 cycles from cq\_ to rp\_ under the conditions of Response pipeline),
+the group protocol and the 10-bit issue numbers. The 16-place root-port queue,
+the 64-entry staging buffer, the 256-cycle sweep and the reset rules are
+unchanged too. Each bank is the base's ``prq_track_bank`` without change, so
+the bank loop holds the same logic.
