@@ -2,8 +2,8 @@ EVT_MASK, a mask of event causes at 0x0184, on the first stepping's RTL (Jablone
 specification, Counters and events).
 
 diff -ruN a/rtl/prq.sv b/rtl/prq.sv
---- a/rtl/prq.sv	2026-12-26 14:11:29.996260561 +0000
-+++ b/rtl/prq.sv	2026-12-26 14:11:30.003202685 +0000
+--- a/rtl/prq.sv	2026-12-27 08:15:36.845532446 +0000
++++ b/rtl/prq.sv	2026-12-27 08:15:36.868054967 +0000
 @@ -235,6 +235,7 @@
    logic        rearm_all;
    logic [3:0]  rearm_cause;
@@ -12,7 +12,7 @@ diff -ruN a/rtl/prq.sv b/rtl/prq.sv
  
    // Scan chains are stitched after placement.
    assign scan_out = '0;
-@@ -629,7 +630,8 @@
+@@ -633,7 +634,8 @@
      .rearm_valid     (rearm_valid),
      .rearm_all       (rearm_all),
      .rearm_cause     (rearm_cause),
@@ -22,7 +22,7 @@ diff -ruN a/rtl/prq.sv b/rtl/prq.sv
    );
  
    // Events
-@@ -658,6 +660,7 @@
+@@ -662,6 +664,7 @@
      .rearm_all       (rearm_all),
      .rearm_cause     (rearm_cause),
      .rearm_guest     (rearm_guest),
@@ -31,8 +31,8 @@ diff -ruN a/rtl/prq.sv b/rtl/prq.sv
      .evt_valid       (evt_valid),
      .evt_data        (evt_data),
 diff -ruN a/rtl/prq_csr.sv b/rtl/prq_csr.sv
---- a/rtl/prq_csr.sv	2026-12-26 14:11:29.996418777 +0000
-+++ b/rtl/prq_csr.sv	2026-12-26 14:11:30.003503809 +0000
+--- a/rtl/prq_csr.sv	2026-12-27 08:15:36.845633044 +0000
++++ b/rtl/prq_csr.sv	2026-12-27 08:15:36.868252145 +0000
 @@ -33,7 +33,9 @@
    output logic         rearm_valid,
    output logic         rearm_all,
@@ -55,8 +55,8 @@ diff -ruN a/rtl/prq_csr.sv b/rtl/prq_csr.sv
  
  endmodule
 diff -ruN a/rtl/prq_csr_core.sv b/rtl/prq_csr_core.sv
---- a/rtl/prq_csr_core.sv	2026-12-26 14:11:29.996466837 +0000
-+++ b/rtl/prq_csr_core.sv	2026-12-26 14:11:30.003863512 +0000
+--- a/rtl/prq_csr_core.sv	2026-12-27 08:15:36.845656513 +0000
++++ b/rtl/prq_csr_core.sv	2026-12-27 08:15:36.868407729 +0000
 @@ -2,7 +2,8 @@
  // request toggle moves, waits for core_ready, carries it out (a table command
  // through the datapath, a counter read or clear, or a re-arm) and flips the
@@ -137,8 +137,8 @@ diff -ruN a/rtl/prq_csr_core.sv b/rtl/prq_csr_core.sv
 +
  endmodule
 diff -ruN a/rtl/prq_event.sv b/rtl/prq_event.sv
---- a/rtl/prq_event.sv	2026-12-26 14:11:29.996630213 +0000
-+++ b/rtl/prq_event.sv	2026-12-26 14:11:30.004091478 +0000
+--- a/rtl/prq_event.sv	2026-12-27 08:15:36.845776305 +0000
++++ b/rtl/prq_event.sv	2026-12-27 08:15:36.868559238 +0000
 @@ -20,6 +20,8 @@
    input  logic [3:0]  rearm_cause,
    input  logic [6:0]  rearm_guest,
@@ -157,8 +157,8 @@ diff -ruN a/rtl/prq_event.sv b/rtl/prq_event.sv
      .write_gray      (write_gray),
      .read_gray       (read_gray),
 diff -ruN a/rtl/prq_event_core.sv b/rtl/prq_event_core.sv
---- a/rtl/prq_event_core.sv	2026-12-26 14:11:29.996679475 +0000
-+++ b/rtl/prq_event_core.sv	2026-12-26 14:11:30.004328212 +0000
+--- a/rtl/prq_event_core.sv	2026-12-27 08:15:36.845801994 +0000
++++ b/rtl/prq_event_core.sv	2026-12-27 08:15:36.868719825 +0000
 @@ -1,10 +1,10 @@
  // Core side of the event path on core_clk. Events from the three sources are
 -// registered, checked against the armed bits of their cause and guest, and

@@ -263,7 +263,9 @@ module prq #(
     .rst_out  (reg_rst_sync)
   );
 
-  prq_reset_sync u_reg_rst_core (
+  prq_reset_sync #(
+    .CROSSING (1'b1)
+  ) u_reg_rst_core (
     .clk      (core_clk),
     .rst_n_in (reg_rst_n_in),
     .rst_out  (reg_rst_in_core_sync)
@@ -294,6 +296,8 @@ module prq #(
     .ring_release      (ring_release),
     .wr_release        (wr_release),
     .cnt_requests_inc  (cnt_requests_inc),
+    .oldest_seq        (oldest_seq),
+    .next_seq          (next_seq),
     .tbl_valid         (tbl_valid),
     .tbl_op            (tbl_op),
     .tbl_index         (tbl_index),

@@ -67,10 +67,14 @@ module prq_csr_regs (
   assign crossing_rst = reg_rst | core_rst_in_reg;
 
   // root gate
-  assign root_en_d = reg_rst | core_rst_in_reg | reg_req | (state_q != IDLE);
+  assign root_en_d = reg_req | (state_q != IDLE);
 
-  always_ff @(posedge reg_clk)
-    root_en_q <= root_en_d;
+  always_ff @(posedge reg_clk) begin
+    if (crossing_rst)
+      root_en_q <= 1'b1;
+    else
+      root_en_q <= root_en_d;
+  end
 
   prq_clock_gate u_root_gate (
     .clk         (reg_clk),
@@ -132,8 +136,8 @@ module prq_csr_regs (
   );
 
   assign issue     = !issued_q && !crossing_rst && (acknowledge_sync == toggle_q) &&
-                     ((start && core_access) || (state_q == CORE));
-  assign core_done = (state_q == CORE) && issued_q && !crossing_rst && (acknowledge_sync == toggle_q);
+                     ((start && core_access) || (state_q == CORE && !ack_q));
+  assign core_done = (state_q == CORE) && issued_q && (acknowledge_sync == toggle_q);
 
   always_ff @(posedge gated_clk) begin
     if (crossing_rst) begin
@@ -158,7 +162,7 @@ module prq_csr_regs (
             state_q <= core_access ? CORE : DONE;
         end
         CORE: begin
-          if (core_done)
+          if (ack_q)
             state_q <= DONE;
         end
         default: begin
@@ -169,12 +173,16 @@ module prq_csr_regs (
     end
   end
 
+  // The core's reset reaches this side at once, so that no core register is
+  // acknowledged from the edge on which it is seen. It decides only ack_q, and
+  // the access sequence follows ack_q, because flops that read an asynchronous
+  // reset on one edge can each take it a different way.
   always_ff @(posedge gated_clk) begin
     if (reg_rst) begin
       ack_q   <= 1'b0;
       rdata_q <= '0;
     end else begin
-      ack_q <= (start && !core_access) || core_done;
+      ack_q <= (start && !core_access) || (core_done && !core_rst_in_reg);
       if (start && !core_access)
         rdata_q <= write_q ? '0 : local_rdata;
       else if (core_done)

@@ -34,10 +34,14 @@ module prq_event_link (
   assign crossing_rst = reg_rst | core_rst_in_reg;
 
   // root gate
-  assign root_en_d = reg_rst | core_rst_in_reg | !empty | valid_q;
+  assign root_en_d = !empty | valid_q;
 
-  always_ff @(posedge reg_clk)
-    root_en_q <= root_en_d;
+  always_ff @(posedge reg_clk) begin
+    if (crossing_rst)
+      root_en_q <= 1'b1;
+    else
+      root_en_q <= root_en_d;
+  end
 
   prq_clock_gate u_root_gate (
     .clk         (reg_clk),

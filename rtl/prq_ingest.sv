@@ -24,6 +24,10 @@ module prq_ingest #(
   input  logic              wr_release,
   output logic [1:0]        cnt_requests_inc,
 
+  // in-flight window
+  input  logic [9:0]        oldest_seq,
+  input  logic [9:0]        next_seq,
+
   // table commands
   input  logic              tbl_valid,
   input  logic [3:0]        tbl_op,
@@ -94,6 +98,7 @@ module prq_ingest #(
 
   logic                       bubble_q;
   logic [STAGING_COUNT_W-1:0] staging_free_q;
+  logic                       window_room_q;
 
   logic                       sweep_active_q;
   logic [MAP_INDEX_W-1:0]     sweep_index_q;
@@ -206,7 +211,7 @@ module prq_ingest #(
   // pointer. pr_ready promises room for one more beat at the next edge.
   assign incoming  = pr_valid && pr_ready_q;
   assign take      = skid_count_q != 2'd0 && core_ready && root_en_q && !cmd_launch && !bubble_q &&
-                     staging_free_q != '0 && rp_credit_ok;
+                     staging_free_q != '0 && rp_credit_ok && window_room_q;
   assign skid_head = skid_q[skid_read_q];
 
   always_comb begin
@@ -253,6 +258,16 @@ module prq_ingest #(
     else
       staging_free_q <= staging_free_q - STAGING_COUNT_W'(take) + STAGING_COUNT_W'(ring_release) +
                         STAGING_COUNT_W'(wr_release);
+  end
+
+  // In-flight window
+  // A request dropped behind a stalled fw_ gives back its staging slot but keeps its
+  // issue number, so the staging count alone does not bound the numbers.
+  always_ff @(posedge clk) begin
+    if (rst)
+      window_room_q <= 1'b1;
+    else
+      window_room_q <= SEQ_W'(next_seq - oldest_seq) < SEQ_W'(WINDOW_HOLD);
   end
 
   assign admit            = stage1_valid_q;

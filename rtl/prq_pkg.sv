@@ -8,6 +8,13 @@ package prq_pkg;
   localparam int TRACK_ENTRY_BITS = 7;
   localparam int SEQ_W = 10;
 
+  // In-flight window
+  // Ingest stops taking requests at WINDOW_HOLD numbers. A taken request gets its
+  // number four cycles later and the stop is a cycle late, so up to six more are
+  // given out, and the window stays below 256, well inside the 512 that the sign
+  // test between two numbers allows.
+  localparam int WINDOW_HOLD = 250;
+
   function automatic int track_bank_bits(input int banks);
     return $clog2(banks);
   endfunction

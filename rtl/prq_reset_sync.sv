@@ -1,4 +1,6 @@
-module prq_reset_sync (
+module prq_reset_sync #(
+  parameter bit CROSSING = 1'b0
+) (
   input  logic clk,
   input  logic rst_n_in,
   output logic rst_out
@@ -18,6 +20,17 @@ module prq_reset_sync (
     end
   end
 
-  assign rst_out = ~sync_stage2_q;
+  // The other domain's copy also asserts on an edge of clk. It gates loads of flops
+  // that it does not reset, and one register makes all of them see it change together.
+  if (CROSSING) begin : g_crossing
+    logic crossing_q;
+
+    always_ff @(posedge clk)
+      crossing_q <= ~sync_stage2_q;
+
+    assign rst_out = crossing_q;
+  end else begin : g_local
+    assign rst_out = ~sync_stage2_q;
+  end
 
 endmodule
