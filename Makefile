@@ -19,13 +19,15 @@ include eco/late.mk
 include scripts/refusal.mk
 include scripts/unit_banks.mk
 include scripts/close_pool.mk
+include scripts/window.mk
+include scripts/reset_copies.mk
 
 .PHONY: test function early cases signoff constraints check-constraints
 
 # Landing checks
 test: check-constraints function place check-floorplan own-landing equivalence early final-function final-unit \
 	bank8-function bank8-place bank8-check-floorplan bank8-final-function \
-	refusal-rate unit-banks table-gap close-pool
+	refusal-rate unit-banks table-gap close-pool window reset-copies
 
 function: $(EVT_DESIGN)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
