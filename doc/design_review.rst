@@ -21,8 +21,8 @@ it, given only the requirements, the specification with its section on the
 derivative and the floorplan's derivation, which worked a response and a
 request stream meeting at one bank of eight, the tracker at half capacity,
 the pins per edge against their pitch and the outline against the macros'
-footprint and channels. N1 to N4 came from reading release 1.4, and P1 to P3
-from reading release 1.5.
+footprint and channels. N1 to N4 came from reading release 1.4, P1 to P3
+from reading release 1.5, and W1 and W2 from reading release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -658,6 +658,36 @@ from reading release 1.5.
        drove a 59.0 ps net. The worst pins of every configuration are in the
        Release 1.6 table.
      - Runs e4 and r16.
+   * - W1
+     - Ordering. With fw\_ stalled on a group's last descriptor and its guest
+       response held, requests dropped at a full or disabled ring give back
+       their staging slots and keep taking issue numbers. About 512 numbers on,
+       a queued automatic close looks older than the writer's descriptor, and
+       past 1,024 the window wraps. The held response then leaves on rp\_ and a
+       ring read is acknowledged before the descriptor is posted.
+     - serious
+     - Ingest takes no request while the window holds 250 numbers, so it never
+       holds more than 255 and every modulo compare of two numbers orders them
+       correctly. The specification's Admission, Issue sequence numbers and
+       Protocol models sections state the bound.
+     - ``make window`` (fails on the RTL before the bound, at 537 and 1,023
+       dropped requests); main bench throughput unchanged.
+   * - W2
+     - Resets. The other domain's reset copies assert at any phase of the clock
+       that reads them and gated several flops each that they do not reset. A
+       core reset near the edge that completes a register read could leave the
+       register side in DONE without ``reg_ack``, and a register reset near the
+       core agent's take could run a table write with fields mixed from two
+       commands.
+     - serious
+     - The register reset's copy in the core domain passes one more core_clk
+       flop. The core reset's copy in the register domain stays immediate, so
+       that no core register is acknowledged from the edge that sees it, and
+       decides only ``ack_q``, which the access sequence follows. The root
+       gate enables are set by the crossing resets as resets. The reset
+       crossing entries of the sign-off configurations say so.
+     - ``make reset-copies`` (fails on the RTL before the change in three
+       units); reset tests of the main bench.
    * - D5
      - Function. The slot hash changes which groups collide. Stream 0x0000 with
        group 0x001 and stream 0x0400 with group 0x000 take slots 0x001 and

@@ -86,6 +86,16 @@ descriptor, or when its descriptor completes the fw\_ handshake. A root-port
 reservation is returned at the ring stage unless the request needs an
 automatic response, in which case it is used for that response.
 
+Ingest also takes no request while the in-flight window (see Issue sequence
+numbers) holds 250 numbers or more. A request dropped at the ring stage,
+refused or unmapped gives back its staging slot but keeps its number, so
+behind a stalled fw\_ the staging reservations alone would let the numbers run
+on without end. A request takes its number four cycles after ingest takes it,
+and the window flag is a cycle old, so up to six more numbers are given out
+after the flag falls, and the window never holds more than 255 numbers. With
+fw\_ running the window stays far below the limit, and the testbench's
+throughput run keeps its 0.999 requests a cycle.
+
 The root-port places are counted a cycle late. Ingest takes a request only
 while at most 12 places are counted, and that count does not yet hold the
 requests taken in the two cycles before, so requests hold at most 15 of the 16
@@ -216,7 +226,11 @@ whose last-request number lies outside the window from the oldest number to
 the next one to be assigned has been posted. A stale number can fall back into
 the window after the numbers wrap, and that only delays a response until the
 window moves on. A broadcast that is a few cycles old is safe, since an older
-oldest number only widens the window.
+oldest number only widens the window. Ingest keeps the window to at most 255
+numbers (see Admission), under half of the 1,024, so every compare of two
+numbers modulo 1,024 orders them correctly. These are the tracker's pick of the
+older of the writer's and the close queue's oldest numbers, the bank's posted
+test, the hold queue's retry test and the ring read's acknowledge.
 
 Ring and descriptors
 --------------------
@@ -406,7 +420,18 @@ handshake (held data behind a synchronized toggle, two stages), the event FIFO
 (Gray pointers, two stages) and the reset synchronizers.
 
 Each reset input is synchronized into both domains by synchronizers that
-assert asynchronously and release after two edges of their clock. Functional
+assert asynchronously and release after two edges of their clock. Flops that
+read an asynchronous signal on the same edge can each take it a different way,
+so a reset's copy in the other domain decides no flop there that it does not
+reset, with one exception. The core reset's copy in the register domain
+asserts at once, because no core register may be acknowledged from the edge on
+which the reset is seen. It resets the register side of both crossings and
+decides one flop besides, the acknowledge register, whose value the access
+sequence follows on the next edge. The register reset's copy in the core domain
+passes one more flop of core_clk, so it changes on a core_clk edge for every
+flop that reads it. ``make reset-copies`` lists, by unit, the flops that a copy
+of the other domain's reset decides without resetting them, and fails where a
+unit has more than one. Functional
 flops have no asynchronous reset, because ASAP7's scan flops have none.
 Control flops reset synchronously from their domain's synchronized reset, and
 datapath flops have no reset. Both sides of every crossing are held idle while
@@ -440,8 +465,8 @@ or a FIFO pointer unequal across the crossing.
      - Both of the above.
 
 Each reset must be held low for at least 4 reg_clk cycles (20 ns, 18 core_clk
-cycles). This covers the synchronizers of both domains, the root gate enable
-flops, which the synchronized reset forces to 1 so that synchronously reset
+cycles). This covers the synchronizers of both domains with the flop on the
+register reset's copy in the core domain, the root gate enable flops, which the synchronized reset forces to 1 so that synchronously reset
 flops get clock edges, and three reg_clk edges for the register side.
 
 The ports stop while the logic behind them is in reset. ``pr_ready`` and
@@ -577,11 +602,13 @@ models settled these rules, which the RTL follows:
   and a retry that finds another number drops it as unexpected. Without this
   a response held for a group dropped at a full ring closed the next group on
   the same index.
-- Refused and unmapped requests keep their place in the window up to the ring
-  stage, so the tracker never numbers requests far ahead of a stalled fw\_.
-- Issue numbers must not wrap while a response is held or a close is pending.
-  With 10 bits the window (at most 64 staged descriptors, the pipeline and the
-  close queue) stays far below 1,024 numbers.
+- Issue numbers must not wrap while a response is held, a close is pending or
+  a ring read waits. Dropped, refused and unmapped requests give back their
+  staging slots and keep their numbers, so behind a stalled fw\_ only ingest's
+  window limit bounds the numbers (see Admission). The window then holds at
+  most 255 numbers, under the half of the number space that the sign test
+  between two numbers needs. The models are too small to wrap the numbers, so
+  this rule is checked by the window testbench (``make window``).
 - Automatic closes and guest responses each have their own wait counter, and
   serving one does not reset the other. A shared counter starved a close until
   the numbers wrapped.

@@ -47,7 +47,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each raw reset reaches only the two-stage reset synchronizers of both domains, which assert at once and release on an edge of their clock"
+reason = "each raw reset clears only the two-stage reset synchronizers of both domains, which release on the second edge of their clock. The core reset's copy in the register domain resets the register side of both crossings and decides one other flop, the acknowledge register, which the access sequence follows on the next edge. The register reset's copy in the core domain passes one more core_clk flop before it reaches any core logic (Jablonec-PRQ specification, Clocks, resets and crossings; make reset-copies)"
 
 [[crossing]]
 scheme = "synchroniser"
