@@ -53,7 +53,19 @@ set_keep_registers
 # With ICGx1 alone, every enable was split into gates of five or six registers, 1,924 in all,
 # and the tree builder then put a buffer behind each. An ICGx4 drives twelve registers at the
 # leaves' slew, and the layout makes it a leaf of the tree where its registers lie close.
-set_clock_gating -cells ICGx4_ASAP7_75t_R -max_bits 12
+# A late change keeps the gating of its layout: registers that no inferred gate drives there
+# get none here either, since the change can add registers to the tree but not gates to it.
+set ungated {}
+if {[info exists ::env(SYNTH_UNGATED)] && $::env(SYNTH_UNGATED) ne ""} {
+    set handle [open $::env(SYNTH_UNGATED)]
+    set ungated [split [string trim [read $handle]] "\n"]
+    close $handle
+}
+if {[llength $ungated]} {
+    set_clock_gating -cells ICGx4_ASAP7_75t_R -max_bits 12 -except $ungated
+} else {
+    set_clock_gating -cells ICGx4_ASAP7_75t_R -max_bits 12
+}
 set_thread_count 4
 
 read_sdc -read_dir /opt/signoff $::env(CONSTRAINTS)_func.sdc

@@ -3,6 +3,8 @@
 SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
 TRACK_BANKS ?=
+# Registers that a late change's synthesis leaves without an inferred gate, as in its layout
+SYNTH_UNGATED ?=
 DESIGN_JSON ?= design.json
 # Constraints of the speed grade: NAME_func.sdc and NAME_shift.sdc
 CONSTRAINTS ?= constraints/prq
@@ -26,10 +28,10 @@ endef
 .PHONY: synth
 synth: $(SYNTH_DIR)/prq.v
 
-$(SYNTH_DIR)/prq.v: $(DESIGN_JSON) $(DESIGN_FILES) tools/synth.tcl $(CONSTRAINTS)_func.sdc
+$(SYNTH_DIR)/prq.v: $(DESIGN_JSON) $(DESIGN_FILES) tools/synth.tcl $(CONSTRAINTS)_func.sdc $(SYNTH_UNGATED)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP="$(DESIGN_TOP)" DESIGN_FILES="$(DESIGN_FILES)" \
-	DESIGN_INCLUDES="$(DESIGN_INCLUDES)" TRACK_BANKS="$(TRACK_BANKS)" \
+	DESIGN_INCLUDES="$(DESIGN_INCLUDES)" TRACK_BANKS="$(TRACK_BANKS)" SYNTH_UNGATED="$(SYNTH_UNGATED)" \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@cat $(SYNTH_DIR)/summary.txt
 
