@@ -88,7 +88,8 @@ BANK8_FINAL_UTILIZATION = --low 51 --high 55
 BANK8_FINAL_VARS = $(subst $(BANK8_DIR)/,$(BANK8_FINAL_DIR)/,$(BANK8_VARS))
 # What ships: the routed layout with the late changes made in place (eco/late.mk)
 BANK8_FINAL_LATE_DIR = build/bank8_final_late
-BANK8_FINAL_LATE_VARS = $(subst $(BANK8_DIR)/,$(BANK8_FINAL_LATE_DIR)/,$(BANK8_VARS))
+BANK8_FINAL_LATE_VARS = $(subst $(BANK8_DIR)/,$(BANK8_FINAL_LATE_DIR)/,$(BANK8_VARS)) \
+	SYNTH_UNGATED=$(BANK8_FINAL_LATE_DIR)/ungated.txt
 
 .PHONY: bank8-final-sources bank8-final-function bank8-final-synth bank8-final-place bank8-final-check-floorplan \
 	bank8-final-layout bank8-final-views bank8-final-paths bank8-final-signoff bank8-final-own \

@@ -8,7 +8,7 @@ FINAL_VARS = DESIGN_JSON=$(FINAL_DESIGN) SYNTH_DIR=$(FINAL_DIR)/synth FLOW_DIR=$
 # What ships: the routed layout with the late changes made in place (eco/late.mk)
 FINAL_LATE_DIR = build/final_late
 FINAL_LATE_VARS = DESIGN_JSON=$(FINAL_LATE_DIR)/design.json SYNTH_DIR=$(FINAL_LATE_DIR)/synth FLOW_DIR=$(FINAL_LATE_DIR)/flow \
-	CLOCK_SLEW_AIM=$(NEW_LAYOUT_SLEW_AIM)
+	CLOCK_SLEW_AIM=$(NEW_LAYOUT_SLEW_AIM) SYNTH_UNGATED=$(FINAL_LATE_DIR)/ungated.txt
 
 .PHONY: final-sources final-function final-unit final-synth final-layout final-image final-route-image final-views final-signoff \
 	final-hold-breakdown
