@@ -289,6 +289,7 @@ module prq_window_tb;
 
   task automatic clear_scenario();
     errors = 0;
+    window_peak = 0;
     reasons = "";
     a_taken = 1'b0;
     stalled = 1'b0;
@@ -475,6 +476,19 @@ module prq_window_tb;
     join_none
   endtask
 
+  // Window span, read inside the tracker
+  // The ports show the window only by its effects, so its span is also read where it is kept.
+  localparam int WINDOW_BOUND = 255;
+  int window_peak;
+
+  always @(posedge core_clk)
+    if (live && !dut.core_rst) begin
+      int span;
+      span = int'(10'(dut.u_tracker.next_seq_q - dut.u_tracker.oldest_q));
+      if (span > window_peak)
+        window_peak = span;
+    end
+
   // Summary and verdict
   string offered_text;
   int offered;
@@ -494,6 +508,9 @@ module prq_window_tb;
       figures = {figures, $sformatf(", CNT_RING_FULL %0d for %0d D", cnt_ring_full, taken_d)};
     if (counters_read && taken_q > 0)
       figures = {figures, " and Q"};
+    figures = {figures, $sformatf(", window at most %0d numbers", window_peak)};
+    if (window_peak > WINDOW_BOUND)
+      fail($sformatf("the window held %0d numbers, more than %0d", window_peak, WINDOW_BOUND));
     if (errors == 0) begin
       $display("WINDOW PASS: %s", figures);
     end else begin
