@@ -5,8 +5,8 @@ LATE_DIFFS = $(sort $(wildcard eco/late/*.diff))
 LATE_SCRIPTS = flow/late_eco.tcl flow/eco_netlist.py tools/netlist_eco.tcl flow/settings.tcl flow/corners.tcl
 
 # $(call late_rules,SOURCE_DESIGN,SOURCE_DIR,LATE_DIR)
-# Sources with the changes, the registers that the source's synthesis left without an inferred gate,
-# which the changed synthesis keeps so, the change on the source's routed layout, the final
+# Sources with the changes, the registers that a first synthesis of them gates and the source's synthesis
+# left ungated, which the changed synthesis then keeps ungated, the change on the source's routed layout, the final
 # database and GDS, and the stage's report. The clock tree is measured before and after on the
 # flow's own extraction.
 define late_rules
@@ -14,9 +14,9 @@ $(3)/design.json: $(1) $(LATE_DIFFS) eco/late_design.py
 	mkdir -p $(3)
 	python3 eco/late_design.py $(1) $(2) $(3) $(LATE_DIFFS) > $(3)/design.json.new && mv $(3)/design.json.new $(3)/design.json
 
-$(3)/ungated.txt: $(2)/synth/prq.v flow/ungated_registers.py
-	mkdir -p $(3)
-	python3 flow/ungated_registers.py $$< > $$@.new && mv $$@.new $$@
+$(3)/ungated.txt: $(2)/synth/prq.v $(3)/synth_free/prq.v flow/ungated_registers.py
+	python3 flow/ungated_registers.py $(2)/synth/prq.v $(3)/synth_free/prq.v > $$@.new && mv $$@.new $$@
+	@echo "Registers that the layout has ungated and the changed synthesis gated: $$$$(wc -l < $$@)"
 
 $(3)/flow/5_eco.odb: $(2)/flow/6_final.odb $(3)/synth/prq.v $(LATE_SCRIPTS) $(CONSTRAINTS)_func.sdc
 	mkdir -p $(3)/flow/reports $(3)/flow/logs
@@ -60,12 +60,14 @@ bank8-final-late-sources: $(BANK8_FINAL_LATE_DIR)/design.json
 # The changed sources are synthesized by the rules of every synthesis, and floorplanned as the drop
 # was, so that our own checks measure the changed synthesis on the same floorplan.
 final-late: final-layout $(FINAL_LATE_DIR)/design.json
+	$(MAKE) --no-print-directory DESIGN_JSON=$(FINAL_LATE_DIR)/design.json SYNTH_DIR=$(FINAL_LATE_DIR)/synth_free synth
 	$(MAKE) --no-print-directory DESIGN_JSON=$(FINAL_LATE_DIR)/design.json SYNTH_DIR=$(FINAL_LATE_DIR)/synth \
 		SYNTH_UNGATED=$(FINAL_LATE_DIR)/ungated.txt synth
 	$(MAKE) --no-print-directory $(FINAL_LATE_VARS) floorplan
 	$(MAKE) --no-print-directory $(FINAL_LATE_DIR)/flow/reports/7_eco_report.txt
 
 bank8-final-late: bank8-final-layout $(BANK8_FINAL_LATE_DIR)/design.json
+	$(MAKE) --no-print-directory DESIGN_JSON=$(BANK8_FINAL_LATE_DIR)/design.json SYNTH_DIR=$(BANK8_FINAL_LATE_DIR)/synth_free synth
 	$(MAKE) --no-print-directory DESIGN_JSON=$(BANK8_FINAL_LATE_DIR)/design.json SYNTH_DIR=$(BANK8_FINAL_LATE_DIR)/synth \
 		SYNTH_UNGATED=$(BANK8_FINAL_LATE_DIR)/ungated.txt synth
 	$(MAKE) --no-print-directory $(BANK8_FINAL_LATE_VARS) floorplan
