@@ -134,6 +134,9 @@ for port, net in assigns.items():
 for name, cell in synth.items():
     port = cell["pins"].get("Y", "")
     if port.startswith("scan_out"):
+        # A chain whose end got a hold buffer drives the port from that buffer, not by an assign.
+        if port not in scan_outs and port in drivers:
+            scan_outs[port] = kept_source(port)
         if port not in scan_outs:
             fail(f"{port} is not driven in the layout")
         edits[name] = (cell["master"], name, {"Y": port, "A": synth_net(*scan_outs[port])})
