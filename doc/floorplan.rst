@@ -694,7 +694,13 @@ The changes are kept as diffs on the drop's sources (``eco/late/``) and each
 names its reason in the design review.
 
 The stage synthesizes the changed RTL with the script of every synthesis and
-writes its netlist in the layout's terms. Registers keep the layout's cells,
+writes its netlist in the layout's terms. Synthesis keeps an enable that it
+judges late on a multiplexer, and that judgement can move between two builds
+of nearly the same RTL. A change can add registers to the clock tree but no
+gate to it, so the changed RTL is synthesized twice. The first build has every
+enable free, and a register that it gates while the drop's own synthesis left
+it ungated, with no bit gated, stays ungated in the second build, which the
+stage uses. On the final drop that was the cq\_ skid buffer (run r17). Registers keep the layout's cells,
 scan pins and chain order, and a flop that the change removes leaves its chain
 with its neighbours joined. Synthesis numbers its inferred clock gates afresh,
 so each gate takes the name of the layout's gate that drives the same
