@@ -82,7 +82,7 @@ loop-table:
 		LOOP_SPEF=build/signoff/full/parasitics/SS.spef
 	$(MAKE) --no-print-directory loops LOOP_CONFIG=final LOOP_SET=final LOOP_DB=$(FINAL_LATE_DIR)/flow/6_final.odb \
 		LOOP_SPEF=build/signoff/final/parasitics/SS.spef
-	$(MAKE) --no-print-directory loops LOOP_CONFIG=grade LOOP_DB=$(GRADE_DIR)/flow/6_final.odb \
+	$(MAKE) --no-print-directory loops LOOP_CONFIG=grade LOOP_DB=$(GRADE_SLEW_FLOW)/6_final.odb \
 		LOOP_SPEF=build/signoff/grade/parasitics/SS.spef CONSTRAINTS=$(GRADE_CONSTRAINTS)
 	$(MAKE) --no-print-directory loops LOOP_CONFIG=bank8 LOOP_DB=$(BANK8_DIR)/flow/6_final.odb \
 		LOOP_SPEF=build/signoff/bank8/parasitics/SS.spef

@@ -12,6 +12,11 @@ GRADE_VARS = DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth FLOW_DIR=$
 	CONSTRAINTS=$(GRADE_CONSTRAINTS) OWN_PERIOD_NS=$(GRADE_PERIOD_NS) CLOCK_SLEW_AIM=$(NEW_LAYOUT_SLEW_AIM) \
 	SPARE_FLOP=$(GRADE_SPARE_FLOP) OWN_SPARE_KINDS=$(subst DFFHQNx1,SDFHx1,$(OWN_SPARE_KINDS))
 
+# What ships: the routed grade after the clock slew stage (flow/slew_eco.tcl), which gives a faster
+# flavour to each clock driver whose pins read above the tree's aim on the final wires
+GRADE_SLEW_FLOW = build/grade_slew/flow
+GRADE_SLEW_VIEWS = build/grade_slew/views
+
 .PHONY: grade-sources grade-function grade-synth grade-layout grade-views grade-route-image grade-signoff \
 	grade-hold-breakdown grade-paths grade-image grade-own
 
@@ -31,9 +36,33 @@ grade-synth: $(GRADE_DESIGN)
 
 grade-layout: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_VARS) final
+	$(MAKE) --no-print-directory $(GRADE_SLEW_FLOW)/6_final.gds
 
+$(GRADE_SLEW_FLOW)/5_eco.odb: $(GRADE_DIR)/flow/6_final.gds flow/slew_eco.tcl $(GRADE_CONSTRAINTS)_func.sdc
+	mkdir -p $(GRADE_SLEW_FLOW)/reports $(GRADE_SLEW_FLOW)/logs
+	RESULTS_DIR=$(GRADE_SLEW_FLOW) REPORTS_DIR=$(GRADE_SLEW_FLOW)/reports ECO_START=$(GRADE_DIR)/flow/6_final.odb \
+		SLEW_SPEF=$(GRADE_DIR)/flow/6_final.spef CONSTRAINTS=$(GRADE_CONSTRAINTS) CLOCK_SLEW_AIM=$(NEW_LAYOUT_SLEW_AIM) \
+		$(PINNED) $(PNR) flow/slew_eco.tcl > $(GRADE_SLEW_FLOW)/logs/7_slew.log 2>&1 \
+		|| { tail -40 $(GRADE_SLEW_FLOW)/logs/7_slew.log; rm -f $@; exit 1; }
+	$(call check_pnr_log,$(GRADE_SLEW_FLOW)/logs/7_slew.log,$@)
+	@cat $(GRADE_SLEW_FLOW)/reports/7_slew_summary.txt
+
+$(GRADE_SLEW_FLOW)/6_final.def: $(GRADE_SLEW_FLOW)/5_eco.odb flow/final.tcl
+	RESULTS_DIR=$(GRADE_SLEW_FLOW) REPORTS_DIR=$(GRADE_SLEW_FLOW)/reports CONSTRAINTS=$(GRADE_CONSTRAINTS) \
+		$(PINNED) $(PNR) flow/final.tcl > $(GRADE_SLEW_FLOW)/logs/6_final.log 2>&1 \
+		|| { tail -40 $(GRADE_SLEW_FLOW)/logs/6_final.log; rm -f $@; exit 1; }
+	$(call check_pnr_log,$(GRADE_SLEW_FLOW)/logs/6_final.log,$@)
+	@cat $(GRADE_SLEW_FLOW)/reports/6_final_timing.txt
+
+$(GRADE_SLEW_FLOW)/6_final.gds: $(GRADE_SLEW_FLOW)/6_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ prq > $(GRADE_SLEW_FLOW)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(GRADE_SLEW_FLOW)/logs/6_gds.log; rm -f $@; exit 1; }
+
+# The views of the shipped layout are written afresh every time, as those of the changed base.
 grade-views: $(GRADE_DESIGN)
-	$(MAKE) --no-print-directory $(GRADE_VARS) VIEWS_DIR=$(GRADE_DIR)/views views
+	rm -rf $(GRADE_SLEW_VIEWS) $(GRADE_SLEW_FLOW)/reports/7_readback_*
+	$(MAKE) --no-print-directory $(GRADE_VARS) FLOW_DIR=$(GRADE_SLEW_FLOW) -o $(GRADE_SLEW_FLOW)/6_final.gds \
+		-o $(GRADE_SLEW_FLOW)/6_final.def VIEWS_DIR=$(GRADE_SLEW_VIEWS) views
 
 grade-route-image: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_VARS) ROUTE_IMAGE=runs/prq_1ghz_route.png route-image
@@ -43,17 +72,19 @@ grade-paths: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_VARS) PATHS_DIR=$(GRADE_DIR)/paths path-classes
 
 # Sign-off of the grade, held to the first stepping's outline and pins, then our own checks
+# The layout's hold buffers are broken down on its own stages, before the clock slew stage.
 grade-signoff: $(FLOW_DIR)/6_final.def grade-layout
 	status=0; signoff run signoff/prq_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/grade || status=1; \
 	$(MAKE) --no-print-directory grade-own || status=1; \
 	$(MAKE) --no-print-directory grade-hold-breakdown || status=1; exit $$status
 
 grade-own: $(GRADE_DESIGN)
-	$(MAKE) --no-print-directory $(GRADE_VARS) OWN_DIR=build/own_grade OWN_SIGNOFF_DIR=build/signoff/grade own-checks
+	$(MAKE) --no-print-directory $(GRADE_VARS) OWN_DEF=$(GRADE_SLEW_FLOW)/6_final.def OWN_NETLIST=$(GRADE_SLEW_FLOW)/6_final.v \
+		OWN_DIR=build/own_grade OWN_SIGNOFF_DIR=build/signoff/grade own-checks
 
 grade-hold-breakdown: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_VARS) OWN_DIR=build/own_grade OWN_SIGNOFF_DIR=build/signoff/grade hold-breakdown
 
 grade-image:
-	$(MAKE) --no-print-directory base-image LAYOUT_DEF=$(GRADE_DIR)/flow/6_final.def LAYOUT_IMAGE=runs/prq_1ghz.png \
+	$(MAKE) --no-print-directory base-image LAYOUT_DEF=$(GRADE_SLEW_FLOW)/6_final.def LAYOUT_IMAGE=runs/prq_1ghz.png \
 		LAYOUT_TITLE="1.0 GHz grade, routed"

@@ -4,8 +4,8 @@ design = "build/grade/design.json"
 
 [files]
 synth = "build/grade/synth/prq.v"
-def = "build/grade/flow/6_final.def"
-gds = "build/grade/flow/6_final.gds"
+def = "build/grade_slew/flow/6_final.def"
+gds = "build/grade_slew/flow/6_final.gds"
 
 # Same socket as the first stepping
 [frozen]
