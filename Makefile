@@ -16,6 +16,7 @@ include eco/evt.mk
 include eco/grade.mk
 include eco/bank8.mk
 include eco/late.mk
+include eco/slew.mk
 include scripts/refusal.mk
 include scripts/unit_banks.mk
 include scripts/close_pool.mk
@@ -84,7 +85,7 @@ loop-table:
 		LOOP_SPEF=build/signoff/final/parasitics/SS.spef
 	$(MAKE) --no-print-directory loops LOOP_CONFIG=grade LOOP_DB=$(GRADE_SLEW_FLOW)/6_final.odb \
 		LOOP_SPEF=build/signoff/grade/parasitics/SS.spef CONSTRAINTS=$(GRADE_CONSTRAINTS)
-	$(MAKE) --no-print-directory loops LOOP_CONFIG=bank8 LOOP_DB=$(BANK8_DIR)/flow/6_final.odb \
+	$(MAKE) --no-print-directory loops LOOP_CONFIG=bank8 LOOP_DB=$(BANK8_SLEW_FLOW)/6_final.odb \
 		LOOP_SPEF=build/signoff/bank8/parasitics/SS.spef
 	$(MAKE) --no-print-directory loops LOOP_CONFIG=bank8_final LOOP_SET=final LOOP_DB=$(BANK8_FINAL_LATE_DIR)/flow/6_final.odb \
 		LOOP_SPEF=build/signoff/bank8_final/parasitics/SS.spef \

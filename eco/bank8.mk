@@ -18,6 +18,9 @@ BANK8_SPARE_AREA = --area-low 1.5 --area-high 3.0
 # Its tree is aimed below the slew limit as every layout built anew, and its spare flops are scan flops
 # (Jablonec-PRQ floorplan, Spare cells).
 BANK8_SPARE_FLOP = SDFHx1_ASAP7_75t_R
+# What ships: the routed derivative after the slew stage (eco/slew.mk)
+BANK8_SLEW_FLOW = build/bank8_slew/flow
+BANK8_SLEW_VIEWS = build/bank8_slew/views
 BANK8_VARS = DESIGN_JSON=$(BANK8_DESIGN) SYNTH_DIR=$(BANK8_DIR)/synth FLOW_DIR=$(BANK8_DIR)/flow \
 	CORE_WIDTH=$(BANK8_WIDTH) CORE_HEIGHT=$(BANK8_HEIGHT) FLOORPLAN_EXTRA=eco/bank8.mk CLOCK_SLEW_AIM=$(NEW_LAYOUT_SLEW_AIM) \
 	SPARE_FLOP=$(BANK8_SPARE_FLOP) OWN_SPARE_KINDS=$(subst DFFHQNx1,SDFHx1,$(OWN_SPARE_KINDS))
@@ -42,23 +45,29 @@ bank8-synth: $(BANK8_DESIGN)
 bank8-place: $(BANK8_DESIGN)
 	$(MAKE) --no-print-directory $(BANK8_VARS) place
 
-# The floorplan's rules on the placed layout, or on the routed one with BANK8_STAGE=6_final
+# The floorplan's rules on the placed layout, or on the shipped one with BANK8_STAGE=6_final
 BANK8_STAGE ?= 3_place
+BANK8_STAGE_DEF = $(if $(filter 6_final,$(BANK8_STAGE)),$(BANK8_SLEW_FLOW),$(BANK8_DIR)/flow)/$(BANK8_STAGE).def
 bank8-check-floorplan:
-	CORE_WIDTH=$(BANK8_WIDTH) CORE_HEIGHT=$(BANK8_HEIGHT) python3 flow/check_floorplan.py $(BANK8_DIR)/flow/$(BANK8_STAGE).def \
+	CORE_WIDTH=$(BANK8_WIDTH) CORE_HEIGHT=$(BANK8_HEIGHT) python3 flow/check_floorplan.py $(BANK8_STAGE_DEF) \
 		--banks $(BANK8_BANKS) --synthesis $(BANK8_DIR)/synth/summary.txt --utilization 0.47 0.51 --pins $(BANK8_PINS)
 
 bank8-layout: $(BANK8_DESIGN)
 	$(MAKE) --no-print-directory $(BANK8_VARS) final
+	$(MAKE) --no-print-directory $(BANK8_SLEW_FLOW)/6_final.gds
 
+# The views of the shipped layout are written afresh every time, as those of the changed base.
 bank8-views: $(BANK8_DESIGN)
-	$(MAKE) --no-print-directory $(BANK8_VARS) VIEWS_DIR=$(BANK8_DIR)/views views
+	rm -rf $(BANK8_SLEW_VIEWS) $(BANK8_SLEW_FLOW)/reports/7_readback_*
+	$(MAKE) --no-print-directory $(BANK8_VARS) FLOW_DIR=$(BANK8_SLEW_FLOW) -o $(BANK8_SLEW_FLOW)/6_final.gds \
+		-o $(BANK8_SLEW_FLOW)/6_final.def VIEWS_DIR=$(BANK8_SLEW_VIEWS) views
 
 # Worst path of each class after placement and after the clock tree (scripts/path_classes.py)
 bank8-paths: $(BANK8_DESIGN)
 	$(MAKE) --no-print-directory $(BANK8_VARS) PATHS_DIR=$(BANK8_DIR)/paths path-classes
 
 # Sign-off of the derivative, held to the first stepping's ports and pin order, then our own checks
+# The layout's hold buffers are broken down on its own stages, before the slew stage.
 bank8-signoff: $(FLOW_DIR)/6_final.def bank8-layout
 	status=0; signoff run signoff/prq_8bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bank8 || status=1; \
 	$(MAKE) --no-print-directory BANK8_STAGE=6_final bank8-check-floorplan || status=1; \
@@ -66,7 +75,8 @@ bank8-signoff: $(FLOW_DIR)/6_final.def bank8-layout
 	$(MAKE) --no-print-directory bank8-hold-breakdown || status=1; exit $$status
 
 bank8-own: $(BANK8_DESIGN)
-	$(MAKE) --no-print-directory $(BANK8_VARS) OWN_DIR=build/own_bank8 OWN_SIGNOFF_DIR=build/signoff/bank8 \
+	$(MAKE) --no-print-directory $(BANK8_VARS) OWN_DEF=$(BANK8_SLEW_FLOW)/6_final.def OWN_NETLIST=$(BANK8_SLEW_FLOW)/6_final.v \
+		OWN_DIR=build/own_bank8 OWN_SIGNOFF_DIR=build/signoff/bank8 \
 		OWN_FLOORPLAN_UTILIZATION="$(BANK8_UTILIZATION)" OWN_SPARE_AREA="$(BANK8_SPARE_AREA)" \
 		OWN_CASES=$(BANK8_CASES)/ own-checks
 
@@ -74,7 +84,7 @@ bank8-hold-breakdown: $(BANK8_DESIGN)
 	$(MAKE) --no-print-directory $(BANK8_VARS) OWN_DIR=build/own_bank8 OWN_SIGNOFF_DIR=build/signoff/bank8 hold-breakdown
 
 bank8-image:
-	$(MAKE) --no-print-directory base-image LAYOUT_DEF=$(BANK8_DIR)/flow/6_final.def LAYOUT_IMAGE=runs/prq_8bank.png \
+	$(MAKE) --no-print-directory base-image LAYOUT_DEF=$(BANK8_SLEW_FLOW)/6_final.def LAYOUT_IMAGE=runs/prq_8bank.png \
 		LAYOUT_TITLE="Eight-bank derivative, routed"
 
 # The derivative's final drop: the final drop's sources at eight banks on the derivative's outline and

@@ -12,8 +12,7 @@ GRADE_VARS = DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth FLOW_DIR=$
 	CONSTRAINTS=$(GRADE_CONSTRAINTS) OWN_PERIOD_NS=$(GRADE_PERIOD_NS) CLOCK_SLEW_AIM=$(NEW_LAYOUT_SLEW_AIM) \
 	SPARE_FLOP=$(GRADE_SPARE_FLOP) OWN_SPARE_KINDS=$(subst DFFHQNx1,SDFHx1,$(OWN_SPARE_KINDS))
 
-# What ships: the routed grade after the clock slew stage (flow/slew_eco.tcl), which gives a faster
-# flavour to each clock driver whose pins read above the tree's aim on the final wires
+# What ships: the routed grade after the slew stage (eco/slew.mk)
 GRADE_SLEW_FLOW = build/grade_slew/flow
 GRADE_SLEW_VIEWS = build/grade_slew/views
 
@@ -37,26 +36,6 @@ grade-synth: $(GRADE_DESIGN)
 grade-layout: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_VARS) final
 	$(MAKE) --no-print-directory $(GRADE_SLEW_FLOW)/6_final.gds
-
-$(GRADE_SLEW_FLOW)/5_eco.odb: $(GRADE_DIR)/flow/6_final.gds flow/slew_eco.tcl $(GRADE_CONSTRAINTS)_func.sdc
-	mkdir -p $(GRADE_SLEW_FLOW)/reports $(GRADE_SLEW_FLOW)/logs
-	RESULTS_DIR=$(GRADE_SLEW_FLOW) REPORTS_DIR=$(GRADE_SLEW_FLOW)/reports ECO_START=$(GRADE_DIR)/flow/6_final.odb \
-		SLEW_SPEF=$(GRADE_DIR)/flow/6_final.spef CONSTRAINTS=$(GRADE_CONSTRAINTS) CLOCK_SLEW_AIM=$(NEW_LAYOUT_SLEW_AIM) \
-		$(PINNED) $(PNR) flow/slew_eco.tcl > $(GRADE_SLEW_FLOW)/logs/7_slew.log 2>&1 \
-		|| { tail -40 $(GRADE_SLEW_FLOW)/logs/7_slew.log; rm -f $@; exit 1; }
-	$(call check_pnr_log,$(GRADE_SLEW_FLOW)/logs/7_slew.log,$@)
-	@cat $(GRADE_SLEW_FLOW)/reports/7_slew_summary.txt
-
-$(GRADE_SLEW_FLOW)/6_final.def: $(GRADE_SLEW_FLOW)/5_eco.odb flow/final.tcl
-	RESULTS_DIR=$(GRADE_SLEW_FLOW) REPORTS_DIR=$(GRADE_SLEW_FLOW)/reports CONSTRAINTS=$(GRADE_CONSTRAINTS) \
-		$(PINNED) $(PNR) flow/final.tcl > $(GRADE_SLEW_FLOW)/logs/6_final.log 2>&1 \
-		|| { tail -40 $(GRADE_SLEW_FLOW)/logs/6_final.log; rm -f $@; exit 1; }
-	$(call check_pnr_log,$(GRADE_SLEW_FLOW)/logs/6_final.log,$@)
-	@cat $(GRADE_SLEW_FLOW)/reports/6_final_timing.txt
-
-$(GRADE_SLEW_FLOW)/6_final.gds: $(GRADE_SLEW_FLOW)/6_final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $< $@ prq > $(GRADE_SLEW_FLOW)/logs/6_gds.log 2>&1 \
-		|| { tail -20 $(GRADE_SLEW_FLOW)/logs/6_gds.log; rm -f $@; exit 1; }
 
 # The views of the shipped layout are written afresh every time, as those of the changed base.
 grade-views: $(GRADE_DESIGN)

@@ -4,8 +4,8 @@ design = "build/bank8/design.json"
 
 [files]
 synth = "build/bank8/synth/prq.v"
-def = "build/bank8/flow/6_final.def"
-gds = "build/bank8/flow/6_final.gds"
+def = "build/bank8_slew/flow/6_final.def"
+gds = "build/bank8_slew/flow/6_final.gds"
 
 # Same ports, edges and order as the first stepping, on a smaller outline
 [frozen]
