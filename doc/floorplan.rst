@@ -260,6 +260,23 @@ ECO summary. The first
 stepping keeps the tree that it was built with, aimed at the limit, because
 its base layers are frozen.
 
+The ECO stage sizes on the wires as first routed, and its own hold cells and
+routes can then lengthen a net. In run r17 the grade's leaf net to
+``u_ring.stage6_pasid_q[17]`` and ``[18]``, two flops 74 um apart on the south
+rows, was routed again after its BUFx16f had been sized and read 56.8 ps on
+the final wires (60.5 ps on sign-off's extraction), and the derivative's
+sign-off found one data pin at 324.2 ps against the 320 ps limit (317.4 ps on
+the layout's own extraction). Where that happens, a slew stage on the routed
+layout reads the final wires and gives the driver of each pin above its aim a
+faster flavour of the same cell. Flavours share outline and pins, so no cell
+moves and no wire changes. Clock pins keep the 54 ps aim and the cells' data
+pins are held to 300 ps, since sign-off read up to 7 ps above the layout's own
+extraction. In run r17 it took the grade's leaf buffer from LVT to SLVT (56.8
+to 54.9 ps) and four AND2x2 drivers of the derivative's forward-map write data
+from RVT to LVT (316.6 to 262.1 ps at the worst). The stage runs on the grade
+and the derivative, whose layouts needed it, and their sign-offs read its
+result.
+
 The aim costs little in the grade. A trial from its placement (run a1) gave 1,304
 clock buffers against 1,302, 41 um2 of area and 16 ps more insertion at SS, and
 setup rose from +13.7 to +29.7 ps with the flow's own extraction. The same
