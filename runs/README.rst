@@ -378,3 +378,12 @@ clock tree and from sign-off's own extraction once routed.
      - not read
      - 0
      - 9,338, 11,576, 9,446, 7,625 and 9,510 placed
+   * - r17
+     - 2d1e42f and c8ab79a, recorded in 633a414
+     - release 1.7: every configuration laid out again after the window bound and the reset copies (W1, W2), the late changes made again on the new final drops, the slew stage on the grade and the derivative; whole sign-offs, views read back at SS, TT and FF, loop table of all five, release runs
+     - +67.2, +72.6 (final drop), +30.5 (grade, 1.000 ns), +42.7 (derivative), +53.6 (derivative's final drop)
+     - 0
+     - +7.7, +7.9, +7.6, +9.7, +10.1 (FF)
+     - not read
+     - 0
+     - 9,392, 11,608, 9,457, 7,585 and 9,466 placed
