@@ -92,9 +92,9 @@ refused or unmapped gives back its staging slot but keeps its number, so
 behind a stalled fw\_ the staging reservations alone would let the numbers run
 on without end. A request takes its number four cycles after ingest takes it,
 and the window flag is a cycle old, so up to six more numbers are given out
-after the flag falls, and the window never holds more than 255 numbers. With
-fw\_ running the window stays far below the limit, and the testbench's
-throughput run keeps its 0.999 requests a cycle.
+after the flag falls, and the window never holds more than 255 numbers. The
+testbench's throughput run keeps its 0.999 requests a cycle with the limit in
+place.
 
 The root-port places are counted a cycle late. Ingest takes a request only
 while at most 12 places are counted, and that count does not yet hold the
