@@ -149,6 +149,50 @@ metal change used 55 of them, the farthest reads 31.4 um, which is measured
 and not judged.
 
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` on run r17's build after the
+record, one at a time, in the order prq, prq_final, prq_8bank_final, prq_1ghz
+and prq_8bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Frozen
+     - Record
+     - Mutants caught by the main bench alone
+   * - ``prq``
+     - SIGNOFF PASS, 30 checks
+     - 6 of 6
+     - 20 of 20
+     - 29 of 30, 19 of 20 control
+   * - ``prq_final``
+     - SIGNOFF PASS, 30 checks
+     - 4 of 4
+     - 20 of 20
+     - 29 of 30, 19 of 20 control
+   * - ``prq_1ghz``
+     - SIGNOFF PASS, 30 checks
+     - 4 of 4
+     - 20 of 20
+     - 29 of 30, 19 of 20 control
+   * - ``prq_8bank``
+     - SIGNOFF PASS, 30 checks
+     - 2 of 2
+     - 20 of 20
+     - 29 of 30, 19 of 20 control
+   * - ``prq_8bank_final``
+     - SIGNOFF PASS, 30 checks
+     - 4 of 4
+     - 20 of 20
+     - 29 of 30, 19 of 20 control
+
+Goals 5 of 5 in each. The survivors are those of earlier releases: the ingest
+mutant on ``stage2_active`` and the writer's reset of ``oldest_valid_q``.
+
 What was not run
 ----------------
 
