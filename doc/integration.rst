@@ -415,7 +415,7 @@ Final drop.
      - 0x5052_5131
      - 0x5052_5130
    * - RTL
-     - frozen at commit 14cf75d, with ``EVT_MASK`` from
+     - ``rtl/`` at commit 24129ff, with ``EVT_MASK`` from
        ``eco/evt_mask_rtl.patch``
      - the base with the patches in ``eco/``, and the late changes in
        ``eco/late/``
@@ -424,7 +424,7 @@ Final drop.
      - the first stepping in ``build/flow``, changed in metal to
        ``build/evt/flow``
      - ``build/final/flow``, changed late to ``build/final_late/flow``
-     - ``build/grade/flow``
+     - ``build/grade/flow``, after the slew stage ``build/grade_slew/flow``
    * - Sign-off configuration
      - ``signoff/prq.toml``
      - ``signoff/prq_final.toml``
@@ -432,7 +432,7 @@ Final drop.
    * - Views
      - ``make metal-views``, to ``build/evt/views``
      - ``make final-views``, to ``build/final_late/views``
-     - ``make grade-views``, to ``build/grade/views``
+     - ``make grade-views``, to ``build/grade_slew/views``
 
 The final drop is laid out by the same floorplan, grid and flow scripts as the
 base. Its sign-off configuration holds it to the base's layout through its
@@ -461,7 +461,8 @@ included, and its ``ID`` (0x5052_5130), and it fits the same place in the
 quadrant: the outline, ports, pins and pin order are the first stepping's,
 which its sign-off checks against the first stepping's DEF (run r12, 4 of 4
 items). The quadrant swaps in the grade's whole set of views, built by ``make
-grade-views`` to ``build/grade/views``, with its own constraints
+grade-views`` to ``build/grade_slew/views`` from the layout after the slew
+stage in ``build/grade_slew/flow``, with its own constraints
 (``constraints/prq_1ghz_func.sdc`` and ``prq_1ghz_shift.sdc``).
 
 The quadrant must give the grade the following:
@@ -553,8 +554,9 @@ must give it the following:
 The derivative's clock arrives about 17 ps earlier at SS than the base's
 (349.6 ps in run r12), because its tree is smaller, so a quadrant that moves
 from the base to the derivative must balance its own clock for the new
-latency. The views are built by ``make bank8-views`` to ``build/bank8/views``
-and read back like the others.
+latency. The views are built by ``make bank8-views`` to
+``build/bank8_slew/views`` from the layout after the slew stage in
+``build/bank8_slew/flow``, and read back like the others.
 
 The derivative's final drop, with the per-guest quotas, replaces the
 derivative in the same place of the smaller quadrant, as the base's drop

@@ -629,11 +629,11 @@ Each counterexample that showed a real hazard is kept as a bench case.
 RTL freeze
 ----------
 
-The base RTL is frozen at commit 14cf75d, the last change to ``rtl/`` and the
-macro models, after the whole sign-off runs r3 and r4 of its layout. From the
-freeze on, a change to the base RTL needs a reason from a sign-off report, a
-review finding or a failing test, and its commit gives that reason. The final
-drop is made as a patch on the frozen RTL.
+The base RTL is frozen, and stands at commit 24129ff, the last change to
+``rtl/``, ``eco/evt_mask_rtl.patch`` and the macro models. A change to the
+base RTL needs a reason from a sign-off report, a review finding or a failing
+test, and its commit gives that reason. The final drop is made as a patch on
+the frozen RTL.
 
 Final drop
 ----------
