@@ -553,7 +553,12 @@ resource is given here. Where the order is free, the block may take either.
        it is never written into the entry, a non-last request is dropped and
        counted, and a last request is answered at once with an automatic
        response (reason 3). Later requests of the refused group may open the
-       entry once it is free. Two groups share an entry when their group
+       entry once it is free. A request of the other group falls before or
+       after the close that ends the live group (its guest response or its
+       automatic close), which is free. If the response of that close
+       completed its rp\_ handshake before the request's pr\_ handshake, the
+       request finds the entry free, unless a request ahead of it has opened
+       the entry since. Two groups share an entry when their group
        indices XORed with the folded host stream ID agree. The fold is
        ``stream[10:0] ^ stream[15:11]`` over 2,048 entries in the base and
        ``stream[9:0] ^ stream[15:10]`` over 1,024 entries in the eight-bank
